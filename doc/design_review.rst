@@ -1,0 +1,247 @@
+==============================
+Ettringite-BIN design review
+==============================
+
+The architecture was reviewed against the requirements before design work,
+by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries, the clock and power plans, and the design's
+own hazards. Each row below is a fault shown with a failing case, and the
+plan was corrected as the fix column states. The changes to resets and
+crossings that followed were reviewed in the same way, which gave rows R2-1
+to R2-6. The fix of R2-5 replaces the asynchronous gating of ready outputs
+that DR-8 had introduced.
+
+The bench runs named below are directed, random, workload, rollover, exhaust,
+core_reset, fabric_reset, resets_together and status. The message model and
+the tail pipeline model are the Murphi models of the list protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - With NEAR at 0.1, a pass ends on a triangle near x = 10 that only +X
+       accepts. The other five faces return their credits and do not see the
+       end of pass, so the pass does not complete. A last triangle with a NaN,
+       or one that all six faces reject, hangs the pass the same way.
+     - A triangle that ends the pass is never dropped. A face that rejects it
+       pushes an empty record, and intake passes a NaN or infinity
+       end-of-pass triangle to all faces in that form.
+     - directed (pass ending on a triangle rejected by five faces, by all
+       six, and on a NaN triangle), message model
+   * - DR-2
+     - high
+     - -Z ends a pass with eight full-face records (2,048 walker cycles)
+       while +X is done. Returned credits let the next pass in, its +X
+       entries land in the first chunks of the unfinished pass, and the pool
+       rewind, the B count and a LIST_BASE written mid-pass mix the passes.
+     - ``vtx_ready`` stays low from the end of a pass until it completes. The
+       configuration is copied into active registers at the first triangle
+       of a pass, and the allocator restarts at POOL_BASE.
+     - random (back-to-back passes, uneven face load at each end,
+       configuration changed between and during passes), exhaust, message
+       model (two passes with a rewind)
+   * - DR-3
+     - high
+     - A toggle handshake is left at 1 after an odd number of transfers. A
+       fabric reset alone clears it, the core sees a toggle and captures the
+       reset values, and lists are written from address 0. A core reset does
+       the same to the status snapshot.
+     - Four-phase handshakes whose idle state is the reset state on both
+       sides, capture on a rising request only, and a configuration request
+       after each core reset. Minimum reset lengths of 32 ``core_clk`` and
+       16 ``fabric_clk`` cycles cover the round trip.
+     - core_reset and fabric_reset at minimum length in each cycle of a
+       configuration transfer and of a snapshot, resets_together
+   * - DR-4
+     - high
+     - An ICG passes no edge while its enable and test enable are low. A bank
+       whose load stays low through reset keeps stale tags, and after a
+       mid-pass core reset the first append hits a stale line and writes to
+       an old address.
+     - The clock gate enable includes the domain's reset, so each gated bank
+       takes its synchronous reset.
+     - four-state reset simulation, core_reset (mid-pass, checked traffic
+       after) on RTL and netlist
+   * - DR-5
+     - high
+     - One shared line reader needs four cycles per line, so the block evicts
+       0.25 lines per cycle while six busy faces close 0.75. Appends fall to
+       about a third of an entry per face per cycle.
+     - Each write combiner reads its own lines into its own 256-bit staging
+       register, and the arbiter takes one staged line per cycle.
+     - workload (append_interval_cycles at most 1.0, six faces busy)
+   * - DR-6
+     - medium
+     - With the next-entry address kept only in the tail SRAM, either each
+       append is a read-modify-write (four accesses per cycle per pair
+       against one), or a list that reopens before its full line has left
+       reads a stale tail and overwrites its own entries.
+     - An open line holds its list's tail, written back at close before the
+       list opens or closes another line. A full line rolls over without
+       waiting. At most three accesses per closed line.
+     - tail pipeline model, rollover (repeated rollovers on one list, victim
+       eviction followed at once by a reopen)
+   * - DR-7
+     - medium
+     - The slave takes an AW while ``axi_wready`` is low, then a core reset
+       drops ``axi_wvalid`` and leaves an address without data. Or B
+       responses arrive after a core reset and the cleared outstanding count
+       underflows, so no later pass completes.
+     - The AXI slave is reset with ``core_rst_n``. W is never presented
+       before its AW. A B response with nothing outstanding is ignored and
+       counted.
+     - core_reset in each cycle of a write with the slave model reset
+       alongside, directed (stray B)
+   * - DR-8
+     - medium
+     - ``core_rst_n`` falls just after an edge with ``vtx_valid`` and
+       ``vtx_ready`` high. The synchronous-reset flop keeps ``vtx_ready`` high
+       at the next edge, and logic in reset takes a beat. The other ready and
+       valid outputs behave alike.
+     - Replaced by the fix of R2-5. The two synchronizer flops of each domain
+       are the only flops outside the scan chains, and ``test_mode``
+       bypasses them.
+     - core_reset and fabric_reset (reset asserted between edges during a
+       transfer), scan shift simulation (list of non-scan flops)
+   * - DR-9
+     - medium
+     - The core's pass-done flag is copied to the fabric and ``irq`` rises.
+       Software clears it, the next snapshot copies it back, and ``irq`` rises
+       with no new pass. A pulse instead could fall between snapshots.
+     - The sticky bits and ``irq`` live in the fabric. Snapshots carry event
+       counts, a bit is set when a count changes, and a write of 1 clears
+       only the fabric bit.
+     - status (clear after each pass, one ``irq`` rise per pass, two passes
+       close together)
+   * - DR-10
+     - high
+     - A hard blockage over the 20 um east strip removes 3,900 um² of rows.
+       The rest starts at 59% and reaches 68 to 81% after scan, tree and
+       repair growth, and the pass-through's buffers are pushed out of the
+       strip.
+     - Only the 288 flops are fenced, and the strip's other rows stay open.
+     - floorplan check in CI (utilization and density at the first
+       placement)
+   * - DR-11
+     - medium
+     - M6 and M8 are both horizontal, so an M5/M6 and M8/M9 grid has no
+       crossing between them. The mesh and the supply pins float, or stacked
+       vias cut every M7 track under each M8 strap.
+     - The M8 mesh reaches the M5 straps through narrow M7 straps or via
+       stacks, clear of the pass-through pin columns.
+     - unconnected-supply check at global placement in CI, ``signoff`` grid
+       and IR checks
+   * - DR-12
+     - medium
+     - A macro that just meets both 472 ps budgets uses 443 ps in each half
+       and leaves the four-high column 29 ps for the channel, the skew
+       between instances and OCV.
+     - Each half is held to about 400 ps inside the macro, which leaves about
+       115 ps.
+     - column timing with the hand-off views at SS and FF
+   * - L-1
+     - low
+     - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
+       intake below one triangle per three cycles.
+     - Setup takes at most 9 cycles from release to push.
+     - workload (triangle_interval_cycles at the default depth of 8), depth
+       4 is not simulated
+   * - L-2
+     - low
+     - A near distance of 0, or a vertex at ±0 on the major axis, would take
+       the reciprocal of zero. A vertex beyond 2^126 would lose its
+       projection to a flushed reciprocal.
+     - The near test is "at or behind", so such a vertex widens the face. The
+       exponent difference is applied after the product.
+     - directed, random (comparison with the model, large exponents
+       included)
+   * - L-3
+     - low
+     - A B response with an error goes unnoticed.
+     - A sticky bit is set and the first failing address is kept.
+     - directed (error injection), status
+   * - L-4
+     - low
+     - The end-of-pass flush costs at least 1,536 single-beat writes, about
+       1,600 cycles with intake stopped.
+     - None, the cost follows from one terminator per list and is stated in
+       the specification.
+     - workload (reports the flush)
+   * - L-5
+     - low
+     - SRAM inputs need hold buffers when their clock arrives late in the
+       window. Port registers far from the mean arrival eat the port budgets.
+       Views written with a driving cell on the clock add about 25 ps to every
+       arc.
+     - SRAM clock pins early in the window, port registers within 30 ps of
+       the mean arrival, views written from an SDC without a driving cell on
+       the clock.
+     - ``signoff`` port-register skew, column timing
+   * - R2-1
+     - high
+     - Each configuration register crosses on its own. Software writes
+       LIST_BASE and then POOL_BASE for the next pass, and the pass starts
+       between the two transfers, so it runs with the new list region and the
+       old pool.
+     - The four registers cross as one 128-bit set on a write of COMMIT, and
+       CONFIG_PENDING shows when the set has arrived. The core copies the
+       staged set into the active registers at the start of a pass.
+     - directed (COMMIT during a pass), random (new set each pass)
+   * - R2-2
+     - medium
+     - A core reset clears pass_count while the fabric holds 5, so the next
+       snapshot sets PASS_DONE with no pass. Had the fabric held 1, the first
+       pass after the reset would bring the count back to 1 and its
+       completion would be lost. A fabric reset alone clears the stored counts
+       and shows a false completion.
+     - The first snapshot after a core reset carries a baseline flag, and it
+       and the first snapshot after a fabric reset are stored without setting
+       any status bit.
+     - core_reset, fabric_reset, status
+   * - R2-3
+     - high
+     - The fabric is reset while its request is already in the core's
+       synchronizer. The payload register clears meanwhile, and the core
+       captures a set that is partly or wholly zero. A core reset during a
+       snapshot tears the counts the same way.
+     - The payload register has no reset and its clock gate is not opened by
+       reset, so it holds until any request in flight has been captured.
+     - fabric_reset and core_reset in each cycle of a transfer
+   * - R2-4
+     - medium
+     - A COMMIT's address phase is accepted in the cycle before the fabric
+       reset takes effect. Its data phase falls into the reset, the write is
+       dropped, and the master sees OKAY.
+     - A flop without reset tracks the data phase. A data phase that overlaps
+       the fabric reset is ended after it with the two-cycle ERROR response,
+       and ``ahb_hreadyout`` is 0 during the port reset.
+     - fabric_reset (access overlapping the reset, access in the first cycle
+       after it)
+   * - R2-5
+     - high
+     - With the fix of DR-8, an asynchronously asserted reset drops
+       ``vtx_ready`` or ``axi_bready`` at any point of the cycle. The running
+       neighbour samples a ready that changes inside its setup window and may
+       count a beat that the block did not take, and the path is not timed.
+     - Reset assertion and release are both synchronous. The port reset
+       asserts one edge before the logic reset and releases with it, so no
+       output changes between edges.
+     - core_reset, fabric_reset and resets_together (reset in each cycle of
+       a transfer, no beat taken by logic in reset, none lost), four-state
+       reset simulation
+   * - R2-6
+     - high
+     - A core reset falls after the first beat of a triangle. The source goes
+       on with the second beat, which intake takes as vertex 0, so each later
+       triangle is built from the vertices of two.
+     - A core reset discards the pass. Intake starts a triangle at the first
+       beat after the reset, and the vertex source restarts at the first beat
+       of a pass.
+     - core_reset (reset between beats, source restarting)

@@ -1,0 +1,831 @@
+==============================
+Ettringite-BIN specification
+==============================
+
+``ettringite_bin`` is the cube render-target binning unit of a geometry slice.
+It takes shadow-map triangles on a 128-bit vertex stream, finds for each of the
+six cube faces the 32-pixel tiles that a triangle can cover, and appends the
+triangle's primitive index to one list per face and tile. The 1,536 lists are
+built in memory through write-combining lines and leave on a 256-bit AXI4
+write master. An AHB-Lite slave on the fabric clock holds the configuration,
+the status bits and the event counts.
+
+The block is hardened as one flat ASAP7 macro. Four instances are stacked in a
+column along the geometry spine, one per slice, and each bins its slice's draws
+into its own list region. The L2 fabric's 288-bit return bus runs through each
+instance from south to north with one register stage per instance.
+
+The parameter ``SKEW_DEPTH`` sets the number of records in each face's skew
+queue. It is 8, and depths from 4 to 16 are supported. The ports, the registers
+and the behaviour seen at them are given in the Ettringite-BIN interface
+document.
+
+Function
+========
+
+The units are listed in build order, which is also the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - unit
+     - module
+     - count
+     - function
+   * - intake
+     - ``vertex_intake``
+     - 1
+     - skid register, three-beat assembly, subnormal flush, NaN and infinity
+       reject, skew-queue credits
+   * - setup
+     - ``face_setup``
+     - 1
+     - reciprocals and shared projections per vertex, near-plane and
+       side-plane tests and the tile rectangle per face
+   * - skew queue
+     - ``skew_queue``
+     - 6
+     - ``SKEW_DEPTH`` records of 43 bits
+   * - walker
+     - ``tile_walker``
+     - 6
+     - one tile per cycle in raster order over the rectangle
+   * - write combiner
+     - ``write_combiner``
+     - 6
+     - 32 lines of eight entries, line data in the face's 128x64 register
+       file, a 256-bit staging register for evicted lines
+   * - tail unit
+     - ``tail_unit``
+     - 3
+     - one per face pair, owns the pair's 256x64 tail SRAM
+   * - allocator
+     - ``chunk_allocator``
+     - 1
+     - 128-byte bump allocator over the pool, one grant per cycle
+   * - eviction
+     - ``evict_arbiter``, ``axi_write_master``
+     - 1
+     - one staged line per cycle, issued as one AXI beat
+   * - registers
+     - ``ahb_regs``, ``config_sync``, ``status_sync``
+     - 1
+     - AHB-Lite slave on ``fabric_clk`` and the two clock-domain crossings
+   * - pass-through
+     - ``l2_return_stage``
+     - 1
+     - 288 flops, port to flop to port, no reset and no enable
+
+Faces are numbered 0 to 5 for +X, -X, +Y, -Y, +Z and -Z. Pair *p* holds
+faces 2\ *p* and 2\ *p* + 1, so the pairs are (+X, -X), (+Y, -Y) and
+(+Z, -Z). A face pair is built as ``face_pair`` with two ``face_engine``
+instances (skew queue, walker and combiner) and one tail unit.
+
+Vertex intake
+-------------
+
+Intake accepts one beat per cycle. Three beats make a triangle, vertex 0
+first, and the primitive index and the end-of-pass flag are taken from the
+third beat. Each FP32 coordinate whose exponent field is 0 is replaced by +0,
+which flushes subnormals and turns -0 into +0. A triangle with an exponent
+field of 255 in any of its nine coordinates (NaN or infinity) is rejected.
+Intake drops a rejected triangle without using a credit, unless the triangle
+ends the pass. It then goes to setup marked as rejected, and each face pushes
+an empty record that carries the end of pass.
+
+Each face has a credit counter that starts at ``SKEW_DEPTH``. Intake releases
+a triangle only when all six counters are above zero and takes one credit from
+each face on release. A full queue on any face therefore stops intake and
+setup together through registered state, and no combinational stall crosses
+the block. After the end-of-pass triangle has been accepted, ``vtx_ready``
+stays low until the pass is complete, so no face starts the next pass while
+another is still in the old one.
+
+Face setup
+----------
+
+Setup computes the reciprocals of \|x\|, \|y\| and \|z\| and the six shared
+projections per vertex, and then runs the tests of each face, as given in
+`Face setup arithmetic`_. Its latency from release to push is fixed and at
+most 9 cycles, and it has no stall input. Intake releases at most one triangle
+every three cycles, so units may be shared among the three vertices. A face
+that rejects a triangle returns its credit from setup at once and pushes
+nothing, except that a triangle carrying the end of pass yields an empty
+record instead.
+
+A record is 43 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 42
+     - end_of_pass
+     - last triangle of the pass
+   * - 41
+     - empty
+     - no rectangle, used only together with end_of_pass
+   * - 40
+     - widened
+     - a vertex was at or behind the near plane, rectangle is the whole face
+   * - 39:16
+     - primitive
+     - primitive index
+   * - 15:12, 11:8
+     - y1, y0
+     - last and first tile row
+   * - 7:4, 3:0
+     - x1, x0
+     - last and first tile column
+
+Face engines
+------------
+
+Each walker pops one record at a time from its skew queue and returns the
+record's credit to intake when it pops. It appends one entry per cycle to the
+list of each tile in the rectangle, rows y0 to y1 and, within a row, columns x0
+to x1. The entry is ``{1'b0, 6'b0, widened, primitive}``. After a record that
+ends the pass, and after that record's rectangle if it has one, the walker
+appends a terminator to each of the face's 256 lists in tile order and then
+reports the sweep done.
+
+Write combining
+---------------
+
+Each write combiner holds 32 lines, each the open 32-byte segment of one list.
+Tags and fill counts are kept in flops and the entries in the face's 128x64
+register file, where line *l* occupies words 4\ *l* to 4\ *l* + 3 and slot *s*
+of the line sits in word 4\ *l* + *s*/2, in the low half for even *s*. An
+append that hits an open line writes its entry through the masked write port.
+The tag compare and the fill-count update form a one-cycle loop, because
+back-to-back appends can hit one line.
+
+A line that fills is replaced at once by a line of the same list at slot 0 of
+the next segment. When the full line was the last segment of its chunk, the
+replacement opens at the face's spare chunk, whose address goes into slot 7 of
+the full line as the link. A list that keeps receiving entries therefore does
+not wait for the tail SRAM. A miss takes a free line, or evicts a victim first,
+and stalls the walker while the list's tail is read. A terminator append
+closes the list for the pass. It writes the terminator (unless the list was
+truncated), evicts the line and writes the tail back as fresh.
+
+A closed line is read through the register file's read port into the staging
+register, four words in four cycles, and offered to the evict arbiter. A line
+is read only after its last write has been committed, because the register
+file gives no defined data for a read and a write of one word at one edge.
+
+Each face keeps one spare chunk and requests another from the allocator
+while it has none. At the start of a pass the spare is dropped, because it
+belongs to the old pool.
+
+Tails
+-----
+
+The tail unit of a pair keeps the tail words of the pair's 512 lists in its
+256x64 single-port SRAM. While a list has an open line, the line holds the
+list's tail and the SRAM word is stale. The tail is read when a miss opens a
+line and written back when the line closes, before the list can open or close
+another line. The SRAM has no write mask, so each tail write is
+a read-modify-write of the word that the tail unit performs atomically. A
+request that follows a pending write to the same word uses the pending value,
+and the requests of one face are answered in order. After a core reset the
+tail unit writes all 256 words with the fresh marker in both halves before the
+core reports ready.
+
+Eviction and allocation
+-----------------------
+
+The evict arbiter takes one staged line per cycle, round robin over the six
+faces, and the AXI write master issues it as one single-beat write. The
+allocator grants at most one chunk per cycle, round robin over the faces that
+want one. It hands out POOL_BASE, POOL_BASE + 128 and so on while the chunk
+ends at or below POOL_LIMIT, and after that each grant is marked exhausted and
+carries no chunk.
+
+Passes
+------
+
+When the first triangle of a pass is released, the core copies its staged
+configuration (LIST_BASE, POOL_BASE, POOL_LIMIT and NEAR) into the active
+registers at that edge, the allocator rewinds to POOL_BASE and each combiner
+drops its spare chunk. The pass is complete when all six walkers have finished
+the end-of-pass sweep with no open line, staged line or pending tail access,
+the arbiter is empty and the AXI master holds no line and has no write
+outstanding. Completion pulses once, counts the pass and lets ``vtx_ready``
+rise again.
+
+The core keeps these event counts, which a core reset clears: pass_count (16
+bits), truncated_count (16), dropped_count (32), berror_count (16),
+berror_addr (32, the address of the first failing write since the core reset)
+and stray_count (16). Counts wrap at their width.
+
+Pipeline and latencies
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - path
+     - latency or rate
+   * - triangle into setup
+     - one every 3 cycles (one beat per cycle)
+   * - release to skew-queue push
+     - at most 9 cycles, fixed
+   * - credit round trip, release to credit back at intake
+     - at most 12 cycles
+   * - appends per face
+     - one entry per cycle while appends hit open lines
+   * - tag compare to fill-count update
+     - one-cycle loop
+   * - closed line to staging register
+     - 4 cycles per face
+   * - staged line to AXI
+     - one line per cycle over all faces
+   * - ``l2_return_in`` to ``l2_return_out``
+     - one cycle, port to flop to port
+
+The bench reports ``triangle_interval_cycles`` (cycles per triangle into setup
+in a stream whose appends all hit open lines, goal at most 3.0) and
+``append_interval_cycles`` (cycles per entry per busy face in a window in
+which every list written already has an open line, line rollovers included,
+goal at most 1.0).
+
+Face setup arithmetic
+=====================
+
+The arithmetic below is bit exact, and the reference model, the RTL and the
+testbench follow it. All coordinates are the flushed values from intake.
+
+Order and negation
+------------------
+
+A flushed FP32 value *v* is ordered by its signed key::
+
+   key(v) = v[31] ? -v[30:0] : v[30:0]      (v[30:0] as a 31-bit unsigned)
+
+and *A* > *B* means key(*A*) > key(*B*). Negating a value flips its sign bit,
+except that +0 stays +0.
+
+Faces
+-----
+
+Each face has a major axis *a* with sign *s*, and takes its u and v
+coordinates from the other two axes. A minus sign in the table means the
+source is negated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 15 15 30
+
+   * - face
+     - name
+     - *a*
+     - *s*
+     - u
+     - v
+     - side axes *b*, *c*
+   * - 0
+     - +X
+     - x
+     - \+
+     - -z
+     - -y
+     - y, z
+   * - 1
+     - -X
+     - x
+     - \-
+     - z
+     - -y
+     - y, z
+   * - 2
+     - +Y
+     - y
+     - \+
+     - x
+     - z
+     - x, z
+   * - 3
+     - -Y
+     - y
+     - \-
+     - x
+     - -z
+     - x, z
+   * - 4
+     - +Z
+     - z
+     - \+
+     - x
+     - -y
+     - x, y
+   * - 5
+     - -Z
+     - z
+     - \-
+     - -x
+     - -y
+     - x, y
+
+Near plane and side planes
+--------------------------
+
+For each vertex and face::
+
+   d        = s * a            sign bit of a flipped for s = -, +0 stays +0
+   behind   = d[31] | (d == 0) | (d[30:0] <= NEAR[30:0])
+   outside1 = b > d
+   outside2 = -b > d
+   outside3 = c > d
+   outside4 = -c > d
+
+The NEAR comparison is a raw 31-bit unsigned compare. The sign bit of NEAR is
+ignored and NEAR is not flushed. Because the test is "at or behind", a vertex
+at 0 on the major axis counts as behind even with a near distance of 0.
+
+A face rejects the triangle when all three vertices are behind, or when all
+three are outside the same side plane *j* for some *j* in 1 to 4. Otherwise the
+face accepts it. With any vertex behind, the record is widened to columns 0 to
+15 and rows 0 to 15, and entry bit 24 is set. With no vertex behind, the
+rectangle comes from the projections below and entry bit 24 is clear. In that
+case *d* is positive for all three vertices, so no reciprocal of zero is
+taken.
+
+Reciprocal
+----------
+
+The seed table has 128 entries of 12 bits::
+
+   S[i] = floor(2^11 * 256 / (256 + 2i + 1) + 1/2)     i = 0..127
+   S[0] = 2040, S[127] = 1026
+
+For a normal magnitude *m* with fraction f[22:0], one Newton step gives
+R(*m*), 12 bits with value R / 2^11, close to 1 / 1.f::
+
+   i  = f[22:16]
+   M  = {1'b1, f[22:8]}          16 bits, value M / 2^15
+   p  = M * S[i]                 28 bits
+   e1 = 2^27 - p
+   et = e1 >> 11                 16 bits
+   r  = S[i] * et
+   R  = min(r >> 15, 2048)
+
+Projection
+----------
+
+For a numerator *n* and a major-axis coordinate *a* (not 0 where used), the
+projection magnitude U(*n*, *a*) is 14 bits with value U / 2^12::
+
+   U = 0                                        when n == 0, otherwise
+   B = {1'b1, n[22:12]}                         12 bits
+   P = B * R(|a|)                               24 bits
+   k = n[30:23] - a[30:23] - 10                 signed
+   U = min(floor(P * 2^k), 16383)
+
+For *k* >= 0 the result saturates at 16383. For *k* < 0 it is P >> -*k*, which
+is 0 when -*k* >= 24. Because the exponent difference is applied after the
+product, a vertex with a large exponent (beyond 2^126) keeps its projection
+instead of meeting a flushed reciprocal.
+
+Each vertex needs six projections, which the faces share: U(y, x), U(z, x),
+U(x, y), U(z, y), U(x, z) and U(y, z). A face uses U(u source, *a*) and
+U(v source, *a*).
+
+Tile rectangle
+--------------
+
+For a source *n* of a face coordinate::
+
+   neg = n[31] ^ negated                        negated from the face table
+   c   = neg ? -U : U                           15-bit signed, value c / 2^12
+   t   = clamp((c + 4096) >>> 9, 0, 15)         arithmetic shift
+
+The column comes from u and the row from v. The rectangle is x0 and x1, the
+smallest and largest column of the three vertices, and y0 and y1, the smallest
+and largest row. Taking the floor of both ends rounds the rectangle outward to
+the 16 by 16 grid of 32-pixel tiles on the 512 by 512 face.
+
+Lists in memory
+===============
+
+A list belongs to one face and one tile. List *n* = face × 256 + tile, with
+tile = row × 16 + column, so there are 1,536 lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - word
+     - value
+   * - data entry
+     - ``{1'b0, flags[6:0], primitive[23:0]}``, flags[0] (bit 24) set when
+       the face's rectangle was widened, flags[6:1] = 0
+   * - terminator
+     - ``0xFFFF_FFFF``
+   * - link
+     - byte address of the list's next chunk, or ``0xFFFF_FFFF`` when the pool
+       was exhausted
+
+Chunks are 128 bytes, 32 entries, in four 32-byte segments of eight entries.
+Entries 0 to 30 hold data and entry 31 the link. The first chunk of list *n* is
+at LIST_BASE + 128\ *n*, so the list region spans 0x30000 bytes from
+LIST_BASE. Later chunks come from the pool at POOL_BASE, POOL_BASE + 128 and so
+on while the chunk + 128 <= POOL_LIMIT. The list region and the pool must not
+overlap, which the block does not check.
+
+A list's link is written when its entry 30 is written, before the list has a
+further entry. A list whose data ends at entry 30 therefore has its
+terminator at entry 0 of a further chunk. At the end of a pass each list that
+was not truncated has a terminator after its last entry, and an empty list has
+its terminator at entry 0 of its first chunk.
+
+When a link is needed and no chunk is left, the link is written as
+``0xFFFF_FFFF`` and the list is truncated. Its later data entries in the pass
+are dropped and counted in dropped_count, no terminator is appended at the end
+of the pass, and truncated_count rises by one. A terminator in entry 31 thus
+marks a truncated list.
+
+The tail word of a list is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - value
+     - meaning
+   * - ``0x0000_0001``
+     - fresh, the next entry is entry 0 of the list's first chunk
+   * - ``0x0000_0002``
+     - truncated for the rest of the pass
+   * - other
+     - byte address of the list's next entry, 4-byte aligned and never an
+       entry-31 address
+
+Word *t* of pair *p*'s tail SRAM holds the tail of list (2\ *p*) × 256 + *t*
+in [31:0] and of list (2\ *p* + 1) × 256 + *t* in [63:32]. All tails are
+fresh at each pass boundary, so a change of LIST_BASE between passes needs no
+rewrite.
+
+One line leaves as one AXI write with AWADDR at the segment address, AWLEN 0,
+AWSIZE 5 and AWBURST INCR. Entry *k* of the segment (0 to 7) is on
+wdata[32\ *k* + 31 : 32\ *k*], and wstrb[4\ *k* + 3 : 4\ *k*] is 4'hF for
+each entry that the line wrote and 0 otherwise. A segment can be written by
+more than one line in a pass, after a victim eviction and a reopen of the same
+list, but with disjoint strobes, so no byte is written twice in a pass and
+the order of the writes is free.
+
+List protocol
+=============
+
+.. include:: list_protocol.rst
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 16 24
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - organisation
+   * - write-combining lines
+     - ``fakeregfile_128x64``, 1R1W, write mask
+     - 6
+     - 8.36 × 33.6
+     - line *l* in words 4\ *l* to 4\ *l* + 3
+   * - tail words
+     - ``fakeram_256x64``, single port, no mask
+     - 3
+     - 16.72 × 42.0
+     - word *t* holds tile *t*'s tails of both faces of the pair
+
+Each macro is instantiated only inside its wrapper, ``sram_1r1w_128x64`` or
+``sram_1rw_256x64``. The project's simulation models of the two macros
+implement the behaviour below, because the shipped models have the wrong ports
+or none.
+
+* Read data appears after the clock edge at which the read was enabled and
+  holds until the next read.
+* A 128x64 write stores ``(old & ~mask) | (data & mask)``. A read and a write
+  of the same word at one edge is illegal, and the model reports an error and
+  returns X.
+* A 256x64 write stores the whole word. The output after a write edge is
+  undefined (X in the model), and with the enable low the output holds.
+
+Both macros have their pins on the west edge on M4 and obstructions on M1 to
+M4. Each has a single typical Liberty view, so paths through them carry a 10%
+derate, and the timing, power and IR figures that depend on them are
+estimates.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 943.3 ps (1.06 GHz)
+     - everything except the fabric logic below
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - ``ahb_regs``, the fabric halves of ``config_sync`` and
+       ``status_sync``, ``irq``
+
+The two clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
+``scan_en`` and ``test_mode`` at 1. Clock uncertainty is 28 ps for setup and 8
+ps for hold in both modes. Timing is signed off at SS, 0.63 V and 100 C, and
+the external budgets are given as port delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - clock
+     - input and output delay
+   * - ``vtx_*``
+     - ``core_clk``
+     - 377 ps
+   * - ``axi_*``
+     - ``core_clk``
+     - 424 ps
+   * - ``l2_return_*``
+     - ``core_clk``
+     - 472 ps
+   * - ``ahb_*``, ``irq``
+     - ``fabric_clk``
+     - 1,250 ps
+
+Reset synchronizers
+-------------------
+
+All flops use synchronous, active-high reset, because ASAP7 has no scan flop
+with an asynchronous reset. Each domain has a ``reset_sync`` with flops s1 and
+s2, which synchronize the reset input, and s3, which delays s2 by one cycle.
+It drives two resets::
+
+   port_rst  = ~s2 | ~s3
+   logic_rst = ~s3
+
+Both assertion and release are synchronous. The ready and valid outputs
+(``vtx_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and
+``ahb_hreadyout``) are forced to 0 by port_rst, so the ports go to their reset
+values one edge before the logic behind them is reset and leave reset together
+with it. No port accepts a transfer while the logic behind it is in reset, and
+no output changes between clock edges. An earlier version of the design gated
+these outputs with an asynchronously asserted reset, which let a ready output
+fall at any point of the cycle into a running neighbour, as recorded in the
+Ettringite-BIN design review. With ``test_mode`` at 1, both resets follow the
+reset input directly.
+
+The core also holds ``vtx_ready`` low until core_ready is set::
+
+   core_ready = tails initialised & config_received & baseline_done
+
+Clock gating
+------------
+
+Every register bank with a load enable is clocked through ``clock_gate``, one
+``ICGx1_ASAP7_75t_R`` whose test enable is driven by ``scan_en``. The enable is
+the load term ORed with the domain's reset, so each gated bank takes its
+synchronous reset. The banks without reset (the payload registers of the
+crossings and the line staging registers) are enabled by their load term
+alone. The pass-through flops are neither gated nor reset.
+
+Configuration crossing
+----------------------
+
+Configuration crosses from the fabric to the core as one set of 107 bits
+(NEAR and bits [31:7] of POOL_LIMIT, POOL_BASE and LIST_BASE) on a four-phase
+request and acknowledge handshake. A write of COMMIT sets CONFIG_PENDING, and
+the transfer starts as soon as the crossing is idle, loading the payload
+register from the four registers at that edge. CONFIG_PENDING clears when the
+acknowledge of the latest set returns.
+The core stores the set as its staged configuration and sets config_received
+on the first transfer after a core reset. Committing the four registers as one
+set, and copying it into the active registers only at the start of a pass,
+means that no pass runs with a mix of two configurations.
+
+Request and acknowledge reset to 0, which is the idle state, and the receiver
+captures only on a rising synchronized request. The payload register has no
+reset and its clock gate is not opened by reset, so it keeps its value until
+any request already in a synchronizer has been captured and a reset of the
+sender cannot tear the payload.
+
+Status snapshots
+----------------
+
+Status crosses from the core to the fabric on a second four-phase handshake,
+which the core restarts whenever the crossing is idle. Each snapshot carries
+baseline, core_ready and the six event counts. The first snapshot after a core
+reset has baseline set, and the core's baseline_done sets when its acknowledge
+returns.
+
+The fabric loads a snapshot with baseline set, and the first snapshot after a
+fabric reset, as its stored counts without setting any status bit. Any other
+snapshot sets each status bit whose count differs from the stored one and then
+stores the counts. A baseline snapshot also makes the fabric send the
+payload register again, which holds the last committed set, so a core reset
+gets its configuration back. This resend happens only when a COMMIT has been
+written since the fabric reset. Comparing counts, rather than copying flags, keeps the
+sticky bits and ``irq`` in the fabric, and the baseline rule keeps a reset of
+either domain alone from losing or inventing a completion.
+
+AHB across a fabric reset
+-------------------------
+
+One flop without reset tracks whether the slave is in a data phase. It loads
+``hsel & htrans[1]`` when ``hready`` is 1 and holds otherwise. A data phase
+that overlaps a fabric reset, because its address phase was accepted during
+reset or the reset was asserted during it, is ended after the reset with the
+two-cycle ERROR response, so the master learns that the write was lost.
+``ahb_hreadyout`` is 0 while the fabric port reset is asserted.
+
+Scan
+----
+
+The design is fully scanned with eight chains. Chains 0 to 6 are on
+``core_clk`` and chain 7 on ``fabric_clk``, so no chain mixes clocks. Scan
+replaces all flops except s1 and s2 of the two reset synchronizers, and
+``test_mode`` bypasses those. The chains are stitched by location after
+placement. ``scan_en`` drives the test enable of every clock gate.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as high as it is wide, sized for a
+starting utilization of 53%, counted as cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um²)
+   * - standard cells, about 50,000 (planning figure)
+     - 9,500
+   * - 6 × ``fakeregfile_128x64``, 8.36 × 33.6 um
+     - 1,685
+   * - 3 × ``fakeram_256x64``, 16.72 × 42.0 um
+     - 2,107
+   * - total
+     - 13,292
+   * - core at 53%
+     - 25,080
+
+A width of √(25,080 / 1.5) = 129 um and a height of 194 um give an outline of
+roughly 130 × 195 um. The cell area is a planning figure. The first
+synthesis's area replaces it, and the outline is derived again with the same
+rule and then frozen.
+
+Regions
+-------
+
+The data flow runs from west to east and back.
+
+* The west strip, about 30 um wide, holds intake and setup near the vertex
+  pins in the south-west, the AXI master beside the AXI pins at mid-height,
+  and the AHB slave and the synchronizers in the north-west.
+* The centre holds three pair bands stacked from south to north, (+X, -X),
+  (+Y, -Y) and (+Z, -Z), each about 65 um high. A band holds its two face
+  engines, their two line SRAMs and the pair's tail SRAM. Each SRAM has its
+  pins facing west towards the logic that drives it, with a channel for hold
+  buffers in front of the pins.
+* The east strip, about 20 um wide, holds the pass-through. Its 288 flops sit
+  at mid-height inside a fence. The fence covers the flops only, and the rest
+  of the strip's rows stays open to port, clock and hold buffers and to other
+  logic, because a hard blockage over the strip would remove 3,900 um² of
+  rows.
+
+Pins
+----
+
+The vertex stream, AXI, AHB, ``irq``, clocks, resets and scan ports are on the
+west edge. ``l2_return_in`` is on the south edge and ``l2_return_out`` on the
+north edge, each output bit at the x and on the layer of its input, so
+stacked instances line up. These pins are on M5 and M7, on columns clear of
+the power via stacks. Signals route on M1 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - layers
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - standard-cell rails
+   * - M5, M6
+     - vertical, horizontal
+     - straps
+   * - M7
+     - vertical
+     - narrow straps, or via stacks, from the M8 mesh down to the M5 straps,
+       clear of the pass-through pin columns
+   * - M8, M9
+     - horizontal, vertical
+     - mesh, the M9 straps are the macro's supply pins
+
+M6 and M8 are both horizontal, so the M8 mesh cannot reach the M6 straps
+without the M7 connection. The static drop must stay within 3% per rail, 18.9
+mV at 0.63 V. The analysis assumes 3 mW for each 128x64 and 4 mW for each
+256x64 macro, 30 mW in all, and its result is an estimate.
+
+Timing and clock tree
+=====================
+
+Pass-through
+------------
+
+With a period of 943.3 ps, 28 ps of uncertainty and 472 ps outside the macro,
+each half of the pass-through has 443 ps inside the macro. A macro that used
+all of it would leave the four-high column 29 ps for the channel between
+instances, the skew between their trees and OCV. Each half is therefore held
+to about 400 ps inside the macro, which leaves about 115 ps for those.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target
+     - value
+   * - insertion delay, SRAM clock pins included
+     - at most 350 ps
+   * - skew, SRAM clock pins included
+     - at most 80 ps
+   * - port registers against the mean arrival
+     - within 30 ps
+   * - SRAM clock pins
+     - early in the skew window
+
+The four instances balance against the spine, which sets the insertion and
+skew limits. The SRAM clock pins arrive early to limit the hold buffers on
+their inputs. The hand-off timing views are written from an SDC without a
+driving cell on the clocks, which would otherwise add about 25 ps to each
+arc.
+
+Threshold voltage
+-----------------
+
+SLVT cells may be at most 25% of all cells. LVT cells are unrestricted.
+
+Sizes and margins
+=================
+
+Credit loop
+   One triangle enters every three cycles, so ``SKEW_DEPTH`` credits cover a
+   round trip of 3 × ``SKEW_DEPTH`` cycles without stopping intake. At the
+   smallest depth of 4 this is 12 cycles, of which setup takes at most 9 and
+   the push, the pop and the registered credit return take the other 3. The
+   default depth of 8 leaves 4 records per face to absorb walker bursts, and
+   a sustained stream whose busiest face averages more than three tiles per
+   triangle runs at that face's rate.
+
+Eviction bandwidth
+   Six faces appending one entry per cycle close 6 / 8 = 0.75 lines per
+   cycle, against one line per cycle through the arbiter and the AXI master.
+   Each face closes 0.125 lines per cycle against the 0.25 that its
+   four-cycle read-out allows.
+
+Outstanding writes
+   Sixteen writes outstanding sustain 0.75 lines per cycle while the slave's
+   write response latency stays under 16 / 0.75 = 21 cycles (about 20 ns).
+
+Tail SRAM access
+   A closed line costs a pair at most three tail accesses, one read at open
+   and a read-modify-write at close. Two faces closing one line each every
+   eight cycles need 2 × 3 / 8 = 0.75 accesses per cycle, against one per
+   cycle for the single port. A full line rolls over without waiting for any
+   of them.
+
+End-of-pass flush
+   Each face closes all 256 of its lists at the end of a pass, so the flush
+   costs at least 1,536 single-beat writes. At one line per cycle this takes
+   about 1,600 cycles (1.5 us) with intake stopped. Each pair's tail SRAM
+   needs up to three accesses for each of its 512 lists, 1,536 in all, which
+   fit the same window.
