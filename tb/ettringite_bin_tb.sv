@@ -1,0 +1,2090 @@
+`timescale 1ns/1ps
+
+module ettringite_bin_tb;
+
+  localparam int LISTS = 1536;
+  localparam int BEAT_SLOTS = 1 << 15;
+  localparam int WORD_SLOTS = 1 << 20;
+  localparam int PASS_SLOTS = 64;
+  localparam int TRIANGLE_SLOTS = 1 << 13;
+  localparam logic [31:0] TERMINATOR = 32'hFFFF_FFFF;
+  localparam logic [31:0] ID_VALUE = 32'h4542_0001;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_COMMIT = 12'h00C;
+  localparam logic [11:0] REG_LIST_BASE = 12'h010;
+  localparam logic [11:0] REG_POOL_BASE = 12'h014;
+  localparam logic [11:0] REG_POOL_LIMIT = 12'h018;
+  localparam logic [11:0] REG_NEAR = 12'h01C;
+  localparam logic [11:0] REG_PASS_COUNT = 12'h020;
+  localparam logic [11:0] REG_TRUNCATED = 12'h024;
+  localparam logic [11:0] REG_DROPPED = 12'h028;
+  localparam logic [11:0] REG_BUS_ERROR_COUNT = 12'h02C;
+  localparam logic [11:0] REG_BUS_ERROR_ADDR = 12'h030;
+  localparam logic [11:0] REG_STRAY_COUNT = 12'h034;
+
+  localparam int PASS_DONE = 0;
+  localparam int POOL_EXHAUSTED = 1;
+  localparam int BUS_ERROR = 2;
+  localparam int STRAY_RESPONSE = 3;
+  localparam int CONFIG_PENDING = 8;
+  localparam int CORE_READY = 9;
+
+  // run options
+  string test_name;
+  string case_name;
+  int unsigned seed;
+  int gap_percent;
+  int aw_wait_max;
+  int w_wait_max;
+  int b_wait_max;
+  logic fixed_waits;
+  int error_write_1;
+  int error_write_2;
+  logic stray_request;
+  real core_period_ns;
+  real watchdog_ns;
+  string phase;
+  bit failed;
+
+  // clocks
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+  longint core_cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.9433;
+  end
+
+  // core edges start at 0.1 ns, fabric edges at 1.3719 ns, so the phase between them wanders
+  initial begin
+    real next_edge;
+    core_clk = 1'b0;
+    next_edge = 0.1;
+    #0;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge = next_edge + core_period_ns / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    fabric_clk = 1'b0;
+    next_edge = 1.3719;
+    forever begin
+      #(next_edge - $realtime);
+      fabric_clk = ~fabric_clk;
+      next_edge = next_edge + 1.25;
+    end
+  end
+
+  initial core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // dut
+  logic         vtx_valid;
+  logic         vtx_ready;
+  logic [127:0] vtx_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awid;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_awlock;
+  logic [3:0]   axi_awqos;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic [3:0]   axi_bid;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq;
+  logic [287:0] l2_return_in;
+  logic [287:0] l2_return_out;
+  logic [7:0]   scan_out;
+
+  ettringite_bin dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .vtx_valid     (vtx_valid),
+    .vtx_ready     (vtx_ready),
+    .vtx_data      (vtx_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awid      (axi_awid),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_awlock    (axi_awlock),
+    .axi_awqos     (axi_awqos),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_bid       (axi_bid),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .l2_return_in  (l2_return_in),
+    .l2_return_out (l2_return_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // memory side
+  int slave_epoch;
+  logic write_event;
+  logic [31:0] write_address;
+  logic [255:0] write_data;
+  logic [31:0] write_strobe;
+  logic slave_failed;
+
+  axi_slave_model u_slave (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .awvalid       (axi_awvalid),
+    .awready       (axi_awready),
+    .awaddr        (axi_awaddr),
+    .awlen         (axi_awlen),
+    .awsize        (axi_awsize),
+    .awburst       (axi_awburst),
+    .awid          (axi_awid),
+    .awcache       (axi_awcache),
+    .awprot        (axi_awprot),
+    .awlock        (axi_awlock),
+    .awqos         (axi_awqos),
+    .wvalid        (axi_wvalid),
+    .wready        (axi_wready),
+    .wdata         (axi_wdata),
+    .wstrb         (axi_wstrb),
+    .wlast         (axi_wlast),
+    .bvalid        (axi_bvalid),
+    .bready        (axi_bready),
+    .bresp         (axi_bresp),
+    .bid           (axi_bid),
+    .aw_wait_max   (aw_wait_max),
+    .w_wait_max    (w_wait_max),
+    .b_wait_max    (b_wait_max),
+    .fixed_waits   (fixed_waits),
+    .seed          (seed * 32'h9E37_79B9 + 32'd7),
+    .epoch         (slave_epoch),
+    .error_write_1 (error_write_1),
+    .error_write_2 (error_write_2),
+    .stray_request (stray_request),
+    .stop          (failed),
+    .write_event   (write_event),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_strobe  (write_strobe),
+    .failed_flag   (slave_failed)
+  );
+
+  // port resets
+  logic core_window_failed;
+  logic fabric_window_failed;
+  longint core_edges;
+  longint core_fall_edge;
+  longint core_rise_edge;
+  longint fabric_edges;
+  longint fabric_fall_edge;
+  longint fabric_rise_edge;
+
+  reset_window_checker #(.WIDTH(4), .NAME("core")) u_core_window (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .quiet       ({vtx_ready, axi_awvalid, axi_wvalid, axi_bready}),
+    .stop        (failed),
+    .failed_flag (core_window_failed),
+    .edge_count  (core_edges),
+    .fall_edge   (core_fall_edge),
+    .rise_edge   (core_rise_edge)
+  );
+
+  reset_window_checker #(.WIDTH(1), .NAME("fabric")) u_fabric_window (
+    .clk         (fabric_clk),
+    .rst_n       (fabric_rst_n),
+    .quiet       (ahb_hreadyout),
+    .stop        (failed),
+    .failed_flag (fabric_window_failed),
+    .edge_count  (fabric_edges),
+    .fall_edge   (fabric_fall_edge),
+    .rise_edge   (fabric_rise_edge)
+  );
+
+  // result
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, phase %s, %0.1f ns)", reason, test_name, phase, $realtime);
+    end
+  endfunction
+
+  always @(posedge failed) begin
+    $finish;
+  end
+
+  function automatic void note(string text);
+    if (!failed)
+      $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  always @(posedge slave_failed)
+    fail($sformatf("axi slave: %s", u_slave.fail_message));
+
+  always @(posedge core_window_failed)
+    fail("a core port accepted a transfer while in reset");
+
+  always @(posedge fabric_window_failed)
+    fail("the AHB port was ready while in reset");
+
+  initial begin
+    failed = 1'b0;
+    phase = "start";
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+      watchdog_ns = 2.5e5;
+    #(watchdog_ns);
+    fail("watchdog expired");
+  end
+
+  // random numbers of the sequence and the vertex source
+  int unsigned sequence_random;
+  int unsigned source_random;
+
+  function automatic int unsigned xorshift(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return (limit == 0) ? 0 : xorshift(sequence_random) % limit;
+  endfunction
+
+  // pass-through stage: out equals in one edge later
+  logic [287:0] l2_sampled;
+  logic l2_armed;
+
+  initial begin
+    l2_return_in = '0;
+    l2_armed = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    logic [287:0] next_value;
+    if (l2_armed && l2_return_out !== l2_sampled)
+      fail("l2_return_out is not l2_return_in delayed by one core edge");
+    l2_sampled = l2_return_in;
+    l2_armed = 1'b1;
+    for (int k = 0; k < 9; k++)
+      next_value[32*k +: 32] = xorshift(source_random);
+    l2_return_in <= next_value;
+  end
+
+  // stimulus and expected lists
+  logic [127:0] beats [0:BEAT_SLOTS-1];
+  int beat_total;
+  logic [31:0] expect_words [0:WORD_SLOTS-1];
+  int expect_total;
+  int list_offset [PASS_SLOTS][LISTS];
+  int pass_total;
+  int pass_first_beat [PASS_SLOTS];
+  int pass_last_beat [PASS_SLOTS];
+  logic [31:0] pass_config [PASS_SLOTS][4];
+  int case_first_pass;
+  int case_passes;
+
+  logic [127:0] file_beats [0:BEAT_SLOTS-1];
+  logic [31:0] file_words [0:WORD_SLOTS-1];
+
+  // setup arithmetic of the specification, used to build expected lists for the bench's own passes and
+  // to check the case files
+  // each append is {list, entry}; reference_pass sorts them into lists, keeping draw order
+  longint unsigned reference_appends [$];
+  int unsigned reference_entries [];
+  int reference_start [LISTS];
+  int reference_count [LISTS];
+
+  // vertex source
+  int driver_queue [$];
+  int driver_pass;
+  int driver_index;
+  int driver_hold_at;
+  int presented_index;
+  logic restart_request;
+  int restart_pass;
+  int epoch_counter;
+  int attempt_epoch [PASS_SLOTS];
+  longint attempt_start_cycle [PASS_SLOTS];
+  longint eop_cycle [PASS_SLOTS];
+  longint ready_cycle [PASS_SLOTS];
+  bit pass_checked [PASS_SLOTS];
+  int pass_truncated [PASS_SLOTS];
+  int pass_dropped [PASS_SLOTS];
+  int pass_alternative [PASS_SLOTS];
+  int checked_with [PASS_SLOTS];
+  int waiting_ready_pass;
+  int check_on_next_pass;
+  bit auto_check;
+  longint third_cycle [TRIANGLE_SLOTS];
+  int triangles_accepted;
+  longint beats_accepted;
+
+  initial begin
+    vtx_valid = 1'b0;
+    vtx_data = '0;
+    driver_pass = -1;
+    driver_index = 0;
+    driver_hold_at = -1;
+    presented_index = -1;
+    restart_request = 1'b0;
+    epoch_counter = 0;
+    slave_epoch = 0;
+    waiting_ready_pass = -1;
+    check_on_next_pass = -1;
+    auto_check = 1'b0;
+    triangles_accepted = 0;
+    beats_accepted = 0;
+    for (int p = 0; p < PASS_SLOTS; p++) begin
+      pass_alternative[p] = -1;
+      pass_checked[p] = 1'b0;
+      checked_with[p] = -1;
+      eop_cycle[p] = -1;
+      ready_cycle[p] = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic handshake;
+    logic hold;
+    longint now;
+
+    now = core_cycle + 1;
+    handshake = vtx_valid && vtx_ready;
+    hold = 1'b0;
+    if (handshake) begin
+      int g;
+      int p;
+      g = presented_index;
+      p = driver_pass;
+      beats_accepted++;
+      if (g == pass_first_beat[p]) begin
+        if (check_on_next_pass >= 0 && auto_check)
+          bench.check_pass(check_on_next_pass);
+        check_on_next_pass = -1;
+        epoch_counter++;
+        slave_epoch <= epoch_counter;
+        attempt_epoch[p] = epoch_counter;
+        attempt_start_cycle[p] = now;
+        pass_checked[p] = 1'b0;
+        eop_cycle[p] = -1;
+        ready_cycle[p] = -1;
+        triangles_accepted = 0;
+      end
+      if ((g - pass_first_beat[p]) % 3 == 2) begin
+        if (triangles_accepted < TRIANGLE_SLOTS)
+          third_cycle[triangles_accepted] = now;
+        triangles_accepted++;
+      end
+      if (g == pass_last_beat[p]) begin
+        eop_cycle[p] = now;
+        waiting_ready_pass = p;
+        check_on_next_pass = p;
+        driver_pass = (driver_queue.size() != 0) ? driver_queue.pop_front() : -1;
+        driver_index = (driver_pass >= 0) ? pass_first_beat[driver_pass] : 0;
+      end else begin
+        driver_index = g + 1;
+      end
+    end else if (vtx_valid && !restart_request) begin
+      hold = 1'b1;
+    end
+
+    if (restart_request) begin
+      restart_request = 1'b0;
+      driver_queue.delete();
+      driver_pass = restart_pass;
+      driver_index = (restart_pass >= 0) ? pass_first_beat[restart_pass] : 0;
+      check_on_next_pass = -1;
+      waiting_ready_pass = -1;
+    end
+
+    if (!hold) begin
+      logic present;
+      present = driver_pass >= 0 && driver_index != driver_hold_at
+                && (xorshift(source_random) % 100) >= gap_percent;
+      vtx_valid <= present;
+      presented_index = present ? driver_index : -1;
+      if (present)
+        vtx_data <= beats[driver_index];
+      else
+        vtx_data <= {xorshift(source_random), xorshift(source_random), xorshift(source_random),
+                     xorshift(source_random)};
+    end
+  end
+
+  // after an end of pass, vtx_ready may only rise once every write of the pass has its response
+  always @(negedge core_clk) begin
+    if (waiting_ready_pass >= 0 && vtx_ready && core_rst_n) begin
+      if (u_slave.outstanding != 0)
+        fail($sformatf("vtx_ready rose after the end of pass %0d with %0d writes outstanding (%0d addresses, %0d data, %0d responses)",
+                       waiting_ready_pass, u_slave.outstanding, u_slave.aw_count, u_slave.w_count, u_slave.b_count));
+      ready_cycle[waiting_ready_pass] = core_cycle + 1;
+      waiting_ready_pass = -1;
+    end
+  end
+
+  int unsigned chunk_owner [int unsigned];
+
+  int expected_passes;
+  int expected_truncated;
+  longint expected_dropped;
+
+  // ahb bus: this slave drives hready only in its own data phase
+  logic our_data_phase;
+  logic error_first_cycle;
+
+  initial begin
+    our_data_phase = 1'b0;
+    error_first_cycle = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+  end
+
+  assign ahb_hready = our_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fabric_clk) begin
+    if (our_data_phase && ahb_hready && ahb_hresp && !error_first_cycle)
+      fail("ERROR response without its first cycle");
+    error_first_cycle <= our_data_phase && !ahb_hready && ahb_hresp;
+    if (ahb_hready)
+      our_data_phase <= ahb_hsel && ahb_htrans[1];
+  end
+
+  // rising edges of irq
+  int irq_rises;
+  logic irq_previous;
+
+  initial begin
+    irq_rises = 0;
+    irq_previous = 1'b0;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (irq && !irq_previous)
+      irq_rises++;
+    irq_previous = irq;
+  end
+
+  // bus error and stray counts at the last status clear
+  int cleared_b_errors;
+  int cleared_strays;
+  int cleared_truncated;
+
+  // workload windows in beats of the case, as listed in the case folder's description
+  int triangle_window_first;
+  int triangle_window_last;
+  int append_window_first;
+  int append_window_last;
+
+  // line fills seen on the bus: per list, the first and last fill in the window and the primitive that filled it
+  bit measuring;
+  int window_primitive_low;
+  int window_primitive_high;
+  logic [31:0] measure_list_base;
+  int unsigned measured_chunk_list [int unsigned];
+  longint fill_first_cycle [LISTS];
+  longint fill_last_cycle [LISTS];
+  int fill_first_primitive [LISTS];
+  int fill_last_primitive [LISTS];
+
+  initial measuring = 1'b0;
+
+  always @(posedge core_clk)
+    if (measuring && write_event)
+      observe_write(write_address, write_data, write_strobe, core_cycle + 1);
+
+  // the first link written in a pass of the bench's small stream
+  bit link_seen;
+  logic [31:0] link_address;
+  logic [31:0] link_value;
+  logic [31:0] link_entry;
+
+  initial link_seen = 1'b1;
+
+  always @(posedge core_clk)
+    if (!link_seen && write_event && write_address[6:5] == 2'd3 && write_strobe[31:28] == 4'hF) begin
+      link_seen = 1'b1;
+      link_address = write_address;
+      link_value = write_data[255:224];
+      link_entry = write_data[31:0];
+    end
+
+  function automatic void observe_write(logic [31:0] address, logic [255:0] data, logic [31:0] strobe, longint now);
+    logic [31:0] chunk;
+    int list;
+    int last_slot;
+    bit terminator;
+    chunk = {address[31:7], 7'd0};
+    if (chunk >= measure_list_base && chunk < measure_list_base + 32'(128 * LISTS))
+      list = int'((chunk - measure_list_base) >> 7);
+    else if (measured_chunk_list.exists(chunk))
+      list = int'(measured_chunk_list[chunk]);
+    else
+      list = -1;
+    last_slot = -1;
+    terminator = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value;
+      if (strobe[4 * k +: 4] == 4'h0)
+        continue;
+      value = data[32 * k +: 32];
+      if (address[6:5] == 2'd3 && k == 7) begin
+        if (value != TERMINATOR && list >= 0)
+          measured_chunk_list[value] = list;
+        continue;
+      end
+      if (value == TERMINATOR)
+        terminator = 1'b1;
+      else
+        last_slot = k;
+    end
+    if (list < 0 || terminator || last_slot < 0 || strobe[31:28] == 4'h0)
+      return;
+    if (int'(data[32 * last_slot +: 24]) < window_primitive_low || int'(data[32 * last_slot +: 24]) > window_primitive_high)
+      return;
+    if (fill_first_cycle[list] < 0) begin
+      fill_first_cycle[list] = now;
+      fill_first_primitive[list] = int'(data[32 * last_slot +: 24]);
+    end else begin
+      fill_last_cycle[list] = now;
+      fill_last_primitive[list] = int'(data[32 * last_slot +: 24]);
+    end
+  endfunction
+
+  int small_first_beat;
+  int small_last_beat;
+
+  // ahb accesses across a fabric reset
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    longint accept_edge;
+    bit error;
+    logic [31:0] read_data;
+  } access_record;
+
+  access_record accesses [$];
+
+  class Bench;
+
+    function bit file_exists(string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        return 0;
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    function int add_pass(int first_beat, int last_beat, logic [31:0] list_base, logic [31:0] pool_base,
+                                    logic [31:0] pool_limit, logic [31:0] near_distance);
+      int p;
+      p = pass_total;
+      if (p >= PASS_SLOTS)
+        fail("too many passes");
+      pass_total++;
+      pass_first_beat[p] = first_beat;
+      pass_last_beat[p] = last_beat;
+      pass_config[p][0] = list_base;
+      pass_config[p][1] = pool_base;
+      pass_config[p][2] = pool_limit;
+      pass_config[p][3] = near_distance;
+      return p;
+    endfunction
+
+    function void load_case(string name);
+      string prefix;
+      int count;
+      int first;
+      int passes_in_file;
+      int offset;
+      int start;
+      prefix = {"tests/cases/", name};
+      if (!file_exists({prefix, ".vtx"}) || !file_exists({prefix, ".cfg"}) || !file_exists({prefix, ".exp"})) begin
+        fail($sformatf("case %s is missing in tests/cases", name));
+        return;
+      end
+
+      $readmemh({prefix, ".vtx"}, file_beats);
+      count = int'(file_beats[0]);
+      if (count <= 0 || count % 3 != 0 || beat_total + count > BEAT_SLOTS) begin
+        fail($sformatf("case %s: bad beat count %0d", name, count));
+        return;
+      end
+      start = beat_total;
+      for (int i = 0; i < count; i++)
+        beats[start + i] = file_beats[i + 1];
+      beat_total += count;
+
+      $readmemh({prefix, ".exp"}, file_words);
+      passes_in_file = int'(file_words[0]);
+      offset = 1;
+      case_first_pass = pass_total;
+      case_passes = passes_in_file;
+      first = start;
+      for (int p = 0; p < passes_in_file; p++) begin
+        int last;
+        int q;
+        last = -1;
+        for (int t = first; t + 2 < start + count; t += 3)
+          if (beats[t + 2][120]) begin
+            last = t + 2;
+            break;
+          end
+        if (last < 0)
+          fail($sformatf("case %s: pass %0d has no end of pass", name, p));
+        q = add_pass(first, last, 0, 0, 0, 0);
+        for (int n = 0; n < LISTS; n++) begin
+          list_offset[q][n] = expect_total + offset;
+          offset += 1 + int'(file_words[offset]);
+          if (offset >= WORD_SLOTS)
+            fail($sformatf("case %s: expected lists too long", name));
+        end
+        first = last + 1;
+      end
+      for (int i = 0; i < offset; i++)
+        expect_words[expect_total + i] = file_words[i];
+      expect_total += offset;
+
+      $readmemh({prefix, ".cfg"}, file_words);
+      for (int p = 0; p < passes_in_file; p++)
+        for (int k = 0; k < 4; k++)
+          pass_config[case_first_pass + p][k] = file_words[4 * p + k];
+
+      for (int p = 0; p < passes_in_file && !failed; p++)
+        cross_check(case_first_pass + p);
+      note($sformatf("case %s: %0d beats, %0d passes", name, count, passes_in_file));
+    endfunction
+
+    function logic [31:0] flushed(logic [31:0] value);
+      return (value[30:23] == 8'd0) ? 32'd0 : value;
+    endfunction
+
+    function longint order_key(logic [31:0] value);
+      return value[31] ? -longint'(value[30:0]) : longint'(value[30:0]);
+    endfunction
+
+    function logic [31:0] negated(logic [31:0] value);
+      return (value == 32'd0) ? 32'd0 : {~value[31], value[30:0]};
+    endfunction
+
+    function longint seed_entry(int i);
+      return (2 * 524288 + (257 + 2 * i)) / (2 * (257 + 2 * i));
+    endfunction
+
+    function longint reciprocal(logic [31:0] magnitude);
+      longint s;
+      longint m;
+      longint p;
+      longint e1;
+      longint r;
+      s = seed_entry(int'(magnitude[22:16]));
+      m = longint'({1'b1, magnitude[22:8]});
+      p = m * s;
+      e1 = (longint'(1) << 27) - p;
+      r = s * (e1 >> 11);
+      r = r >> 15;
+      return (r > 2048) ? 2048 : r;
+    endfunction
+
+    function longint projection(logic [31:0] numerator, logic [31:0] major);
+      longint product;
+      int k;
+      if (numerator == 32'd0)
+        return 0;
+      product = longint'({1'b1, numerator[22:12]}) * reciprocal(major);
+      k = int'(numerator[30:23]) - int'(major[30:23]) - 10;
+      if (k >= 0)
+        return 16383;
+      if (-k >= 24)
+        return 0;
+      product = product >> (-k);
+      return (product > 16383) ? 16383 : product;
+    endfunction
+
+    function int tile_coordinate(logic [31:0] source, bit source_negated, logic [31:0] major);
+      longint u;
+      longint c;
+      u = projection(source, major);
+      c = (source[31] ^ source_negated) ? -u : u;
+      c = (c + 4096) >>> 9;
+      if (c < 0)
+        return 0;
+      if (c > 15)
+        return 15;
+      return int'(c);
+    endfunction
+
+    // face table: u and v source axis and negation
+    function int u_axis(int face);
+      return (face < 2) ? 2 : 0;
+    endfunction
+
+    function bit u_negated(int face);
+      return face == 0 || face == 5;
+    endfunction
+
+    function int v_axis(int face);
+      return (face == 2 || face == 3) ? 2 : 1;
+    endfunction
+
+    function bit v_negated(int face);
+      return face != 2;
+    endfunction
+
+    function void reference_triangle(logic [127:0] beat0, logic [127:0] beat1, logic [127:0] beat2,
+                                               logic [31:0] near_distance);
+      logic [31:0] vertex [3][3];
+      logic [127:0] raw [3];
+      logic [23:0] primitive_index;
+      raw[0] = beat0;
+      raw[1] = beat1;
+      raw[2] = beat2;
+      for (int j = 0; j < 3; j++)
+        for (int axis = 0; axis < 3; axis++) begin
+          logic [31:0] value;
+          value = raw[j][32 * axis +: 32];
+          if (value[30:23] == 8'hFF)
+            return;
+          vertex[j][axis] = flushed(value);
+        end
+      primitive_index = beat2[119:96];
+
+      for (int face = 0; face < 6; face++) begin
+        int major;
+        int side_b;
+        int side_c;
+        bit all_behind;
+        bit any_behind;
+        bit outside [4];
+        int x0;
+        int x1;
+        int y0;
+        int y1;
+        major = face / 2;
+        side_b = (major == 0) ? 1 : 0;
+        side_c = (major == 2) ? 1 : 2;
+        all_behind = 1'b1;
+        any_behind = 1'b0;
+        for (int j = 0; j < 4; j++)
+          outside[j] = 1'b1;
+        for (int j = 0; j < 3; j++) begin
+          logic [31:0] d;
+          logic [31:0] b;
+          logic [31:0] c;
+          bit behind;
+          d = (face % 2 == 1) ? negated(vertex[j][major]) : vertex[j][major];
+          behind = d[31] || d == 32'd0 || d[30:0] <= near_distance[30:0];
+          all_behind &= behind;
+          any_behind |= behind;
+          b = vertex[j][side_b];
+          c = vertex[j][side_c];
+          outside[0] &= order_key(b) > order_key(d);
+          outside[1] &= order_key(negated(b)) > order_key(d);
+          outside[2] &= order_key(c) > order_key(d);
+          outside[3] &= order_key(negated(c)) > order_key(d);
+        end
+        if (all_behind || outside[0] || outside[1] || outside[2] || outside[3])
+          continue;
+        if (any_behind) begin
+          x0 = 0;
+          x1 = 15;
+          y0 = 0;
+          y1 = 15;
+        end else begin
+          x0 = 15;
+          x1 = 0;
+          y0 = 15;
+          y1 = 0;
+          for (int j = 0; j < 3; j++) begin
+            int column;
+            int row;
+            column = tile_coordinate(vertex[j][u_axis(face)], u_negated(face), vertex[j][major]);
+            row = tile_coordinate(vertex[j][v_axis(face)], v_negated(face), vertex[j][major]);
+            if (column < x0) x0 = column;
+            if (column > x1) x1 = column;
+            if (row < y0) y0 = row;
+            if (row > y1) y1 = row;
+          end
+        end
+        for (int row = y0; row <= y1; row++)
+          for (int column = x0; column <= x1; column++)
+            reference_appends.push_back({32'(face * 256 + row * 16 + column), 7'd0, any_behind, primitive_index});
+      end
+    endfunction
+
+    function void reference_pass(int p);
+      int next [LISTS];
+      int total;
+      reference_appends.delete();
+      for (int t = pass_first_beat[p]; t + 2 <= pass_last_beat[p]; t += 3)
+        reference_triangle(beats[t], beats[t + 1], beats[t + 2], pass_config[p][3]);
+      for (int n = 0; n < LISTS; n++)
+        reference_count[n] = 0;
+      foreach (reference_appends[i])
+        reference_count[int'(reference_appends[i][63:32])]++;
+      total = 0;
+      for (int n = 0; n < LISTS; n++) begin
+        reference_start[n] = total;
+        next[n] = total;
+        total += reference_count[n];
+      end
+      reference_entries = new[total];
+      foreach (reference_appends[i]) begin
+        int n;
+        n = int'(reference_appends[i][63:32]);
+        reference_entries[next[n]] = reference_appends[i][31:0];
+        next[n]++;
+      end
+    endfunction
+
+    // the case files come from the reference model; both must follow the same arithmetic
+    function void cross_check(int p);
+      reference_pass(p);
+      for (int n = 0; n < LISTS; n++) begin
+        int offset;
+        int count;
+        offset = list_offset[p][n];
+        count = int'(expect_words[offset]);
+        if (count != reference_count[n]) begin
+          fail($sformatf("case pass %0d list %0d: file has %0d entries, setup arithmetic gives %0d", p, n, count,
+                         reference_count[n]));
+          return;
+        end
+        for (int i = 0; i < count; i++)
+          if (expect_words[offset + 1 + i] != reference_entries[reference_start[n] + i]) begin
+            fail($sformatf("case pass %0d list %0d entry %0d: file 0x%08h, setup arithmetic 0x%08h", p, n, i,
+                           expect_words[offset + 1 + i], reference_entries[reference_start[n] + i]));
+            return;
+          end
+      end
+    endfunction
+
+    // a pass of the bench's own: expected lists from the setup arithmetic
+    function int own_pass(int first_beat, int last_beat, logic [31:0] list_base, logic [31:0] pool_base,
+                                    logic [31:0] pool_limit, logic [31:0] near_distance);
+      int p;
+      p = add_pass(first_beat, last_beat, list_base, pool_base, pool_limit, near_distance);
+      reference_pass(p);
+      for (int n = 0; n < LISTS; n++) begin
+        if (expect_total + 1 + reference_count[n] >= WORD_SLOTS) begin
+          fail("expected lists too long");
+          return p;
+        end
+        list_offset[p][n] = expect_total;
+        expect_words[expect_total] = reference_count[n];
+        for (int i = 0; i < reference_count[n]; i++)
+          expect_words[expect_total + 1 + i] = reference_entries[reference_start[n] + i];
+        expect_total += 1 + reference_count[n];
+      end
+      return p;
+    endfunction
+
+    // double to single precision, nearest even; the bench's own values are all normal
+    function logic [31:0] float_bits(real value);
+      logic [63:0] double_bits;
+      logic [24:0] mantissa;
+      int exponent;
+      if (value == 0.0)
+        return 32'd0;
+      double_bits = $realtobits(value);
+      exponent = int'(double_bits[62:52]) - 1023 + 127;
+      mantissa = {2'b01, double_bits[51:29]};
+      if (double_bits[28] && (double_bits[27:0] != 0 || mantissa[0]))
+        mantissa = mantissa + 25'd1;
+      if (mantissa[24]) begin
+        mantissa = mantissa >> 1;
+        exponent++;
+      end
+      return {double_bits[63], exponent[7:0], mantissa[22:0]};
+    endfunction
+
+    function logic [127:0] make_beat(real x, real y, real z, int primitive_index, bit last);
+      return {7'd0, last, primitive_index[23:0], float_bits(z), float_bits(y), float_bits(x)};
+    endfunction
+
+    function int append_beat(logic [127:0] beat);
+      if (beat_total >= BEAT_SLOTS)
+        fail("too many beats");
+      beats[beat_total] = beat;
+      beat_total++;
+      return beat_total - 1;
+    endfunction
+
+    // start streaming passes; called between core edges
+    task stream(input int passes [$]);
+      @(negedge core_clk);
+      foreach (passes[i]) begin
+        driver_queue.push_back(passes[i]);
+        eop_cycle[passes[i]] = -1;
+        ready_cycle[passes[i]] = -1;
+        pass_checked[passes[i]] = 1'b0;
+      end
+      if (driver_pass < 0 && driver_queue.size() != 0) begin
+        driver_pass = driver_queue.pop_front();
+        driver_index = pass_first_beat[driver_pass];
+      end
+    endtask
+
+    task stream_one(input int p);
+      int passes [$];
+      passes.push_back(p);
+      stream(passes);
+    endtask
+
+    task restart_source(input int p);
+      @(negedge core_clk);
+      restart_pass = p;
+      restart_request = 1'b1;
+      eop_cycle[p] = -1;
+      ready_cycle[p] = -1;
+      pass_checked[p] = 1'b0;
+    endtask
+
+    task wait_beats(input longint count);
+      longint target;
+      target = beats_accepted + count;
+      while (beats_accepted < target)
+        @(negedge core_clk);
+    endtask
+
+    task wait_end_of_pass(input int p);
+      while (eop_cycle[p] < 0)
+        @(negedge core_clk);
+    endtask
+
+    task wait_core_cycles(input int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    task wait_fabric_cycles(input int count);
+      repeat (count) @(negedge fabric_clk);
+    endtask
+
+    // list walk: every list from its first chunk, entry by entry, against the expected list
+    function bit walk_lists(int p, int expect_pass, int epoch, output int truncated, output int dropped,
+                                      output string why);
+      logic [31:0] list_base;
+      logic [31:0] pool_base;
+      logic [31:0] pool_limit;
+      longint visited;
+      longint written_words;
+      longint eop;
+      longint ready;
+      list_base = pass_config[expect_pass][0];
+      pool_base = pass_config[expect_pass][1];
+      pool_limit = pass_config[expect_pass][2];
+      eop = eop_cycle[p];
+      ready = (ready_cycle[p] >= 0) ? ready_cycle[p] : core_cycle + 1;
+      truncated = 0;
+      dropped = 0;
+      visited = 0;
+      chunk_owner.delete();
+      for (int n = 0; n < LISTS; n++) begin
+        int offset;
+        int count;
+        int held;
+        int slot;
+        int chunks;
+        logic [31:0] chunk;
+        offset = list_offset[expect_pass][n];
+        count = int'(expect_words[offset]);
+        chunk = list_base + 32'(128 * n);
+        held = 0;
+        slot = 0;
+        chunks = 0;
+        forever begin
+          logic [31:0] address;
+          logic [31:0] value;
+          longint written;
+          address = chunk + 32'(4 * slot);
+          if (!u_slave.read_word(address, epoch, value, written)) begin
+            why = $sformatf("list %0d: word 0x%08h (entry %0d of %0d expected) not written in this pass", n, address,
+                            held, count);
+            return 0;
+          end
+          visited++;
+          if (slot == 31) begin
+            longint link;
+            if (value == TERMINATOR) begin
+              truncated++;
+              dropped += count - held;
+              break;
+            end
+            link = longint'(value);
+            if (value[6:0] != 7'd0 || link < longint'(pool_base) || link + 128 > longint'(pool_limit)) begin
+              why = $sformatf("list %0d: link 0x%08h outside the pool 0x%08h..0x%08h", n, value, pool_base, pool_limit);
+              return 0;
+            end
+            if (chunk_owner.exists(value)) begin
+              why = $sformatf("list %0d: chunk 0x%08h already linked by list %0d", n, value, chunk_owner[value]);
+              return 0;
+            end
+            chunk_owner[value] = n;
+            chunk = value;
+            slot = 0;
+            chunks++;
+            continue;
+          end
+          if (value == TERMINATOR) begin
+            if (held != count) begin
+              why = $sformatf("list %0d: terminator after %0d entries, %0d expected", n, held, count);
+              return 0;
+            end
+            if (eop >= 0 && (written <= eop || written > ready)) begin
+              why = $sformatf("list %0d: terminator written at cycle %0d, end of pass accepted at %0d, vtx_ready at %0d",
+                              n, written, eop, ready);
+              return 0;
+            end
+            break;
+          end
+          if (held >= count) begin
+            why = $sformatf("list %0d: entry %0d 0x%08h beyond the %0d expected", n, held, value, count);
+            return 0;
+          end
+          if (value != expect_words[offset + 1 + held]) begin
+            why = $sformatf("list %0d entry %0d at 0x%08h: 0x%08h, expected 0x%08h", n, held, address, value,
+                            expect_words[offset + 1 + held]);
+            return 0;
+          end
+          held++;
+          slot++;
+        end
+      end
+      written_words = longint'(u_slave.words_in_epoch(epoch));
+      if (written_words != visited) begin
+        why = $sformatf("%0d words written in the pass, %0d of them in the lists", written_words, visited);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    function void check_pass(int p);
+      int truncated;
+      int dropped;
+      string why;
+      int expect_pass;
+      if (pass_checked[p])
+        return;
+      pass_checked[p] = 1'b1;
+      expect_pass = p;
+      if (!walk_lists(p, p, attempt_epoch[p], truncated, dropped, why)) begin
+        string first_why;
+        first_why = why;
+        if (pass_alternative[p] < 0)
+          fail($sformatf("pass %0d: %s", p, why));
+        expect_pass = pass_alternative[p];
+        if (!walk_lists(p, expect_pass, attempt_epoch[p], truncated, dropped, why))
+          fail($sformatf("pass %0d matches neither configuration: %s / %s", p, first_why, why));
+      end
+      checked_with[p] = expect_pass;
+      pass_truncated[p] = truncated;
+      pass_dropped[p] = dropped;
+      expected_passes++;
+      expected_truncated += truncated;
+      expected_dropped += longint'(dropped);
+      note($sformatf("pass %0d checked (configuration of pass %0d): %0d truncated lists, %0d dropped entries, %0d cycles",
+                     p, expect_pass, truncated, dropped, ready_cycle[p] - attempt_start_cycle[p]));
+    endfunction
+
+    task ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [2:0] size, input bit start_now, output logic [31:0] read_data,
+                                output bit error, output longint accept_edge, output int wait_cycles);
+      if (!start_now)
+        @(negedge fabric_clk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+      while (!ahb_hready)
+        @(negedge fabric_clk);
+      accept_edge = fabric_edges + 1;
+      @(negedge fabric_clk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_haddr = 12'(xorshift(sequence_random));
+      ahb_hwdata = data;
+      wait_cycles = 0;
+      while (!ahb_hready) begin
+        wait_cycles++;
+        @(negedge fabric_clk);
+      end
+      read_data = ahb_hrdata;
+      error = ahb_hresp;
+      if (!error && wait_cycles != 0 && fabric_rst_n && accept_edge > fabric_rise_edge + 6)
+        fail($sformatf("AHB access to 0x%03h took %0d wait states", address, wait_cycles));
+    endtask
+
+    task ahb_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit error;
+      longint accept_edge;
+      int wait_cycles;
+      ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused, error, accept_edge, wait_cycles);
+      if (error)
+        fail($sformatf("AHB write of 0x%08h to 0x%03h got ERROR", data, address));
+    endtask
+
+    task ahb_read(input logic [11:0] address, output logic [31:0] data);
+      bit error;
+      longint accept_edge;
+      int wait_cycles;
+      ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b0, data, error, accept_edge, wait_cycles);
+      if (error)
+        fail($sformatf("AHB read of 0x%03h got ERROR", address));
+    endtask
+
+    task ahb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+      logic [31:0] data;
+      ahb_read(address, data);
+      if (data !== value)
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+    endtask
+
+    // software sequences
+    task wait_configuration(input string what);
+      logic [31:0] status;
+      for (int i = 0; i < 400; i++) begin
+        ahb_read(REG_STATUS, status);
+        if (!status[CONFIG_PENDING] && status[CORE_READY])
+          return;
+        wait_fabric_cycles(4);
+      end
+      fail($sformatf("%s: CONFIG_PENDING or CORE_READY stuck (STATUS 0x%08h)", what, status));
+    endtask
+
+    task write_configuration(input int p);
+      ahb_write(REG_LIST_BASE, pass_config[p][0]);
+      ahb_write(REG_POOL_BASE, pass_config[p][1]);
+      ahb_write(REG_POOL_LIMIT, pass_config[p][2]);
+      ahb_write(REG_NEAR, pass_config[p][3]);
+    endtask
+
+    task program_pass(input int p);
+      write_configuration(p);
+      ahb_write(REG_COMMIT, 32'd1);
+      wait_configuration($sformatf("configuration of pass %0d", p));
+    endtask
+
+    task wait_irq(input int fabric_cycles, input string what);
+      for (int i = 0; i < fabric_cycles; i++) begin
+        @(negedge fabric_clk);
+        if (irq)
+          return;
+      end
+      fail($sformatf("%s: no irq within %0d fabric cycles", what, fabric_cycles));
+    endtask
+
+    task wait_status_bit(input int bit_index, input int fabric_cycles, input string what);
+      logic [31:0] status;
+      for (int i = 0; i < fabric_cycles; i += 8) begin
+        ahb_read(REG_STATUS, status);
+        if (status[bit_index])
+          return;
+        wait_fabric_cycles(6);
+      end
+      fail($sformatf("%s: STATUS bit %0d not set", what, bit_index));
+    endtask
+
+    task clear_status();
+      logic [31:0] status;
+      @(negedge core_clk);
+      cleared_b_errors = u_slave.b_error_count;
+      cleared_strays = u_slave.stray_count;
+      cleared_truncated = expected_truncated;
+      ahb_write(REG_STATUS, 32'h0000_000F);
+      wait_fabric_cycles(2);
+      if (irq)
+        fail("irq still high after the status bits were cleared");
+      ahb_read(REG_STATUS, status);
+      if (status[3:0] != 4'd0)
+        fail($sformatf("STATUS 0x%08h after clearing", status));
+    endtask
+
+    task check_counters(input string what);
+      logic [31:0] value;
+      @(negedge core_clk);
+      ahb_expect(REG_PASS_COUNT, 32'(expected_passes & 16'hFFFF), {what, ", PASS_COUNT"});
+      ahb_expect(REG_TRUNCATED, 32'(expected_truncated & 16'hFFFF), {what, ", TRUNCATED_LISTS"});
+      ahb_expect(REG_DROPPED, 32'(expected_dropped), {what, ", DROPPED_ENTRIES"});
+      ahb_expect(REG_BUS_ERROR_COUNT, 32'(u_slave.b_error_count & 16'hFFFF), {what, ", BUS_ERROR_COUNT"});
+      ahb_expect(REG_BUS_ERROR_ADDR, u_slave.first_error_address, {what, ", BUS_ERROR_ADDR"});
+      ahb_expect(REG_STRAY_COUNT, 32'(u_slave.stray_count & 16'hFFFF), {what, ", STRAY_RESPONSE_COUNT"});
+    endtask
+
+    // the status bits that the pass just completed must have set
+    task check_pass_status(input int p);
+      logic [31:0] status;
+      logic [3:0] expected;
+      @(negedge core_clk);
+      expected[PASS_DONE] = 1'b1;
+      expected[POOL_EXHAUSTED] = expected_truncated != cleared_truncated;
+      expected[BUS_ERROR] = u_slave.b_error_count != cleared_b_errors;
+      expected[STRAY_RESPONSE] = u_slave.stray_count != cleared_strays;
+      ahb_read(REG_STATUS, status);
+      if (status[3:0] != expected)
+        fail($sformatf("pass %0d: STATUS 0x%08h, expected bits 0b%04b", p, status, expected));
+    endtask
+
+    // completion as seen at the vertex port: vtx_ready rises again after the end of pass
+    task wait_completion(input int p, input int core_cycles);
+      for (int i = 0; i < core_cycles; i++) begin
+        if (ready_cycle[p] >= 0)
+          return;
+        @(negedge core_clk);
+      end
+      fail($sformatf("pass %0d not complete within %0d core cycles", p, core_cycles));
+    endtask
+
+    task finish_pass(input int p);
+      wait_completion(p, 100000);
+      wait_irq(2000, $sformatf("pass %0d", p));
+      @(negedge core_clk);
+      check_pass(p);
+      check_pass_status(p);
+      check_counters($sformatf("after pass %0d", p));
+      clear_status();
+    endtask
+
+    task run_pass(input int p);
+      phase = $sformatf("pass %0d", p);
+      program_pass(p);
+      stream_one(p);
+      finish_pass(p);
+    endtask
+
+    // resets
+    task forget_core_state();
+      expected_passes = 0;
+      expected_truncated = 0;
+      expected_dropped = 0;
+      cleared_b_errors = 0;
+      cleared_strays = 0;
+      cleared_truncated = 0;
+    endtask
+
+    task core_reset_pulse(input real fraction, input int restart_pass_index);
+      @(posedge core_clk);
+      #(core_period_ns * fraction);
+      core_reset_now(restart_pass_index);
+    endtask
+
+    // reset low for exactly 32 core edges from now
+    task core_reset_now(input int restart_pass_index);
+      realtime start;
+      start = $realtime;
+      core_rst_n = 1'b0;
+      forget_core_state();
+      wait_core_cycles(4);
+      if (restart_pass_index >= 0)
+        restart_source(restart_pass_index);
+      else
+        stop_source();
+      #(start + 32.0 * core_period_ns - $realtime);
+      core_rst_n = 1'b1;
+    endtask
+
+    task fabric_reset_now();
+      realtime start;
+      start = $realtime;
+      fabric_rst_n = 1'b0;
+      #(start + 16.0 * 2.5 - $realtime);
+      fabric_rst_n = 1'b1;
+    endtask
+
+    task stop_source();
+      @(negedge core_clk);
+      restart_pass = -1;
+      restart_request = 1'b1;
+    endtask
+
+    task bring_up();
+      logic [31:0] value;
+      phase = "bring-up";
+      core_rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      forget_core_state();
+      #(40.0 * core_period_ns + 0.3);
+      core_rst_n = 1'b1;
+      #(20.0 * 2.5 - 40.0 * core_period_ns + 0.7);
+      fabric_rst_n = 1'b1;
+      wait_fabric_cycles(6);
+      ahb_expect(REG_ID, ID_VALUE, "ID");
+      ahb_write(REG_CONTROL, 32'd1);
+    endtask
+
+    // tests
+    task test_case_passes();
+      int first;
+      load_case(case_name);
+      bring_up();
+      if (!$value$plusargs("first_pass=%d", first))
+        first = 0;
+      for (int p = case_first_pass + first; p < case_first_pass + case_passes; p++)
+        run_pass(p);
+    endtask
+
+    // the bench's own passes only check addresses and contents, so they run without backpressure
+    int saved_waits [3];
+
+    function void no_waits();
+      saved_waits[0] = aw_wait_max;
+      saved_waits[1] = w_wait_max;
+      saved_waits[2] = b_wait_max;
+      aw_wait_max = 0;
+      w_wait_max = 0;
+      b_wait_max = 0;
+    endfunction
+
+    function void restore_waits();
+      aw_wait_max = saved_waits[0];
+      w_wait_max = saved_waits[1];
+      b_wait_max = saved_waits[2];
+    endfunction
+
+    task test_exhaust();
+      int base;
+      logic [31:0] value;
+      load_case(case_name);
+      bring_up();
+      base = case_first_pass;
+      run_pass(base);
+
+      // bus errors on two writes of the second pass
+      phase = "bus errors";
+      program_pass(base + 1);
+      @(negedge core_clk);
+      error_write_1 = u_slave.write_count + 3;
+      error_write_2 = u_slave.write_count + 40;
+      stream_one(base + 1);
+      finish_pass(base + 1);
+      if (u_slave.b_error_count != 2)
+        fail($sformatf("%0d error responses sent, 2 planned", u_slave.b_error_count));
+
+      // a response with no write outstanding
+      phase = "stray response";
+      @(negedge core_clk);
+      stray_request = ~stray_request;
+      wait_status_bit(STRAY_RESPONSE, 2000, "stray response");
+      check_counters("after the stray response");
+      ahb_read(REG_STATUS, value);
+      if (value[3:0] != 4'b1000)
+        fail($sformatf("stray response: STATUS 0x%08h", value));
+      clear_status();
+
+      run_pass(base + 2);
+    endtask
+
+    // Each list of a workload face takes one entry from every rectangle of the append window, so the cycles
+    // between two line fills of one list cover exactly the face's appends of the rectangles in between. The sum
+    // of those spans over all lists, divided by the sum of those appends, is the time per entry of a busy face,
+    // and the fixed latency from append to bus cancels.
+    task test_workload();
+      int p;
+      longint span;
+      longint appends;
+      real triangle_interval;
+      real append_interval;
+      int face_entries [int];
+      load_case(case_name);
+      bring_up();
+      p = case_first_pass;
+      if (!$value$plusargs("triangle_first=%d", triangle_window_first))
+        triangle_window_first = 360;
+      if (!$value$plusargs("triangle_last=%d", triangle_window_last))
+        triangle_window_last = 791;
+      if (!$value$plusargs("append_first=%d", append_window_first))
+        append_window_first = 792;
+      if (!$value$plusargs("append_last=%d", append_window_last))
+        append_window_last = 1223;
+      if (append_window_last > pass_last_beat[p] - pass_first_beat[p])
+        fail("workload windows lie outside the case");
+
+      window_primitive_low = int'(beats[pass_first_beat[p] + append_window_first + 2][119:96]);
+      window_primitive_high = int'(beats[pass_first_beat[p] + append_window_last][119:96]);
+      measure_list_base = pass_config[p][0];
+      for (int n = 0; n < LISTS; n++) begin
+        fill_first_cycle[n] = -1;
+        fill_last_cycle[n] = -1;
+      end
+      measuring = 1'b1;
+      run_pass(p);
+      measuring = 1'b0;
+
+      triangle_interval = real'(third_cycle[(triangle_window_last - 2) / 3] - third_cycle[triangle_window_first / 3])
+                          / real'((triangle_window_last - 2) / 3 - triangle_window_first / 3);
+
+      for (int n = 0; n < LISTS; n++) begin
+        int offset;
+        offset = list_offset[p][n];
+        for (int i = 0; i < int'(expect_words[offset]); i++) begin
+          int key;
+          key = (n / 256) * 32'h100_0000 + int'(expect_words[offset + 1 + i][23:0]);
+          face_entries[key] = face_entries.exists(key) ? face_entries[key] + 1 : 1;
+        end
+      end
+      span = 0;
+      appends = 0;
+      for (int n = 0; n < LISTS; n++) begin
+        if (fill_first_cycle[n] < 0 || fill_last_cycle[n] < 0)
+          continue;
+        span += fill_last_cycle[n] - fill_first_cycle[n];
+        for (int key = (n / 256) * 32'h100_0000 + fill_first_primitive[n] + 1;
+             key <= (n / 256) * 32'h100_0000 + fill_last_primitive[n]; key++)
+          if (face_entries.exists(key))
+            appends += longint'(face_entries[key]);
+      end
+      if (appends < 1000)
+        fail($sformatf("append window gave only %0d appends between line fills", appends));
+      append_interval = real'(span) / real'(appends);
+      $display("FIGURE triangle_interval_cycles %0.3f", triangle_interval);
+      $display("FIGURE append_interval_cycles %0.3f", append_interval);
+      $display("FIGURE flush_cycles %0d", ready_cycle[p] - eop_cycle[p]);
+    endtask
+
+    // The bench's own short pass: 44 triangles on +X tile 119, the first four at x = 3 and the rest at x = 5.
+    // Configuration A (near 1) takes all of them and links one pool chunk. Configuration B (near 4) rejects the
+    // first four and has no pool, so the list is truncated. A and B differ in every register, so a mix of the
+    // two passes as neither.
+    task make_small_stream();
+      small_first_beat = beat_total;
+      for (int t = 0; t < 44; t++) begin
+        real x;
+        real y;
+        x = (t < 4) ? 3.0 : 5.0;
+        y = 0.02 + 0.0005 * t;
+        void'(append_beat(make_beat(x, y, 0.03, 0, 1'b0)));
+        void'(append_beat(make_beat(x, y + 0.03, 0.03, 0, 1'b0)));
+        small_last_beat = append_beat(make_beat(x, y, 0.08, 32'h0050_0000 + t, t == 43));
+      end
+    endtask
+
+    function int small_pass_a();
+      return own_pass(small_first_beat, small_last_beat, 32'h0010_0000, 32'h0020_0000, 32'h0020_4000,
+                      32'h3F80_0000);
+    endfunction
+
+    function int small_pass_b();
+      return own_pass(small_first_beat, small_last_beat, 32'h0040_0000, 32'h0050_0000, 32'h0050_0000,
+                      32'h4080_0000);
+    endfunction
+
+    // The first link of the small pass shows every register. Its address gives the list region, its value the
+    // pool, and the first entry of its segment the near distance (triangle 24 for A, 28 for B).
+    task check_first_link(input int p, input string what);
+      logic [31:0] address;
+      logic [31:0] link;
+      logic [31:0] entry;
+      bit is_a;
+      for (int i = 0; i < 4000 && !link_seen; i++)
+        @(negedge core_clk);
+      if (!link_seen)
+        fail({what, ": no link written in the small pass"});
+      is_a = pass_config[p][3] == 32'h3F80_0000;
+      address = pass_config[p][0] + 32'(128 * 119 + 96);
+      link = is_a ? pass_config[p][1] : TERMINATOR;
+      entry = is_a ? 32'h0050_0018 : 32'h0050_001C;
+      if (link_address != address || link_value != link || link_entry != entry)
+        fail($sformatf("%s: first link 0x%08h at 0x%08h after entry 0x%08h, expected 0x%08h at 0x%08h after 0x%08h",
+                       what, link_value, link_address, link_entry, link, address, entry));
+    endtask
+
+    task test_core_reset();
+      int base;
+      int pass_a;
+      int pass_b;
+      logic [31:0] value;
+      load_case(case_name);
+      bring_up();
+      base = case_first_pass;
+
+      // mid-stream, with a beat waiting; the source offers the pass again from the first cycle after reset
+      phase = "core reset mid-stream";
+      program_pass(base);
+      stream_one(base);
+      wait_beats(60);
+      fork
+        core_reset_pulse(0.37, base);
+        begin
+          wait_core_cycles(10);
+          ahb_expect(REG_ID, ID_VALUE, "ID during core reset");
+        end
+      join
+      finish_pass(base);
+
+      // during the end-of-pass flush
+      phase = "core reset in the flush";
+      program_pass(base + 1);
+      stream_one(base + 1);
+      wait_end_of_pass(base + 1);
+      wait_core_cycles(300);
+      core_reset_pulse(0.61, base + 1);
+      finish_pass(base + 1);
+
+      // in every cycle of one write: address and data wait, then the response
+      phase = "core reset across a write";
+      aw_wait_max = 2;
+      w_wait_max = 3;
+      b_wait_max = 3;
+      fixed_waits = 1'b1;
+      program_pass(base);
+      for (int offset = -1; offset <= 9; offset++) begin
+        longint first_awvalid;
+        @(negedge core_clk);
+        first_awvalid = -1;
+        if (offset == -1)
+          stream_one(base);
+        while (first_awvalid < 0) begin
+          @(negedge core_clk);
+          if (axi_awvalid)
+            first_awvalid = core_cycle + 1;
+        end
+        while (core_cycle < first_awvalid + longint'(offset))
+          @(negedge core_clk);
+        #(0.1);
+        core_reset_now(base);
+      end
+      fixed_waits = 1'b0;
+      aw_wait_max = 2;
+      w_wait_max = 2;
+      b_wait_max = 4;
+      finish_pass(base);
+
+      // in every cycle of a configuration transfer: the committed set must arrive whole
+      phase = "core reset across a configuration transfer";
+      make_small_stream();
+      pass_a = small_pass_a();
+      pass_b = small_pass_b();
+      no_waits();
+      for (int offset = 0; offset < 22; offset++) begin
+        program_pass(pass_a);
+        write_configuration(pass_b);
+        ahb_write(REG_COMMIT, 32'd1);
+        wait_core_cycles(offset);
+        #(0.2);
+        core_reset_now(-1);
+        wait_configuration("after a core reset across a configuration transfer");
+        clear_status();
+        @(negedge core_clk);
+        link_seen = 1'b0;
+        stream_one(pass_b);
+        if (offset == 21) begin
+          finish_pass(pass_b);
+        end else begin
+          // the next core reset abandons the pass
+          check_first_link(pass_b, $sformatf("core reset %0d core cycles into a configuration transfer", offset));
+        end
+      end
+      restore_waits();
+      run_pass(base + 1);
+    endtask
+
+    task record_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 input bit start_now);
+      access_record record;
+      int wait_cycles;
+      record.write = write;
+      record.address = address;
+      record.data = data;
+      ahb_transfer(write, address, data, 3'd2, start_now, record.read_data, record.error, record.accept_edge,
+                   wait_cycles);
+      accesses.push_back(record);
+    endtask
+
+    // An access accepted from the third edge after the reset input falls up to the third edge after it rises must
+    // end in ERROR, and a later one in OKAY. The first two edges after the fall may go either way.
+    function void classify_accesses(string what);
+      foreach (accesses[i]) begin
+        longint edge_number;
+        edge_number = accesses[i].accept_edge;
+        if (edge_number >= fabric_fall_edge + 2 && edge_number <= fabric_rise_edge + 2) begin
+          if (!accesses[i].error)
+            fail($sformatf("%s: access to 0x%03h accepted at fabric edge %0d (reset edges %0d..%0d) got OKAY", what,
+                           accesses[i].address, edge_number, fabric_fall_edge, fabric_rise_edge));
+        end else if (edge_number >= fabric_rise_edge + 3 || edge_number < fabric_fall_edge) begin
+          if (accesses[i].error)
+            fail($sformatf("%s: access to 0x%03h accepted at fabric edge %0d (reset edges %0d..%0d) got ERROR", what,
+                           accesses[i].address, edge_number, fabric_fall_edge, fabric_rise_edge));
+          if (!accesses[i].write && accesses[i].address == REG_ID && accesses[i].read_data != ID_VALUE)
+            fail($sformatf("%s: ID read 0x%08h", what, accesses[i].read_data));
+        end
+      end
+      accesses.delete();
+    endfunction
+
+    task test_fabric_reset();
+      int base;
+      int pass_a;
+      int pass_b;
+      logic [31:0] value;
+      logic [31:0] near_value;
+      bit stop_traffic;
+      bit commit_error;
+      load_case(case_name);
+      bring_up();
+      base = case_first_pass;
+
+      // mid-traffic: vertices, writes and a stream of AHB accesses
+      phase = "fabric reset mid-traffic";
+      program_pass(base);
+      stream_one(base);
+      wait_beats(30);
+      stop_traffic = 1'b0;
+      fork
+        begin
+          wait_fabric_cycles(5);
+          @(posedge fabric_clk);
+          #(0.9);
+          fabric_reset_now();
+          wait_fabric_cycles(12);
+          stop_traffic = 1'b1;
+        end
+        while (!stop_traffic) begin
+          record_access(1'b0, REG_ID, 32'd0, 1'b0);
+          record_access(1'b1, REG_NEAR, 32'h1234_5678, 1'b0);
+        end
+      join
+      near_value = 32'd0;
+      foreach (accesses[i])
+        if (accesses[i].write && !accesses[i].error && accesses[i].accept_edge > fabric_rise_edge)
+          near_value = accesses[i].data;
+      classify_accesses("traffic across a fabric reset");
+      ahb_expect(REG_NEAR, near_value, "NEAR after writes across the fabric reset");
+      ahb_expect(REG_CONTROL, 32'd0, "CONTROL after the fabric reset");
+      ahb_read(REG_STATUS, value);
+      if (value[3:0] != 4'd0)
+        fail($sformatf("STATUS 0x%08h right after the fabric reset", value));
+      ahb_write(REG_CONTROL, 32'd1);
+      finish_pass(base);
+
+      // an address phase in the first cycle after the reset input rises is still inside the synchronized reset
+      phase = "access in the first cycle after a fabric reset";
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      wait_fabric_cycles(16);
+      #(0.2);
+      fabric_rst_n = 1'b1;
+      record_access(1'b1, REG_CONTROL, 32'd1, 1'b1);
+      record_access(1'b0, REG_ID, 32'd0, 1'b0);
+      classify_accesses("first cycle after a fabric reset");
+      ahb_expect(REG_CONTROL, 32'd0, "CONTROL written in the first cycle after the fabric reset");
+
+      // the first cycle in which the port is out of reset, as a single master sees it
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      wait_fabric_cycles(16);
+      #(0.2);
+      fabric_rst_n = 1'b1;
+      do
+        @(negedge fabric_clk);
+      while (!ahb_hreadyout);
+      record_access(1'b1, REG_CONTROL, 32'd1, 1'b1);
+      classify_accesses("first ready cycle after a fabric reset");
+      ahb_expect(REG_CONTROL, 32'd1, "CONTROL written in the first ready cycle after the fabric reset");
+
+      // an address phase accepted during reset, with hready from another slave
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      wait_fabric_cycles(8);
+      fork
+        begin
+          wait_fabric_cycles(8);
+          #(0.2);
+          fabric_rst_n = 1'b1;
+        end
+        record_access(1'b1, REG_CONTROL, 32'd7, 1'b1);
+      join
+      classify_accesses("write accepted during a fabric reset");
+      ahb_expect(REG_CONTROL, 32'd0, "CONTROL written during a fabric reset");
+      ahb_write(REG_CONTROL, 32'd1);
+
+      // in every cycle of a configuration transfer: the core keeps the old set or takes the new one, whole
+      phase = "fabric reset across a configuration transfer";
+      make_small_stream();
+      pass_a = small_pass_a();
+      pass_b = small_pass_b();
+      no_waits();
+      for (int offset = 0; offset < 12; offset++) begin
+        program_pass(pass_a);
+        write_configuration(pass_b);
+        @(negedge fabric_clk);
+        fork
+          record_access(1'b1, REG_COMMIT, 32'd1, 1'b1);
+          begin
+            repeat (offset)
+              @(posedge fabric_clk);
+            #(0.3 + 0.1 * (offset % 5));
+            fabric_reset_now();
+          end
+        join
+        commit_error = accesses[0].error;
+        accesses.delete();
+        wait_fabric_cycles(6);
+        ahb_read(REG_STATUS, value);
+        if (value[3:0] != 4'd0 || value[CONFIG_PENDING])
+          fail($sformatf("STATUS 0x%08h after a fabric reset", value));
+        ahb_write(REG_CONTROL, 32'd1);
+        pass_alternative[pass_a] = pass_b;
+        stream_one(pass_a);
+        finish_pass(pass_a);
+        pass_alternative[pass_a] = -1;
+        note($sformatf("fabric reset %0d fabric edges after COMMIT was driven (%s): the core used configuration %s",
+                       offset, commit_error ? "ERROR" : "OKAY", checked_with[pass_a] == pass_a ? "A" : "B"));
+      end
+      restore_waits();
+      run_pass(base + 1);
+    endtask
+
+    task test_resets_together();
+      int base;
+      int pass_a;
+      logic [31:0] value;
+      load_case(case_name);
+      bring_up();
+      base = case_first_pass;
+
+      // from a random point of traffic: together, core first, fabric first
+      for (int kind = 0; kind < 3; kind++) begin
+        real stagger;
+        phase = $sformatf("both resets, order %0d", kind);
+        program_pass(base);
+        stream_one(base);
+        wait_beats(longint'(20) + longint'(random_below(120)));
+        wait_core_cycles(random_below(40));
+        stagger = real'(random_below(25000)) / 1000.0;
+        fork
+          begin
+            if (kind == 2)
+              #(stagger);
+            core_reset_now(-1);
+          end
+          begin
+            if (kind == 1)
+              #(stagger);
+            fabric_reset_now();
+          end
+        join
+        wait_fabric_cycles(6);
+        ahb_expect(REG_CONTROL, 32'd0, "CONTROL after both resets");
+        ahb_write(REG_CONTROL, 32'd1);
+        run_pass(base);
+      end
+
+      // Across the snapshot that carries a new count. A response with nothing outstanding raises the stray
+      // count, and each reset (core alone, fabric alone, both) falls one core cycle later than the one before.
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < 30; offset += (kind == 0) ? 1 : 3) begin
+          longint stray_edge;
+          phase = $sformatf("reset kind %0d, %0d core cycles after a stray response", kind, offset);
+          @(negedge core_clk);
+          stray_edge = u_slave.last_stray_cycle;
+          stray_request = ~stray_request;
+          while (u_slave.last_stray_cycle == stray_edge)
+            @(negedge core_clk);
+          stray_edge = u_slave.last_stray_cycle;
+          while (core_cycle < stray_edge + longint'(offset))
+            @(negedge core_clk);
+          #(0.15);
+          fork
+            if (kind != 1)
+              core_reset_now(-1);
+            if (kind != 0)
+              fabric_reset_now();
+          join
+          wait_fabric_cycles(40);
+          if (kind != 0)
+            ahb_write(REG_CONTROL, 32'd1);
+          ahb_read(REG_STATUS, value);
+          if (value[2:0] != 3'd0 || (kind == 2 && value[STRAY_RESPONSE]))
+            fail($sformatf("STATUS 0x%08h after the reset", value));
+          check_counters("after a reset across a snapshot");
+          clear_status();
+        end
+      error_write_1 = -1;
+      run_pass(base + 1);
+    endtask
+
+    task test_status();
+      int base;
+      int pass_0;
+      int pass_1;
+      int pass_2;
+      int rises_before;
+      logic [31:0] value;
+      bit error;
+      longint accept_edge;
+      int wait_cycles;
+      load_case(case_name);
+      bring_up();
+      base = case_first_pass;
+
+      // registers
+      phase = "registers";
+      ahb_expect(REG_CONTROL, 32'd1, "CONTROL");
+      ahb_expect(REG_LIST_BASE, 32'd0, "LIST_BASE reset value");
+      ahb_expect(REG_NEAR, 32'd0, "NEAR reset value");
+      ahb_write(REG_LIST_BASE, 32'hFFFF_FFFF);
+      ahb_expect(REG_LIST_BASE, 32'hFFFF_FF80, "LIST_BASE low bits");
+      ahb_write(REG_POOL_BASE, 32'h8765_43FF);
+      ahb_expect(REG_POOL_BASE, 32'h8765_4380, "POOL_BASE low bits");
+      ahb_write(REG_POOL_LIMIT, 32'h0000_007F);
+      ahb_expect(REG_POOL_LIMIT, 32'h0000_0000, "POOL_LIMIT low bits");
+      ahb_write(REG_NEAR, 32'hBF80_0001);
+      ahb_expect(REG_NEAR, 32'hBF80_0001, "NEAR");
+      ahb_write(REG_PASS_COUNT, 32'h0000_1234);
+      ahb_expect(REG_PASS_COUNT, 32'd0, "PASS_COUNT is read-only");
+      ahb_write(REG_ID, 32'd0);
+      ahb_expect(REG_ID, ID_VALUE, "ID is read-only");
+      ahb_write(12'h038, 32'hFFFF_FFFF);
+      ahb_expect(12'h038, 32'd0, "unmapped offset");
+      ahb_expect(12'hFFC, 32'd0, "unmapped offset");
+      ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+      ahb_read(REG_STATUS, value);
+      if (value[3:0] != 4'd0 || value[CONFIG_PENDING] != 1'b0)
+        fail($sformatf("STATUS 0x%08h before the first commit", value));
+      for (int size = 0; size < 4; size++) begin
+        if (size == 2)
+          continue;
+        ahb_transfer(1'b1, REG_NEAR, 32'h0000_0000, 3'(size), 1'b0, value, error, accept_edge, wait_cycles);
+        if (!error || wait_cycles != 1)
+          fail($sformatf("write of size %0d: error %0d after %0d wait states", size, error, wait_cycles));
+        ahb_transfer(1'b0, REG_ID, 32'd0, 3'(size), 1'b0, value, error, accept_edge, wait_cycles);
+        if (!error || wait_cycles != 1)
+          fail($sformatf("read of size %0d: error %0d after %0d wait states", size, error, wait_cycles));
+      end
+      ahb_expect(REG_NEAR, 32'hBF80_0001, "NEAR after rejected narrow writes");
+
+      // COMMIT: bit 0 sends the set, and CONFIG_PENDING shows it until the acknowledge returns
+      phase = "commit";
+      ahb_write(REG_COMMIT, 32'hFFFF_FFFE);
+      ahb_read(REG_STATUS, value);
+      if (value[CONFIG_PENDING])
+        fail("CONFIG_PENDING set by a COMMIT write without bit 0");
+      pass_0 = own_pass(pass_first_beat[base], pass_last_beat[base], 32'h0001_0000, 32'h0004_0000, 32'h0008_0000,
+                        32'h3E80_0000);
+      pass_1 = own_pass(pass_first_beat[base + 1], pass_last_beat[base + 1], 32'h0030_0000, 32'h0005_0000,
+                        32'h0008_0000, 32'h4040_0000);
+      pass_2 = own_pass(pass_first_beat[base], pass_last_beat[base], 32'h0060_0000, 32'h0068_0000, 32'h0070_0000,
+                        32'h3F00_0000);
+      write_configuration(pass_0);
+      ahb_transfer(1'b1, REG_COMMIT, 32'd1, 3'd2, 1'b0, value, error, accept_edge, wait_cycles);
+      ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2, 1'b1, value, error, accept_edge, wait_cycles);
+      if (!value[CONFIG_PENDING])
+        fail($sformatf("STATUS 0x%08h right after COMMIT", value));
+      wait_configuration("first commit");
+
+      // pass 0 with its interrupt masked; the next set is committed during it, three registers changed
+      phase = "configuration during a pass";
+      ahb_write(REG_CONTROL, 32'd0);
+      @(negedge core_clk);
+      driver_hold_at = pass_first_beat[pass_0] + 6;
+      stream_one(pass_0);
+      wait_beats(6);
+      ahb_write(REG_LIST_BASE, pass_config[pass_1][0]);
+      ahb_write(REG_POOL_BASE, pass_config[pass_1][1]);
+      ahb_write(REG_NEAR, pass_config[pass_1][3]);
+      ahb_write(REG_COMMIT, 32'd1);
+      wait_configuration("commit during pass 0");
+      @(negedge core_clk);
+      driver_hold_at = -1;
+      wait_status_bit(PASS_DONE, 100000, "masked pass");
+      wait_fabric_cycles(4);
+      if (irq)
+        fail("irq high with CONTROL 0");
+      ahb_write(REG_CONTROL, 32'd1);
+      wait_fabric_cycles(2);
+      if (!irq)
+        fail("irq low with PASS_DONE and CONTROL bit 0 set");
+      ahb_write(REG_STATUS, 32'h0000_0000);
+      ahb_read(REG_STATUS, value);
+      if (!value[PASS_DONE] || !irq)
+        fail("writing 0 to STATUS cleared PASS_DONE");
+      @(negedge core_clk);
+      check_pass(pass_0);
+      check_counters("after pass 0");
+      clear_status();
+
+      // two passes back to back; one irq rise for each
+      phase = "passes back to back";
+      @(negedge core_clk);
+      driver_hold_at = pass_last_beat[pass_1];
+      auto_check = 1'b1;
+      begin
+        int passes [$];
+        passes.push_back(pass_1);
+        passes.push_back(pass_2);
+        stream(passes);
+      end
+      while (driver_index != driver_hold_at || vtx_valid)
+        @(negedge core_clk);
+      write_configuration(pass_2);
+      ahb_write(REG_COMMIT, 32'd1);
+      wait_configuration("commit before the last beat of pass 1");
+      @(negedge core_clk);
+      driver_hold_at = -1;
+      rises_before = irq_rises;
+      for (int k = 0; k < 2; k++) begin
+        wait_irq(100000, "back-to-back pass");
+        ahb_read(REG_STATUS, value);
+        if (value[3:0] != 4'b0001)
+          fail($sformatf("STATUS 0x%08h after a back-to-back pass", value));
+        ahb_write(REG_STATUS, 32'h0000_0001);
+        wait_fabric_cycles(2);
+        if (irq)
+          fail("irq still high after PASS_DONE was cleared");
+        if (k == 0) begin
+          for (int i = 0; i < 40; i++) begin
+            @(negedge fabric_clk);
+            if (irq)
+              break;
+          end
+          ahb_read(REG_STATUS, value);
+          if (value[PASS_DONE] && ready_cycle[pass_2] < 0)
+            fail("PASS_DONE set again without a new pass");
+        end
+      end
+      wait_fabric_cycles(400);
+      if (irq)
+        fail("irq rose again with no new pass");
+      @(negedge core_clk);
+      check_pass(pass_1);
+      check_pass(pass_2);
+      auto_check = 1'b0;
+      check_counters("after the back-to-back passes");
+      if (irq_rises - rises_before != 2)
+        fail($sformatf("%0d irq rises for two back-to-back passes", irq_rises - rises_before));
+    endtask
+
+  endclass
+
+  Bench bench;
+
+  // run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    sequence_random = seed * 32'h2545_F491 + 32'h6C07_8965;
+    source_random = seed * 32'h9E37_79B9 + 32'h1234_5679;
+    fixed_waits = 1'b0;
+    error_write_1 = -1;
+    error_write_2 = -1;
+    stray_request = 1'b0;
+    beat_total = 0;
+    expect_total = 0;
+    pass_total = 0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+
+    case (test_name)
+      "directed":        begin case_name = "directed"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "random":          begin
+                           case_name = "random";
+                           gap_percent = int'(random_below(40));
+                           aw_wait_max = int'(random_below(4));
+                           w_wait_max = int'(random_below(4));
+                           b_wait_max = int'(random_below(9));
+                         end
+      "workload":        begin case_name = "workload"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
+      "rollover":        begin case_name = "rollover"; gap_percent = 5; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 3; end
+      "exhaust":         begin case_name = "exhaust"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "core_reset":      begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "fabric_reset":    begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "resets_together": begin case_name = "reset"; gap_percent = 20; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
+      "status":          begin case_name = "reset"; gap_percent = 10; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("aw_wait=%d", aw_wait_max));
+    void'($value$plusargs("w_wait=%d", w_wait_max));
+    void'($value$plusargs("b_wait=%d", b_wait_max));
+    bench = new;
+    $display("test %s, case %s, seed %0d, gaps %0d%%, waits aw %0d w %0d b %0d, core period %0.4f ns", test_name,
+             case_name, seed, gap_percent, aw_wait_max, w_wait_max, b_wait_max, core_period_ns);
+
+    case (test_name)
+      "exhaust":         bench.test_exhaust();
+      "workload":        bench.test_workload();
+      "core_reset":      bench.test_core_reset();
+      "fabric_reset":    bench.test_fabric_reset();
+      "resets_together": bench.test_resets_together();
+      "status":          bench.test_status();
+      default:           bench.test_case_passes();
+    endcase
+
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
