@@ -487,6 +487,50 @@ module ettringite_bin_tb;
   int expected_truncated;
   longint expected_dropped;
 
+  // pins set by the sequences
+  // Logic that reads a variable written only inside class methods is never scheduled by Verilator 5.046.
+  // The sequences therefore leave pin values here and raise pins_requested, and a module-level process
+  // drives the pins in the same time step.
+  logic         request_hsel;
+  logic [11:0]  request_haddr;
+  logic [1:0]   request_htrans;
+  logic         request_hwrite;
+  logic [2:0]   request_hsize;
+  logic [31:0]  request_hwdata;
+  logic         request_core_rst_n;
+  logic         request_fabric_rst_n;
+  event         pins_requested;
+
+  initial begin
+    request_hsel = 1'b0;
+    request_haddr = '0;
+    request_htrans = 2'b00;
+    request_hwrite = 1'b0;
+    request_hsize = 3'd2;
+    request_hwdata = '0;
+    request_core_rst_n = 1'b0;
+    request_fabric_rst_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+  end
+
+  always @(pins_requested) begin
+    ahb_hsel = request_hsel;
+    ahb_haddr = request_haddr;
+    ahb_htrans = request_htrans;
+    ahb_hwrite = request_hwrite;
+    ahb_hsize = request_hsize;
+    ahb_hwdata = request_hwdata;
+    core_rst_n = request_core_rst_n;
+    fabric_rst_n = request_fabric_rst_n;
+  end
+
   // ahb bus: this slave drives hready only in its own data phase
   logic our_data_phase;
   logic error_first_cycle;
@@ -494,14 +538,8 @@ module ettringite_bin_tb;
   initial begin
     our_data_phase = 1'b0;
     error_first_cycle = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'b0011;
-    ahb_hwdata = '0;
   end
 
   assign ahb_hready = our_data_phase ? ahb_hreadyout : 1'b1;
@@ -540,16 +578,15 @@ module ettringite_bin_tb;
   int append_window_first;
   int append_window_last;
 
-  // line fills seen on the bus: per list, the first and last fill in the window and the primitive that filled it
+  // line fills seen on the bus in the window: the list, the primitive whose entry completed the line, the cycle
   bit measuring;
   int window_primitive_low;
   int window_primitive_high;
   logic [31:0] measure_list_base;
   int unsigned measured_chunk_list [int unsigned];
-  longint fill_first_cycle [LISTS];
-  longint fill_last_cycle [LISTS];
-  int fill_first_primitive [LISTS];
-  int fill_last_primitive [LISTS];
+  int fill_list [$];
+  int fill_primitive [$];
+  longint fill_cycle [$];
 
   initial measuring = 1'b0;
 
@@ -606,13 +643,9 @@ module ettringite_bin_tb;
       return;
     if (int'(data[32 * last_slot +: 24]) < window_primitive_low || int'(data[32 * last_slot +: 24]) > window_primitive_high)
       return;
-    if (fill_first_cycle[list] < 0) begin
-      fill_first_cycle[list] = now;
-      fill_first_primitive[list] = int'(data[32 * last_slot +: 24]);
-    end else begin
-      fill_last_cycle[list] = now;
-      fill_last_primitive[list] = int'(data[32 * last_slot +: 24]);
-    end
+    fill_list.push_back(list);
+    fill_primitive.push_back(int'(data[32 * last_slot +: 24]));
+    fill_cycle.push_back(now);
   endfunction
 
   int small_first_beat;
@@ -631,6 +664,26 @@ module ettringite_bin_tb;
   access_record accesses [$];
 
   class Bench;
+
+    function void drive_ahb(bit select, logic [11:0] address, bit write, logic [2:0] size, logic [31:0] data);
+      request_hsel = select;
+      request_haddr = address;
+      request_htrans = select ? 2'b10 : 2'b00;
+      request_hwrite = write;
+      request_hsize = size;
+      request_hwdata = data;
+      -> pins_requested;
+    endfunction
+
+    function void drive_core_reset(logic level);
+      request_core_rst_n = level;
+      -> pins_requested;
+    endfunction
+
+    function void drive_fabric_reset(logic level);
+      request_fabric_rst_n = level;
+      -> pins_requested;
+    endfunction
 
     function bit file_exists(string path);
       int handle;
@@ -1157,20 +1210,12 @@ module ettringite_bin_tb;
                                 output bit error, output longint accept_edge, output int wait_cycles);
       if (!start_now)
         @(negedge fabric_clk);
-      ahb_hsel = 1'b1;
-      ahb_haddr = address;
-      ahb_htrans = 2'b10;
-      ahb_hwrite = write;
-      ahb_hsize = size;
+      drive_ahb(1'b1, address, write, size, request_hwdata);
       while (!ahb_hready)
         @(negedge fabric_clk);
       accept_edge = fabric_edges + 1;
       @(negedge fabric_clk);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwrite = 1'b0;
-      ahb_haddr = 12'(xorshift(sequence_random));
-      ahb_hwdata = data;
+      drive_ahb(1'b0, 12'(xorshift(sequence_random)), 1'b0, size, data);
       wait_cycles = 0;
       while (!ahb_hready) begin
         wait_cycles++;
@@ -1340,7 +1385,7 @@ module ettringite_bin_tb;
     task core_reset_now(input int restart_pass_index);
       realtime start;
       start = $realtime;
-      core_rst_n = 1'b0;
+      drive_core_reset(1'b0);
       forget_core_state();
       wait_core_cycles(4);
       if (restart_pass_index >= 0)
@@ -1348,15 +1393,15 @@ module ettringite_bin_tb;
       else
         stop_source();
       #(start + 32.0 * core_period_ns - $realtime);
-      core_rst_n = 1'b1;
+      drive_core_reset(1'b1);
     endtask
 
     task fabric_reset_now();
       realtime start;
       start = $realtime;
-      fabric_rst_n = 1'b0;
+      drive_fabric_reset(1'b0);
       #(start + 16.0 * 2.5 - $realtime);
-      fabric_rst_n = 1'b1;
+      drive_fabric_reset(1'b1);
     endtask
 
     task stop_source();
@@ -1368,13 +1413,13 @@ module ettringite_bin_tb;
     task bring_up();
       logic [31:0] value;
       phase = "bring-up";
-      core_rst_n = 1'b0;
-      fabric_rst_n = 1'b0;
+      drive_core_reset(1'b0);
+      drive_fabric_reset(1'b0);
       forget_core_state();
       #(40.0 * core_period_ns + 0.3);
-      core_rst_n = 1'b1;
+      drive_core_reset(1'b1);
       #(20.0 * 2.5 - 40.0 * core_period_ns + 0.7);
-      fabric_rst_n = 1'b1;
+      drive_fabric_reset(1'b1);
       wait_fabric_cycles(6);
       ahb_expect(REG_ID, ID_VALUE, "ID");
       ahb_write(REG_CONTROL, 32'd1);
@@ -1442,17 +1487,22 @@ module ettringite_bin_tb;
       run_pass(base + 2);
     endtask
 
-    // Each list of a workload face takes one entry from every rectangle of the append window, so the cycles
-    // between two line fills of one list cover exactly the face's appends of the rectangles in between. The sum
-    // of those spans over all lists, divided by the sum of those appends, is the time per entry of a busy face,
-    // and the fixed latency from append to bus cancels.
+    // A line fill reaches the bus some cycles after the append that completed the line, and that latency varies
+    // with the evictions of the other faces. Each append of the window has a position in its face's walk (draw
+    // order, then raster order), so per face the span is taken between the fills of least latency (least cycle
+    // minus position) in the first and in the last third of the walk. Stalls between them stay in the span.
     task test_workload();
       int p;
       longint span;
       longint appends;
       real triangle_interval;
       real append_interval;
-      int face_entries [int];
+      longint append_position [longint];
+      int face_appends [6];
+      longint early_position [6];
+      longint early_excess [6];
+      longint late_position [6];
+      longint late_excess [6];
       load_case(case_name);
       bring_up();
       p = case_first_pass;
@@ -1470,10 +1520,9 @@ module ettringite_bin_tb;
       window_primitive_low = int'(beats[pass_first_beat[p] + append_window_first + 2][119:96]);
       window_primitive_high = int'(beats[pass_first_beat[p] + append_window_last][119:96]);
       measure_list_base = pass_config[p][0];
-      for (int n = 0; n < LISTS; n++) begin
-        fill_first_cycle[n] = -1;
-        fill_last_cycle[n] = -1;
-      end
+      fill_list.delete();
+      fill_primitive.delete();
+      fill_cycle.delete();
       measuring = 1'b1;
       run_pass(p);
       measuring = 1'b0;
@@ -1481,25 +1530,61 @@ module ettringite_bin_tb;
       triangle_interval = real'(third_cycle[(triangle_window_last - 2) / 3] - third_cycle[triangle_window_first / 3])
                           / real'((triangle_window_last - 2) / 3 - triangle_window_first / 3);
 
+      // positions in the walk, from the keys in ascending order
       for (int n = 0; n < LISTS; n++) begin
         int offset;
         offset = list_offset[p][n];
         for (int i = 0; i < int'(expect_words[offset]); i++) begin
-          int key;
-          key = (n / 256) * 32'h100_0000 + int'(expect_words[offset + 1 + i][23:0]);
-          face_entries[key] = face_entries.exists(key) ? face_entries[key] + 1 : 1;
+          int primitive_index;
+          primitive_index = int'(expect_words[offset + 1 + i][23:0]);
+          if (primitive_index >= window_primitive_low && primitive_index <= window_primitive_high)
+            append_position[walk_key(n, primitive_index)] = 0;
+        end
+      end
+      for (int face = 0; face < 6; face++) begin
+        face_appends[face] = 0;
+        early_position[face] = -1;
+        late_position[face] = -1;
+      end
+      foreach (append_position[key]) begin
+        int face;
+        face = int'(key >> 40);
+        append_position[key] = face_appends[face];
+        face_appends[face]++;
+      end
+
+      foreach (fill_list[i]) begin
+        longint key;
+        longint position;
+        longint excess;
+        int face;
+        key = walk_key(fill_list[i], fill_primitive[i]);
+        if (!append_position.exists(key))
+          continue;
+        face = fill_list[i] / 256;
+        position = append_position[key];
+        excess = fill_cycle[i] - position;
+        if (3 * position < longint'(face_appends[face])) begin
+          if (early_position[face] < 0 || excess < early_excess[face]) begin
+            early_position[face] = position;
+            early_excess[face] = excess;
+          end
+        end else if (3 * position >= 2 * longint'(face_appends[face])) begin
+          if (late_position[face] < 0 || excess <= late_excess[face]) begin
+            late_position[face] = position;
+            late_excess[face] = excess;
+          end
         end
       end
       span = 0;
       appends = 0;
-      for (int n = 0; n < LISTS; n++) begin
-        if (fill_first_cycle[n] < 0 || fill_last_cycle[n] < 0)
-          continue;
-        span += fill_last_cycle[n] - fill_first_cycle[n];
-        for (int key = (n / 256) * 32'h100_0000 + fill_first_primitive[n] + 1;
-             key <= (n / 256) * 32'h100_0000 + fill_last_primitive[n]; key++)
-          if (face_entries.exists(key))
-            appends += longint'(face_entries[key]);
+      for (int face = 0; face < 6; face++) begin
+        if (early_position[face] < 0 || late_position[face] < 0) begin
+          fail($sformatf("face %0d: no line fill in the first or last third of the append window", face));
+          return;
+        end
+        appends += late_position[face] - early_position[face];
+        span += late_excess[face] + late_position[face] - early_excess[face] - early_position[face];
       end
       if (appends < 1000)
         fail($sformatf("append window gave only %0d appends between line fills", appends));
@@ -1508,6 +1593,10 @@ module ettringite_bin_tb;
       $display("FIGURE append_interval_cycles %0.3f", append_interval);
       $display("FIGURE flush_cycles %0d", ready_cycle[p] - eop_cycle[p]);
     endtask
+
+    function longint walk_key(int list, int primitive_index);
+      return (longint'(list / 256) << 40) | (longint'(primitive_index) << 12) | longint'(list);
+    endfunction
 
     // The bench's own short pass: 44 triangles on +X tile 119, the first four at x = 3 and the rest at x = 5.
     // Configuration A (near 1) takes all of them and links one pool chunk. Configuration B (near 4) rejects the
@@ -1687,6 +1776,7 @@ module ettringite_bin_tb;
       logic [31:0] near_value;
       bit stop_traffic;
       bit commit_error;
+      string response;
       load_case(case_name);
       bring_up();
       base = case_first_pass;
@@ -1727,10 +1817,10 @@ module ettringite_bin_tb;
       // an address phase in the first cycle after the reset input rises is still inside the synchronized reset
       phase = "access in the first cycle after a fabric reset";
       @(negedge fabric_clk);
-      fabric_rst_n = 1'b0;
+      drive_fabric_reset(1'b0);
       wait_fabric_cycles(16);
       #(0.2);
-      fabric_rst_n = 1'b1;
+      drive_fabric_reset(1'b1);
       record_access(1'b1, REG_CONTROL, 32'd1, 1'b1);
       record_access(1'b0, REG_ID, 32'd0, 1'b0);
       classify_accesses("first cycle after a fabric reset");
@@ -1738,10 +1828,10 @@ module ettringite_bin_tb;
 
       // the first cycle in which the port is out of reset, as a single master sees it
       @(negedge fabric_clk);
-      fabric_rst_n = 1'b0;
+      drive_fabric_reset(1'b0);
       wait_fabric_cycles(16);
       #(0.2);
-      fabric_rst_n = 1'b1;
+      drive_fabric_reset(1'b1);
       do
         @(negedge fabric_clk);
       while (!ahb_hreadyout);
@@ -1751,13 +1841,13 @@ module ettringite_bin_tb;
 
       // an address phase accepted during reset, with hready from another slave
       @(negedge fabric_clk);
-      fabric_rst_n = 1'b0;
+      drive_fabric_reset(1'b0);
       wait_fabric_cycles(8);
       fork
         begin
           wait_fabric_cycles(8);
           #(0.2);
-          fabric_rst_n = 1'b1;
+          drive_fabric_reset(1'b1);
         end
         record_access(1'b1, REG_CONTROL, 32'd7, 1'b1);
       join
@@ -1795,8 +1885,9 @@ module ettringite_bin_tb;
         stream_one(pass_a);
         finish_pass(pass_a);
         pass_alternative[pass_a] = -1;
+        response = commit_error ? "ERROR" : "OKAY";
         note($sformatf("fabric reset %0d fabric edges after COMMIT was driven (%s): the core used configuration %s",
-                       offset, commit_error ? "ERROR" : "OKAY", checked_with[pass_a] == pass_a ? "A" : "B"));
+                       offset, response, checked_with[pass_a] == pass_a ? "A" : "B"));
       end
       restore_waits();
       run_pass(base + 1);
@@ -2041,8 +2132,6 @@ module ettringite_bin_tb;
     beat_total = 0;
     expect_total = 0;
     pass_total = 0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
 
     case (test_name)
       "directed":        begin case_name = "directed"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
