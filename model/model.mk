@@ -20,9 +20,9 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< $(MODEL_LIBS)
 
 # the verifier exits non-zero on an error, the grep catches a silent failure;
-# a run past ten minutes is cut off and fails
+# a run past five minutes is cut off and fails
 $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%
-	start=$$(date +%s); timeout 600 $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	start=$$(date +%s); timeout 300 $< > $(MODEL_BUILD)/$*.log 2>&1; \
 	status=$$?; tail -n 8 $(MODEL_BUILD)/$*.log; \
 	echo "$* run time $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/$*.log
