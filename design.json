@@ -70,7 +70,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=resets_together",
-      "+test=status"
+      "+test=status",
+      "+test=bus_errors",
+      "+test=line_pressure"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,13 @@ module axi_slave_model (
   input  int           epoch,
   input  int           error_write_1,
   input  int           error_write_2,
+  // one error, armed by a toggle, on a write at a given position of the outstanding window
+  input  logic         error_arm,
+  input  int           error_slot,
+  input  int           error_after,
+  input  int           error_bit,
+  input  logic         error_value,
+  input  int           error_patience,
   input  logic         stray_request,
   input  logic         stop,
 
@@ -70,6 +77,9 @@ module axi_slave_model (
   logic stray_pending;
   logic stray_active;
   logic stray_seen;
+  logic error_arm_seen;
+  logic error_armed;
+  int error_passed_over;
   int aw_count;
   int w_count;
   int outstanding;
@@ -81,6 +91,7 @@ module axi_slave_model (
 
   // results read by the bench
   int write_count;
+  int targeted_write;
   int b_count;
   int b_error_count;
   logic [31:0] first_error_address;
@@ -179,6 +190,7 @@ module axi_slave_model (
     w_count = 0;
     outstanding = 0;
     write_count = 0;
+    targeted_write = -1;
     b_count = 0;
     b_error_count = 0;
     first_error_address = 32'd0;
@@ -193,6 +205,9 @@ module axi_slave_model (
     last_b_cycle = 0;
     last_stray_cycle = 0;
     stray_seen = 1'b0;
+    error_arm_seen = 1'b0;
+    error_armed = 1'b0;
+    error_passed_over = 0;
     failed_flag = 1'b0;
     fail_message = "";
     awready_q = 1'b0;
@@ -217,6 +232,11 @@ module axi_slave_model (
     write_event <= 1'b0;
     if (cycle == 1)
       random_state = seed | 32'h1;
+    if (error_arm != error_arm_seen) begin
+      error_arm_seen = error_arm;
+      error_armed = 1'b1;
+      error_passed_over = 0;
+    end
 
     if (!rst_n) begin
       clear_state();
@@ -279,6 +299,16 @@ module axi_slave_model (
         write_strobe <= strobe_queue.pop_front();
         write_count++;
         response = (write_count == error_write_1 || write_count == error_write_2) ? 2'b10 : 2'b00;
+        // the address bit is a wish, given up after error_patience writes at the position
+        if (error_armed && write_count >= error_after && (write_count - 1) % MAX_OUTSTANDING == error_slot) begin
+          if (error_bit < 0 || address[error_bit] == error_value || error_passed_over >= error_patience) begin
+            response = 2'b10;
+            error_armed = 1'b0;
+            targeted_write = write_count;
+          end else begin
+            error_passed_over++;
+          end
+        end
         response_queue.push_back(response);
         response_address.push_back(address);
         response_due.push_back(cycle + longint'(draw_wait(b_wait_max)));

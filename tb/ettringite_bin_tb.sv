@@ -43,6 +43,12 @@ module ettringite_bin_tb;
   logic fixed_waits;
   int error_write_1;
   int error_write_2;
+  logic error_arm;
+  int error_slot;
+  int error_after;
+  int error_bit;
+  logic error_value;
+  int error_patience;
   logic stray_request;
   real core_period_ns;
   real watchdog_ns;
@@ -88,6 +94,12 @@ module ettringite_bin_tb;
   initial core_cycle = 0;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
+
+  realtime core_rise_time;
+
+  initial core_rise_time = 0.0;
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
 
   // dut
   logic         vtx_valid;
@@ -218,6 +230,12 @@ module ettringite_bin_tb;
     .epoch         (slave_epoch),
     .error_write_1 (error_write_1),
     .error_write_2 (error_write_2),
+    .error_arm     (error_arm),
+    .error_slot    (error_slot),
+    .error_after   (error_after),
+    .error_bit     (error_bit),
+    .error_value   (error_value),
+    .error_patience(error_patience),
     .stray_request (stray_request),
     .stop          (failed),
     .write_event   (write_event),
@@ -552,6 +570,32 @@ module ettringite_bin_tb;
       our_data_phase <= ahb_hsel && ahb_htrans[1];
   end
 
+  // shape of every ERROR response at the slave's own pins, data phase or not, once a reset has acted
+  // A reset that falls inside a response may cut its second cycle, so that check rests for a few edges.
+  logic error_opened;
+  logic response_armed;
+  int fabric_low_edges;
+  int fabric_high_edges;
+
+  initial begin
+    error_opened = 1'b0;
+    response_armed = 1'b0;
+    fabric_low_edges = 0;
+    fabric_high_edges = 0;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (response_armed && ahb_hresp && ahb_hreadyout && !error_opened)
+      fail("hresp high with hreadyout high outside the second cycle of an ERROR response");
+    if (response_armed && error_opened && !(ahb_hresp && ahb_hreadyout) && fabric_high_edges > 4)
+      fail("ERROR response not completed in its second cycle");
+    error_opened = ahb_hresp && !ahb_hreadyout;
+    fabric_low_edges = fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_high_edges = fabric_rst_n ? fabric_high_edges + 1 : 0;
+    if (fabric_low_edges >= 4)
+      response_armed = 1'b1;
+  end
+
   // rising edges of irq
   int irq_rises;
   logic irq_previous;
@@ -601,6 +645,51 @@ module ettringite_bin_tb;
   logic [31:0] link_entry;
 
   initial link_seen = 1'b1;
+
+  // Writes of the end-of-pass sweep under backpressure, when every face has lines to stage. Round robin over the
+  // six faces lets five other writes pass a face with a staged line. A face whose next line is late can wait
+  // longer, but a face passed over for several full rounds has been starved. The window opens at the first
+  // terminator write.
+  bit fairness_watch;
+  int fairness_limit;
+  int fairness_window;
+  int fairness_writes;
+  int fairness_worst;
+  int fairness_passed [6];
+  logic [31:0] fairness_base;
+
+  initial fairness_watch = 1'b0;
+
+  always @(posedge core_clk)
+    if (fairness_watch && write_event)
+      observe_sweep_write(write_address, write_data, write_strobe);
+
+  function automatic void observe_sweep_write(logic [31:0] address, logic [255:0] data, logic [31:0] strobe);
+    int face;
+    bit terminator;
+    if (address < fairness_base || address >= fairness_base + 32'(128 * LISTS))
+      return;
+    face = int'((address - fairness_base) >> 15);
+    terminator = 1'b0;
+    for (int k = 0; k < 8; k++)
+      if (strobe[4 * k +: 4] == 4'hF && data[32 * k +: 32] == TERMINATOR && !(address[6:5] == 2'd3 && k == 7))
+        terminator = 1'b1;
+    if (!terminator && fairness_writes == 0)
+      return;
+    for (int f = 0; f < 6; f++) begin
+      fairness_passed[f] = (f == face) ? 0 : fairness_passed[f] + 1;
+      if (fairness_passed[f] > fairness_worst)
+        fairness_worst = fairness_passed[f];
+    end
+    fairness_writes++;
+    if (fairness_worst > fairness_limit) begin
+      fail($sformatf("eviction order: a face waited through %0d writes of the other faces in the sweep (write %0d of the window)",
+                     fairness_worst, fairness_writes));
+      fairness_watch = 1'b0;
+    end
+    if (fairness_writes >= fairness_window)
+      fairness_watch = 1'b0;
+  endfunction
 
   always @(posedge core_clk)
     if (!link_seen && write_event && write_address[6:5] == 2'd3 && write_strobe[31:28] == 4'hF) begin
@@ -1079,6 +1168,20 @@ module ettringite_bin_tb;
       repeat (count) @(negedge fabric_clk);
     endtask
 
+    // to a falling fabric edge after which the next rising fabric edge follows a rising core edge by the given
+    // fraction of a core period, within a tenth
+    task wait_fabric_phase(input real fraction);
+      for (int i = 0; i < 200; i++) begin
+        real offset;
+        @(negedge fabric_clk);
+        offset = ($realtime + 1.25 - core_rise_time) / core_period_ns;
+        offset = offset - $floor(offset);
+        if (offset >= fraction - 0.05 && offset < fraction + 0.05)
+          return;
+      end
+      fail($sformatf("no fabric edge at %0.2f of a core period", fraction));
+    endtask
+
     // list walk: every list from its first chunk, entry by entry, against the expected list
     function bit walk_lists(int p, int expect_pass, int epoch, output int truncated, output int dropped,
                                       output string why);
@@ -1244,6 +1347,28 @@ module ettringite_bin_tb;
       ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b0, data, error, accept_edge, wait_cycles);
       if (error)
         fail($sformatf("AHB read of 0x%03h got ERROR", address));
+    endtask
+
+    // writes back to back, one address phase per fabric cycle; an entry with select 0 leaves the cycle idle
+    task ahb_write_sequence(input bit select [$], input logic [11:0] addresses [$], input logic [31:0] values [$],
+                            input bit start_now);
+      logic [31:0] data_phase_value;
+      data_phase_value = request_hwdata;
+      if (!start_now)
+        @(negedge fabric_clk);
+      foreach (select[i]) begin
+        drive_ahb(select[i], addresses[i], 1'b1, 3'd2, data_phase_value);
+        data_phase_value = values[i];
+        @(negedge fabric_clk);
+        if (!ahb_hready || ahb_hresp) begin
+          fail($sformatf("write sequence: wait state or ERROR in the data phase before transfer %0d", i));
+          return;
+        end
+      end
+      drive_ahb(1'b0, 12'd0, 1'b0, 3'd2, data_phase_value);
+      @(negedge fabric_clk);
+      if (!ahb_hready || ahb_hresp)
+        fail("write sequence: wait state or ERROR in the last data phase");
     endtask
 
     task ahb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -1626,20 +1751,18 @@ module ettringite_bin_tb;
     endfunction
 
     // The first link of the small pass shows every register. Its address gives the list region, its value the
-    // pool, and the first entry of its segment the near distance (triangle 24 for A, 28 for B).
+    // pool, and the first entry of its segment the near distance (triangle 24 for near 1, 28 for near 4).
     task check_first_link(input int p, input string what);
       logic [31:0] address;
       logic [31:0] link;
       logic [31:0] entry;
-      bit is_a;
       for (int i = 0; i < 4000 && !link_seen; i++)
         @(negedge core_clk);
       if (!link_seen)
         fail({what, ": no link written in the small pass"});
-      is_a = pass_config[p][3] == 32'h3F80_0000;
       address = pass_config[p][0] + 32'(128 * 119 + 96);
-      link = is_a ? pass_config[p][1] : TERMINATOR;
-      entry = is_a ? 32'h0050_0018 : 32'h0050_001C;
+      link = (pass_config[p][2] >= pass_config[p][1] + 32'd128) ? pass_config[p][1] : TERMINATOR;
+      entry = (pass_config[p][3] == 32'h3F80_0000) ? 32'h0050_0018 : 32'h0050_001C;
       if (link_address != address || link_value != link || link_entry != entry)
         fail($sformatf("%s: first link 0x%08h at 0x%08h after entry 0x%08h, expected 0x%08h at 0x%08h after 0x%08h",
                        what, link_value, link_address, link_entry, link, address, entry));
@@ -2111,6 +2234,252 @@ module ettringite_bin_tb;
       check_counters("after the back-to-back passes");
       if (irq_rises - rises_before != 2)
         fail($sformatf("%0d irq rises for two back-to-back passes", irq_rises - rises_before));
+
+      // COMMIT, an idle cycle, NEAR and COMMIT again. The NEAR write lands at the edge that loads the first set
+      // into the crossing, and the second COMMIT comes while that set is unacknowledged. The core must end with
+      // the second set once CONFIG_PENDING falls. The acknowledge returns two or three fabric edges after the
+      // request, depending on the phase of the clocks, so the sequence starts at eight phases. The first link of
+      // the small pass tells the two sets apart, and a core reset then abandons the pass.
+      phase = "commits back to back";
+      clear_status();
+      make_small_stream();
+      pass_0 = small_pass_a();
+      pass_1 = own_pass(small_first_beat, small_last_beat, pass_config[pass_0][0], pass_config[pass_0][1],
+                        pass_config[pass_0][2], 32'h4080_0000);
+      no_waits();
+      program_pass(pass_0);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        bit select [$];
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        int next;
+        next = (attempt % 2 == 0) ? pass_1 : pass_0;
+        select = '{1'b1, 1'b0, 1'b1, 1'b1};
+        addresses = '{REG_COMMIT, 12'd0, REG_NEAR, REG_COMMIT};
+        values = '{32'd1, 32'd0, pass_config[next][3], 32'd1};
+        phase = $sformatf("commits back to back, phase %0d of 8", attempt);
+        wait_fabric_phase((real'(attempt) + 0.5) / 8.0);
+        ahb_write_sequence(select, addresses, values, 1'b1);
+        wait_configuration(phase);
+        @(negedge core_clk);
+        link_seen = 1'b0;
+        stream_one(next);
+        if (attempt == 7) begin
+          finish_pass(next);
+        end else begin
+          check_first_link(next, phase);
+          core_reset_pulse(0.3, -1);
+          wait_configuration({phase, ", after the core reset"});
+          clear_status();
+        end
+      end
+      restore_waits();
+    endtask
+
+    // a triangle that only the given face accepts, on the tiles c0..c1 by r0..r1; each vertex sits at a tile
+    // centre one unit out along the face's axis
+    function void append_face_triangle(int face, int c0, int c1, int r0, int r1, int primitive_index, bit last);
+      int columns [3];
+      int rows [3];
+      columns = '{c0, c1, c0};
+      rows = '{r0, r0, r1};
+      for (int j = 0; j < 3; j++) begin
+        real coordinate [3];
+        real u;
+        real v;
+        u = (real'(columns[j]) - 7.5) / 8.0;
+        v = (real'(rows[j]) - 7.5) / 8.0;
+        coordinate[face / 2] = (face % 2 == 1) ? -1.0 : 1.0;
+        coordinate[u_axis(face)] = u_negated(face) ? -u : u;
+        coordinate[v_axis(face)] = v_negated(face) ? -v : v;
+        void'(append_beat(make_beat(coordinate[0], coordinate[1], coordinate[2], primitive_index, last && j == 2)));
+      end
+    endfunction
+
+    // Each face fills a block of its own for the given number of rounds, faces in turn, so that its lists stay
+    // in step. The blocks sit at corners and edges, so that both values of every column and row bit occur
+    // among the faces.
+    int block_column [6] = '{0, 12, 4, 8, 12, 0};
+    int block_row [6] = '{0, 12, 8, 4, 0, 12};
+
+    function void make_block_stream(int rounds, int width, int height, int primitive_base, output int first_beat,
+                                    output int last_beat);
+      first_beat = beat_total;
+      for (int r = 0; r < rounds; r++)
+        for (int face = 0; face < 6; face++) begin
+          int column;
+          int row;
+          column = (block_column[face] + width > 16) ? 16 - width : block_column[face];
+          row = (block_row[face] + height > 16) ? 16 - height : block_row[face];
+          append_face_triangle(face, column, column + width - 1, row, row + height - 1, primitive_base + 8 * r + face,
+                               r == rounds - 1 && face == 5);
+        end
+      last_beat = beat_total - 1;
+    endfunction
+
+    // Each face keeps 31 lists in step: rows 0 and 1 of columns 0 to 14, then the tile of column 15 in row 0.
+    // With 31 lines open and one free, the link wave takes the free line with its first link, and every
+    // later link of the wave waits for a spare with no free line.
+    function void make_lockstep_stream(int rounds, int primitive_base, output int first_beat, output int last_beat);
+      first_beat = beat_total;
+      for (int r = 0; r < rounds; r++)
+        for (int face = 0; face < 6; face++) begin
+          append_face_triangle(face, 0, 14, 0, 1, primitive_base + 16 * r + 2 * face, 1'b0);
+          append_face_triangle(face, 15, 15, 0, 0, primitive_base + 16 * r + 2 * face + 1, r == rounds - 1 && face == 5);
+        end
+      last_beat = beat_total - 1;
+    endfunction
+
+    task test_line_pressure();
+      int first;
+      int last;
+      int exhaust_pass;
+      int lockstep_pass;
+      bring_up();
+
+      // An empty pool. Each face keeps 32 lists in step on its 32 lines, so every rollover is in place and
+      // every line takes a truncated list at the link wave. Each list then drops nine more entries.
+      phase = "exhaustion on every line of every face";
+      make_block_stream(40, 8, 4, 32'h0001_0000, first, last);
+      exhaust_pass = own_pass(first, last, 32'h0300_0000, 32'h0310_0000, 32'h0310_0000, 32'h3F00_0000);
+      program_pass(exhaust_pass);
+      stream_one(exhaust_pass);
+      wait_end_of_pass(exhaust_pass);
+
+      // the sweep under backpressure, with all six faces staging terminators
+      fairness_base = pass_config[exhaust_pass][0];
+      fairness_writes = 0;
+      fairness_worst = 0;
+      foreach (fairness_passed[f])
+        fairness_passed[f] = 0;
+      fairness_limit = 17;
+      fairness_window = 240;
+      no_waits();
+      fixed_waits = 1'b1;
+      aw_wait_max = 5;
+      fairness_watch = 1'b1;
+      for (int i = 0; i < 20000 && fairness_watch; i++)
+        @(negedge core_clk);
+      if (fairness_watch)
+        fail($sformatf("eviction order: only %0d sweep writes seen", fairness_writes));
+      fixed_waits = 1'b0;
+      restore_waits();
+      finish_pass(exhaust_pass);
+      note($sformatf("sweep under backpressure: a face waited through at most %0d writes of %0d", fairness_worst,
+                     fairness_writes));
+      if (pass_truncated[exhaust_pass] != 192)
+        fail($sformatf("%0d truncated lists, 192 planned", pass_truncated[exhaust_pass]));
+
+      phase = "link waits with every line taken";
+      make_lockstep_stream(32, 32'h0002_0000, first, last);
+      lockstep_pass = own_pass(first, last, 32'h0200_0000, 32'h0210_0000, 32'h0210_8000, 32'h3F00_0000);
+      run_pass(lockstep_pass);
+    endtask
+
+    // A bus error on a write at each position of the 16-deep outstanding window, each after a core reset so that
+    // it is the first failing address. Two configurations, complementary in address bits 31 to 18, alternate
+    // across the rounds. Each round asks for a value of one of bits 17 to 5 that its position has not yet
+    // reported, and BUS_ERROR_ADDR must give back the whole address. Bit 6 comes from the third rollover wave
+    // of the stream, bit 5 from the second.
+    task test_bus_errors();
+      int first;
+      int last;
+      int pass_x;
+      int pass_y;
+      int current;
+      int rounds;
+      int reported;
+      bit seen [16][32][2];
+      int wish_bit [$];
+      bit wish_value [$];
+      logic [31:0] value;
+      bring_up();
+      foreach (seen[slot, b, v])
+        seen[slot][b][v] = 1'b0;
+
+      // the segment bits change only from one rollover wave to the next, so they are asked for first
+      wish_bit = '{6, 5, 6, 5};
+      wish_value = '{1, 1, 0, 0};
+      for (int b = 17; b > 6; b--) begin
+        wish_bit.push_back(b);
+        wish_value.push_back(1'b1);
+        wish_bit.push_back(b);
+        wish_value.push_back(1'b0);
+      end
+      if (!$value$plusargs("rounds=%d", rounds))
+        rounds = 48;
+      make_block_stream(40, 4, 4, 32'h0003_0000, first, last);
+      pass_x = own_pass(first, last, 32'h5554_0000, 32'h5558_0000, 32'h5558_8000, 32'h3F00_0000);
+      pass_y = own_pass(first, last, 32'hAAA8_0000, 32'hAAAC_0000, 32'hAAAC_8000, 32'h3F00_0000);
+      phase = "traffic";
+      program_pass(pass_x);
+      stream_one(pass_x);
+      current = pass_x;
+
+      for (int round = 0; round < rounds; round++) begin
+        int slot;
+        int wanted;
+        int target_bit;
+        logic target_value;
+        longint start;
+        slot = round % 16;
+        wanted = ((round / 16) % 2 == 0) ? pass_x : pass_y;
+        phase = $sformatf("bus error at window position %0d, round %0d", slot, round);
+        if (wanted != current) begin
+          write_configuration(wanted);
+          ahb_write(REG_COMMIT, 32'd1);
+          wait_configuration("configuration for the bus errors");
+          current = wanted;
+        end
+        target_bit = -1;
+        target_value = 1'b0;
+        foreach (wish_bit[i])
+          if (target_bit < 0 && !seen[slot][wish_bit[i]][wish_value[i]]) begin
+            target_bit = wish_bit[i];
+            target_value = wish_value[i];
+          end
+
+        core_reset_pulse(0.3, wanted);
+        @(negedge core_clk);
+        error_slot = slot;
+        error_after = 17;
+        error_bit = target_bit;
+        error_value = target_value;
+        error_patience = 24;
+        error_arm = ~error_arm;
+        start = core_cycle;
+        while (u_slave.b_error_count == 0 && core_cycle < start + 20000)
+          @(negedge core_clk);
+        if (u_slave.b_error_count == 0) begin
+          fail($sformatf("no error response within 20000 cycles (%0d writes)", u_slave.write_count));
+          return;
+        end
+        for (int i = 0; i < 100; i++) begin
+          ahb_read(REG_BUS_ERROR_COUNT, value);
+          if (value != 0)
+            break;
+        end
+        if (value != 32'd1)
+          fail($sformatf("BUS_ERROR_COUNT 0x%08h after one error response", value));
+        ahb_expect(REG_BUS_ERROR_ADDR, u_slave.first_error_address,
+                   $sformatf("error on write %0d", u_slave.targeted_write));
+        for (int b = 5; b < 32; b++)
+          seen[slot][b][u_slave.first_error_address[b]] = 1'b1;
+      end
+
+      reported = 0;
+      foreach (seen[slot, b, v])
+        reported += seen[slot][b][v];
+      note($sformatf("bus errors: %0d of %0d address bit values reported over the 16 window positions", reported,
+                     16 * 27 * 2));
+
+      // the pass once more in full, with no error
+      phase = "pass after the bus errors";
+      error_slot = -1;
+      core_reset_pulse(0.3, current);
+      wait_configuration("after the bus errors");
+      clear_status();
+      finish_pass(current);
     endtask
 
   endclass
@@ -2128,6 +2497,12 @@ module ettringite_bin_tb;
     fixed_waits = 1'b0;
     error_write_1 = -1;
     error_write_2 = -1;
+    error_arm = 1'b0;
+    error_slot = -1;
+    error_after = 0;
+    error_bit = -1;
+    error_value = 1'b0;
+    error_patience = 0;
     stray_request = 1'b0;
     beat_total = 0;
     expect_total = 0;
@@ -2149,6 +2524,8 @@ module ettringite_bin_tb;
       "fabric_reset":    begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
       "resets_together": begin case_name = "reset"; gap_percent = 20; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
       "status":          begin case_name = "reset"; gap_percent = 10; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
+      "bus_errors":      begin case_name = "none"; gap_percent = 0; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 6; end
+      "line_pressure":   begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 2; end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2167,6 +2544,8 @@ module ettringite_bin_tb;
       "fabric_reset":    bench.test_fabric_reset();
       "resets_together": bench.test_resets_together();
       "status":          bench.test_status();
+      "line_pressure":   bench.test_line_pressure();
+      "bus_errors":      bench.test_bus_errors();
       default:           bench.test_case_passes();
     endcase
 
