@@ -151,8 +151,7 @@ the tail pipeline model are the Murphi models of the list protocol.
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
        intake below one triangle per three cycles.
      - Setup takes at most 9 cycles from release to push.
-     - workload (triangle_interval_cycles at the default depth of 8), depth
-       4 is not simulated
+     - workload (triangle_interval_cycles 3.000 at the built depth of 4)
    * - L-2
      - low
      - A near distance of 0, or a vertex at ±0 on the major axis, would take

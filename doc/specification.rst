@@ -16,7 +16,10 @@ into its own list region. The L2 fabric's 288-bit return bus runs through each
 instance from south to north with one register stage per instance.
 
 The parameter ``SKEW_DEPTH`` sets the number of records in each face's skew
-queue. It is 8, and depths from 4 to 16 are supported. The ports, the registers
+queue. Depths from 4 to 16 are supported, and the block is built at 4, the
+depth that brings the cell count nearest the planned 50,000 (the first
+synthesis at the planned depth of 8 gave about 89,000 cells, most of them in
+the write combiners' line state). The ports, the registers
 and the behaviour seen at them are given in the Ettringite-BIN interface
 document.
 
@@ -801,10 +804,12 @@ Credit loop
    One triangle enters every three cycles, so ``SKEW_DEPTH`` credits cover a
    round trip of 3 × ``SKEW_DEPTH`` cycles without stopping intake. At the
    smallest depth of 4 this is 12 cycles, of which setup takes at most 9 and
-   the push, the pop and the registered credit return take the other 3. The
-   default depth of 8 leaves 4 records per face to absorb walker bursts, and
-   a sustained stream whose busiest face averages more than three tiles per
-   triangle runs at that face's rate.
+   the push, the pop and the registered credit return take the other 3, so
+   the built depth of 4 sustains one triangle per three cycles with no
+   margin. It leaves no record per face to absorb walker bursts, and a
+   sustained stream whose busiest face averages more than three tiles per
+   triangle runs at that face's rate. A depth of 8 would absorb bursts of up
+   to 4 records per face.
 
 Eviction bandwidth
    Six faces appending one entry per cycle close 6 / 8 = 0.75 lines per

@@ -1,5 +1,5 @@
 module ettringite_bin #(
-  parameter int SKEW_DEPTH = 8
+  parameter int SKEW_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
