@@ -10,6 +10,7 @@ BUILD := build
 include model/model.mk
 include model/cases.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help lint bench mutants early floorplan-check ci clean
 

@@ -51,7 +51,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # scan chains are stitched by location after global placement
-export SCAN_STITCH_TCL ?=
+export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -213,8 +213,8 @@ module write_combiner #(
     link_slot     = 1'b0;
     for (int l = 0; l < LINES; l++) begin
       hit_vector[l]  = open_q[l] & (tag_q[l] == s1_tile_q);
-      link_vector[l] = ~truncated_q[l] & (segment_q[l][6:5] == 2'd3) & (fill_q[l][2:0] == 3'd6);
-      roll_vector[l] = link_vector[l] | (~truncated_q[l] & (fill_q[l][2:0] == 3'd7));
+      link_vector[l] = ~truncated_q[l] & (2'(segment_q[l]) == 2'd3) & (3'(fill_q[l]) == 3'd6);
+      roll_vector[l] = link_vector[l] | (~truncated_q[l] & (3'(fill_q[l]) == 3'd7));
       wait_vector[l] = (link_vector[l] & ~spare_valid_q) | (roll_vector[l] & ~free_any & ~reader_free);
       go_vector[l]   = hit_vector[l] & ((data_ready & ~wait_vector[l]) | term_ready);
       hit_segment    = hit_segment | (segment_q[l] & {27{hit_vector[l]}});
@@ -356,7 +356,7 @@ module write_combiner #(
     for (int l = 0; l < LINES; l++) begin
       has_data[l] = ~truncated_q[l] & (fill_q[l] != {1'b0, start_q[l]});
       victim_tile = victim_tile | (tag_q[l] & {8{victim_pick[l]}});
-      victim_tail = victim_tail | ((truncated_q[l] ? TAIL_TRUNCATED : {segment_q[l], fill_q[l][2:0], 2'b00})
+      victim_tail = victim_tail | ((truncated_q[l] ? TAIL_TRUNCATED : {segment_q[l], 3'(fill_q[l]), 2'b00})
                                    & {32{victim_pick[l]}});
     end
   end
@@ -427,9 +427,17 @@ module write_combiner #(
         MISS_WAIT: begin
           if (tail_rsp_valid) begin
             if (s1_terminate_q) begin
-              miss_q <= terminate_done ? MISS_IDLE : MISS_TERMINATE;
+              if (terminate_done) begin
+                miss_q <= MISS_IDLE;
+              end else begin
+                miss_q <= MISS_TERMINATE;
+              end
             end else begin
-              miss_q <= open_line ? MISS_IDLE : MISS_OPEN;
+              if (open_line) begin
+                miss_q <= MISS_IDLE;
+              end else begin
+                miss_q <= MISS_OPEN;
+              end
             end
           end
         end

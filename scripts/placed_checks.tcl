@@ -54,5 +54,17 @@ if {$floating} {
     incr failures
 }
 
+# placed timing against 5% of the core period, with ideal clocks
+if {$mode ne "shift"} {
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set limit [expr {-0.05 * 943.3}]
+    puts [format "placed timing in mode %s: WNS %.1f ps, TNS %.1f ps, limit %.1f ps" $mode $wns $tns $limit]
+    if {$wns < $limit} {
+        puts "FAIL placed WNS below 5% of the period in mode $mode"
+        incr failures
+    }
+}
+
 puts "placed checks: $failures failed in mode $mode"
 exit [expr {$failures ? 1 : 0}]
