@@ -11,6 +11,7 @@ include model/model.mk
 include model/cases.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/picture.mk
 
 .PHONY: help lint bench mutants early floorplan-check ci clean
 

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per run of the physical flow. Slack is at the slow corner in the
+functional mode, with ideal clocks before the tree and typical-only SRAM views,
+so every figure here is an estimate. Hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01 (depth 8)
+     - 5e8a60c (RTL), flow of 6ab579b at depth 8
+     - detailed placement
+     - +15.5
+     - 0
+     - -18.5
+     - not routed
+     - not routed
+     - 88,134 synthesized
+     - 16,918 cells, die 150.4 x 225.7
+   * - r02 (depth 4, stitched)
+     - e7b7827
+     - detailed placement
+     - +8.3
+     - 0
+     - -13.3
+     - not routed
+     - not routed
+     - 86,147 synthesized, 86,720 placed
+     - 16,572 cells, die 148.4 x 222.6
+
+Records: r01_trial_depth8.rst, r02_depth4_stitched.rst.
