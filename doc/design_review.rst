@@ -11,9 +11,13 @@ crossings that followed were reviewed in the same way, which gave rows R2-1
 to R2-6. The fix of R2-5 replaces the asynchronous gating of ready outputs
 that DR-8 had introduced.
 
-The bench runs named below are directed, random, workload, rollover, exhaust,
-core_reset, fabric_reset, resets_together and status. The message model and
-the tail pipeline model are the Murphi models of the list protocol.
+The testbench runs named below are directed, random (two seeds), workload,
+rollover, exhaust, core_reset, fabric_reset, resets_together, status,
+bus_errors and line_pressure. The project's own checks are the make targets
+four-state, scan-check, floorplan-check, placed-checks and vt-share, and make
+model runs the message model and the tail pipeline model, the Murphi models of
+the list protocol. A check that needs the clock tree, routing or the hand-off
+views has not been run yet and is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +37,8 @@ the tail pipeline model are the Murphi models of the list protocol.
      - A triangle that ends the pass is never dropped. A face that rejects it
        pushes an empty record, and intake passes a NaN or infinity
        end-of-pass triangle to all faces in that form.
-     - directed (pass ending on a triangle rejected by five faces, by all
-       six, and on a NaN triangle), message model
+     - directed (passes ending on a triangle rejected by five faces, by all
+       six, on a NaN and on an infinity), make model (message model)
    * - DR-2
      - high
      - -Z ends a pass with eight full-face records (2,048 walker cycles)
@@ -44,9 +48,9 @@ the tail pipeline model are the Murphi models of the list protocol.
      - ``vtx_ready`` stays low from the end of a pass until it completes. The
        configuration is copied into active registers at the first triangle
        of a pass, and the allocator restarts at POOL_BASE.
-     - random (back-to-back passes, uneven face load at each end,
-       configuration changed between and during passes), exhaust, message
-       model (two passes with a rewind)
+     - random (back-to-back passes with a new set each pass), status
+       (configuration committed during a pass), exhaust, make model (message
+       model, two passes with a rewind)
    * - DR-3
      - high
      - A toggle handshake is left at 1 after an odd number of transfers. A
@@ -55,10 +59,11 @@ the tail pipeline model are the Murphi models of the list protocol.
        the same to the status snapshot.
      - Four-phase handshakes whose idle state is the reset state on both
        sides, capture on a rising request only, and a configuration request
-       after each core reset. Minimum reset lengths of 32 ``core_clk`` and
-       16 ``fabric_clk`` cycles cover the round trip.
-     - core_reset and fabric_reset at minimum length in each cycle of a
-       configuration transfer and of a snapshot, resets_together
+       after each core reset. Minimum reset lengths, given in the interface,
+       cover the round trip.
+     - core_reset and fabric_reset (reset in each cycle of a configuration
+       transfer), resets_together (resets in each cycle after a stray
+       response, so across a snapshot)
    * - DR-4
      - high
      - An ICG passes no edge while its enable and test enable are low. A bank
@@ -67,8 +72,8 @@ the tail pipeline model are the Murphi models of the list protocol.
        an old address.
      - The clock gate enable includes the domain's reset, so each gated bank
        takes its synchronous reset.
-     - four-state reset simulation, core_reset (mid-pass, checked traffic
-       after) on RTL and netlist
+     - make four-state, core_reset (mid-pass, traffic checked after). The
+       netlist simulation has not been run yet.
    * - DR-5
      - high
      - One shared line reader needs four cycles per line, so the block evicts
@@ -76,7 +81,7 @@ the tail pipeline model are the Murphi models of the list protocol.
        about a third of an entry per face per cycle.
      - Each write combiner reads its own lines into its own 256-bit staging
        register, and the arbiter takes one staged line per cycle.
-     - workload (append_interval_cycles at most 1.0, six faces busy)
+     - workload (append_interval_cycles, six faces busy), line_pressure
    * - DR-6
      - medium
      - With the next-entry address kept only in the tail SRAM, either each
@@ -86,8 +91,8 @@ the tail pipeline model are the Murphi models of the list protocol.
      - An open line holds its list's tail, written back at close before the
        list opens or closes another line. A full line rolls over without
        waiting. At most three accesses per closed line.
-     - tail pipeline model, rollover (repeated rollovers on one list, victim
-       eviction followed at once by a reopen)
+     - make model (tail pipeline model), rollover (repeated rollovers on one
+       list, victim eviction followed at once by a reopen)
    * - DR-7
      - medium
      - The slave takes an AW while ``axi_wready`` is low, then a core reset
@@ -97,8 +102,8 @@ the tail pipeline model are the Murphi models of the list protocol.
      - The AXI slave is reset with ``core_rst_n``. W is never presented
        before its AW. A B response with nothing outstanding is ignored and
        counted.
-     - core_reset in each cycle of a write with the slave model reset
-       alongside, directed (stray B)
+     - core_reset (reset in each cycle of a write, slave model reset
+       alongside), exhaust (stray B)
    * - DR-8
      - medium
      - ``core_rst_n`` falls just after an edge with ``vtx_valid`` and
@@ -109,7 +114,8 @@ the tail pipeline model are the Murphi models of the list protocol.
        are the only flops outside the scan chains, and ``test_mode``
        bypasses them.
      - core_reset and fabric_reset (reset asserted between edges during a
-       transfer), scan shift simulation (list of non-scan flops)
+       transfer), make scan-check (the flops without scan are the
+       synchronizer stages)
    * - DR-9
      - medium
      - The core's pass-done flag is copied to the fabric and ``irq`` rises.
@@ -127,8 +133,7 @@ the tail pipeline model are the Murphi models of the list protocol.
        repair growth, and the pass-through's buffers are pushed out of the
        strip.
      - Only the 288 flops are fenced, and the strip's other rows stay open.
-     - floorplan check in CI (utilization and density at the first
-       placement)
+     - make floorplan-check (utilization and density at placement)
    * - DR-11
      - medium
      - M6 and M8 are both horizontal, so an M5/M6 and M8/M9 grid has no
@@ -136,22 +141,22 @@ the tail pipeline model are the Murphi models of the list protocol.
        vias cut every M7 track under each M8 strap.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
-     - unconnected-supply check at global placement in CI, ``signoff`` grid
-       and IR checks
+     - make placed-checks (unconnected supplies). The grid and IR checks
+       have not been run yet.
    * - DR-12
      - medium
-     - A macro that just meets both 472 ps budgets uses 443 ps in each half
-       and leaves the four-high column 29 ps for the channel, the skew
-       between instances and OCV.
-     - Each half is held to about 400 ps inside the macro, which leaves about
-       115 ps.
-     - column timing with the hand-off views at SS and FF
+     - A macro that just meets both port budgets of the pass-through leaves
+       the four-high column almost nothing for the channel, the skew between
+       instances and OCV.
+     - Each half is held to a tighter budget inside the macro, derived in the
+       specification, section "Pass-through".
+     - Not run yet (column timing with the hand-off views at SS and FF).
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
        intake below one triangle per three cycles.
-     - Setup takes at most 9 cycles from release to push.
-     - workload (triangle_interval_cycles 3.000 at the built depth of 4)
+     - Setup has a fixed latency that makes the loop exactly 12 cycles.
+     - workload (triangle_interval_cycles at the built depth of 4)
    * - L-2
      - low
      - A near distance of 0, or a vertex at ±0 on the major axis, would take
@@ -165,14 +170,14 @@ the tail pipeline model are the Murphi models of the list protocol.
      - low
      - A B response with an error goes unnoticed.
      - A sticky bit is set and the first failing address is kept.
-     - directed (error injection), status
+     - exhaust and bus_errors (error injection)
    * - L-4
      - low
-     - The end-of-pass flush costs at least 1,536 single-beat writes, about
-       1,600 cycles with intake stopped.
+     - The end-of-pass flush costs one single-beat write per list with
+       intake stopped.
      - None, the cost follows from one terminator per list and is stated in
        the specification.
-     - workload (reports the flush)
+     - workload (flush_cycles)
    * - L-5
      - low
      - SRAM inputs need hold buffers when their clock arrives late in the
@@ -182,17 +187,19 @@ the tail pipeline model are the Murphi models of the list protocol.
      - SRAM clock pins early in the window, port registers within 30 ps of
        the mean arrival, views written from an SDC without a driving cell on
        the clock.
-     - ``signoff`` port-register skew, column timing
+     - Not run yet (port-register skew after the clock tree, column timing,
+       views).
    * - R2-1
      - high
      - Each configuration register crosses on its own. Software writes
        LIST_BASE and then POOL_BASE for the next pass, and the pass starts
        between the two transfers, so it runs with the new list region and the
        old pool.
-     - The four registers cross as one 128-bit set on a write of COMMIT, and
+     - The four registers cross as one set on a write of COMMIT, and
        CONFIG_PENDING shows when the set has arrived. The core copies the
        staged set into the active registers at the start of a pass.
-     - directed (COMMIT during a pass), random (new set each pass)
+     - status (COMMIT during a pass, COMMITs back to back), random (new set
+       each pass)
    * - R2-2
      - medium
      - A core reset clears pass_count while the fabric holds 5, so the next
@@ -212,7 +219,8 @@ the tail pipeline model are the Murphi models of the list protocol.
        snapshot tears the counts the same way.
      - The payload register has no reset and its clock gate is not opened by
        reset, so it holds until any request in flight has been captured.
-     - fabric_reset and core_reset in each cycle of a transfer
+     - fabric_reset and core_reset (reset in each cycle of a configuration
+       transfer), resets_together (across a snapshot)
    * - R2-4
      - medium
      - A COMMIT's address phase is accepted in the cycle before the fabric
@@ -233,8 +241,8 @@ the tail pipeline model are the Murphi models of the list protocol.
        asserts one edge before the logic reset and releases with it, so no
        output changes between edges.
      - core_reset, fabric_reset and resets_together (reset in each cycle of
-       a transfer, no beat taken by logic in reset, none lost), four-state
-       reset simulation
+       a transfer, no beat taken by logic in reset, none lost), make
+       four-state
    * - R2-6
      - high
      - A core reset falls after the first beat of a triangle. The source goes

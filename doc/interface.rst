@@ -14,8 +14,8 @@ given in the Ettringite-BIN specification, sections "Lists in memory" and
 Ports
 =====
 
-The reset value is the value driven while the domain's port reset is
-asserted. Inputs have none.
+The reset value is the value driven from edge E4 to edge R4 of the port's
+domain, with the edges defined under `Resets`_. Inputs have none.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ asserted. Inputs have none.
      - 1
      -
      -
-     - 943.3 ps
+     - period in the specification, section "Clocks"
    * - ``core_rst_n``
      - in
      - 1
@@ -44,7 +44,7 @@ asserted. Inputs have none.
      - 1
      -
      -
-     - 2.5 ns
+     - asynchronous to ``core_clk``
    * - ``fabric_rst_n``
      - in
      - 1
@@ -62,7 +62,7 @@ asserted. Inputs have none.
      - 1
      - core
      - 0
-     - register output
+     - register ANDed with the inverted port reset
    * - ``vtx_data``
      - in
      - 128
@@ -182,7 +182,7 @@ asserted. Inputs have none.
      - 2
      - core
      -
-     - bit 1 set is an error
+     - bit 1 set counts as an error, bit 0 is ignored
    * - ``axi_bid``
      - in
      - 4
@@ -218,7 +218,7 @@ asserted. Inputs have none.
      - 3
      - fabric
      -
-     - 2 only
+     - see `AHB-Lite slave`_
    * - ``ahb_hburst``
      - in
      - 3
@@ -259,7 +259,7 @@ asserted. Inputs have none.
      - out
      - 32
      - fabric
-     - undefined
+     - 0
      - 0 outside the data phase of a read
    * - ``irq``
      - out
@@ -278,7 +278,8 @@ asserted. Inputs have none.
      - 288
      - core
      - none
-     - ``l2_return_in`` one cycle later, no reset
+     - ``l2_return_in`` one ``core_clk`` edge later, no reset, unknown
+       until the first edge
    * - ``scan_en``
      - in
      - 1
@@ -290,7 +291,7 @@ asserted. Inputs have none.
      - 1
      - static
      -
-     - bypasses the reset synchronizers, 0 in functional mode
+     - at 1 both resets act directly from their pins, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -308,8 +309,11 @@ Vertex stream
 =============
 
 A beat is transferred at a rising edge of ``core_clk`` at which
-``vtx_valid`` and ``vtx_ready`` are both 1. Three beats make a triangle, as
-vertices 0, 1 and 2.
+``vtx_valid`` and ``vtx_ready`` are both 1, and ``vtx_ready`` does not depend
+on ``vtx_valid``. Three beats make a triangle, as vertices 0, 1 and 2. The
+first beat after a core reset starts a triangle. A pass ends on a triangle
+whose third beat has bit 120 set, and the stream ends only on a triangle
+boundary.
 
 .. list-table::
    :header-rows: 1
@@ -324,48 +328,99 @@ vertices 0, 1 and 2.
    * - [95:64]
      - z, FP32
    * - [119:96]
-     - primitive index, taken from the third beat
+     - primitive index, third beat only
    * - [120]
-     - end of pass, taken from the third beat
+     - end of pass, third beat only
    * - [127:121]
      - ignored
 
-Bits [120:96] of the first and second beats are ignored. The first beat after
-a core reset starts a triangle. A pass ends on a triangle whose third beat
-has bit 120 set, and the stream ends only on a triangle boundary.
+Bits [120:96] of the first and second beats are ignored. A triangle with a
+NaN or an infinity in any coordinate is rejected. Without end of pass it is
+dropped at its third beat, uses no skew-queue credit and writes nothing. With
+end of pass it is released to every face as an empty end-of-pass record, so
+the pass still completes.
 
-``vtx_ready`` is 0 while the core port reset is asserted, until the core is
-ready after a reset, while intake waits for skew-queue credits, and from the
-acceptance of an end-of-pass beat until that pass is complete. Otherwise the
-stream takes one beat per cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - ``vtx_ready``
+   * - core port reset
+     - 0 from right after E2
+   * - after a core reset
+     - rises one cycle after the core-side condition that CORE_READY
+       reports (tails initialised, configuration received and baseline
+       snapshot acknowledged)
+   * - end of pass
+     - 0 from the cycle after the end-of-pass beat until the cycle after
+       pass completion
+   * - skid register full
+     - 0 while a complete triangle waits for credits and the first beat of
+       the next triangle has been taken
+   * - otherwise
+     - 1
+
+Pass completion is registered two ``core_clk`` edges after the handshake of
+the last B response, or two edges after the last face finishes its
+end-of-pass sweep when that comes later.
 
 AXI write master
 ================
 
-Each line leaves as one single-beat write of a 32-byte segment, as given in
-the specification. ``axi_awvalid`` and ``axi_wvalid`` rise in the same cycle
-for each line, and each stays 1 until its own ready. The next line is
-offered once both handshakes of the current line are done, so W is never
-presented before its AW and the slave may take them in either order.
+Each line leaves as one single-beat write of a 32-byte segment, in the
+format given in the specification, section "Lists in memory".
 
-At most 16 writes are outstanding, counted from the AW handshake to the B
-handshake. All writes use ID 0, so B responses return in order.
-``axi_bready`` is 1 whenever the core port reset is deasserted. A response
-with ``axi_bresp[1]`` set (SLVERR or DECERR) is counted as a bus error, and
-the AWADDR of the first such write since the core reset is kept. A B response
-with no write outstanding is ignored and counted as a stray response. Neither
-stops the pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - rule
+   * - AW and W of a line
+     - ``axi_awvalid`` and ``axi_wvalid`` rise at the same edge, so W is
+       never presented before its AW. Each falls at its own handshake.
+   * - next line
+     - May rise at the edge of the later of the two handshakes, so a valid
+       can stay at 1 from one line to the next.
+   * - outstanding writes
+     - At most 16, counted from the AW handshake to the B handshake. No new
+       AW is raised while 16 are outstanding.
+   * - IDs
+     - Every write uses ID 0, so the B responses return in the order of the
+       writes.
+   * - error response
+     - Counted in BUS_ERROR_COUNT. The address of the first failing write
+       since the core reset is kept in BUS_ERROR_ADDR.
+   * - B with no write outstanding
+     - Ignored and counted in STRAY_RESPONSE_COUNT. This includes a B in the
+       same cycle as the handshake of the only outstanding AW.
+
+Neither an error nor a stray response stops the pass.
 
 AHB-Lite slave
 ==============
 
-The slave has zero wait states. A transfer is taken in an address phase with
-``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` at 1. Only word accesses
-(``ahb_hsize`` = 2) are supported, and any other size gets the two-cycle
-ERROR response and has no effect. Offsets outside the table read 0 and ignore
-writes, and writes to read-only registers are ignored, both with OKAY.
-``ahb_hreadyout`` is 1 except during port reset and ERROR responses. Bits not
-listed read 0.
+A transfer is taken in an address phase with ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` at 1. ``ahb_haddr[1:0]`` and the
+difference between SEQ and NONSEQ are ignored, and bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - transfer
+     - response
+   * - NONSEQ or SEQ with ``ahb_hsize`` = 2
+     - OKAY with no wait state
+   * - NONSEQ or SEQ with any other size
+     - two-cycle ERROR, no effect
+   * - IDLE or BUSY
+     - OKAY, no effect
+   * - read of COMMIT or of an offset from 0x38 up
+     - OKAY, reads 0
+   * - write to a read-only register or an offset from 0x38 up
+     - OKAY, ignored
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +495,8 @@ listed read 0.
      - BUS_ERROR_ADDR
      - RO
      - 0
-     - [31:0] address of the first failing write since the core reset
+     - [31:5] segment address of the first failing write since the core
+       reset, [4:0] read 0
    * - 0x34
      - STRAY_RESPONSE_COUNT
      - RO
@@ -481,10 +537,42 @@ listed read 0.
      - the last snapshot reported the core ready
 
 The counts and CORE_READY show the last snapshot from the core, which is
-renewed continuously. ``irq`` is the OR of STATUS[3:0] &
-CONTROL[3:0], registered, so it follows the bits one ``fabric_clk`` cycle
-later. Writing 1 to a status bit clears it in the fabric only. A bit is set
-once for any number of events between two snapshots.
+renewed continuously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - rule
+   * - CONFIG_PENDING
+     - Reads 1 from the data phase that follows a COMMIT write until the
+       core's acknowledge of the latest set returns, and during a resend.
+   * - COMMIT while a set is in flight
+     - A further transfer starts once the one in flight is acknowledged, and
+       COMMITs made meanwhile merge into it. A transfer carries the register
+       values at its start, so a register written while CONFIG_PENDING is 1
+       may or may not be part of the pending set.
+   * - start of use
+     - A set applies from the first pass that starts after it has arrived. A
+       set that arrives in the cycle in which a pass starts applies from the
+       following pass.
+   * - resend
+     - On a baseline snapshot the fabric sends its last committed set again,
+       but only if a COMMIT has been written since the last fabric reset.
+   * - status delay
+     - A core event shows in STATUS and the counts within 16 ``fabric_clk``
+       cycles. A bit is set once for any number of events between two
+       snapshots.
+   * - ``irq``
+     - OR of STATUS[3:0] & CONTROL[3:0], registered, so it follows a STATUS
+       bit one ``fabric_clk`` cycle later.
+   * - W1C write
+     - Clears the bit in the fabric only. A bit that a snapshot sets in the
+       same cycle stays set.
+   * - counts
+     - Each count wraps at its width. Each read returns the snapshot current at its own access, so two reads
+       can come from different snapshots.
 
 Where requests meet
 ===================
@@ -495,12 +583,6 @@ Where requests meet
 
    * - requests
      - outcome
-   * - both faces of a pair update the tail word of one tile
-     - Both halves are kept. Each write is an atomic read-modify-write of the
-       word, and a request that follows a pending write to the word uses the
-       pending value. The order between the two faces is free.
-   * - one face's tail requests
-     - Answered in order.
    * - several faces want a chunk in one cycle
      - One grant per cycle, round robin. Which face gets which chunk, and so
        the order of chunks within the pool, is free. A chunk goes to one face
@@ -513,35 +595,9 @@ Where requests meet
    * - line writes of one pass
      - Order free. No byte is written twice in a pass, and one segment can
        be written by two lines with disjoint strobes.
-   * - AW and W of one line
-     - Raised together and each held until its own ready. The next line
-       follows both handshakes.
-   * - more than 16 writes ready
-     - The next line waits until a B response frees a slot.
-   * - B responses
-     - In the order of the writes, error or not.
-   * - B with no write outstanding
-     - Ignored and counted in STRAY_RESPONSE_COUNT.
    * - end of pass against pending evictions
      - The pass completes only after every line has left and every B has
-       returned. ``vtx_ready`` stays 0 until then, so the writes of two passes
-       do not interleave.
-   * - configuration register written during a pass
-     - Reaches the core only with a COMMIT, and applies from the first pass
-       that starts after the set has arrived. A set that arrives in the cycle
-       in which a pass starts applies from the following pass.
-   * - COMMIT while a set is in flight
-     - The new set follows once the transfer in flight is acknowledged and
-       carries the registers' contents when it starts. Successive COMMITs may
-       merge into one transfer. CONFIG_PENDING stays 1 until the latest set is
-       acknowledged.
-   * - configuration register written while CONFIG_PENDING is 1
-     - May or may not be part of the pending set.
-   * - W1C write in the cycle in which a snapshot sets the same bit
-     - The bit stays set.
-   * - reads of several count registers
-     - Each reads the snapshot current at its own access, so two reads can
-       come from different snapshots.
+       returned, so the writes of two passes do not interleave.
    * - list region, pool and other data in memory
      - Software keeps them disjoint, and each instance has its own list region
        and pool. A pass that reuses a LIST_BASE or pool overwrites the lists
@@ -550,13 +606,51 @@ Where requests meet
 Resets
 ======
 
-Each reset input is synchronized in its own domain. The ready and valid
-outputs of a domain take their reset values within four edges of its clock
-after the input falls, one edge before the logic behind them is reset, and
-ports and logic leave reset together within four edges after the input
-rises. No port accepts a
-transfer while the logic behind it is in reset. Both clocks must run while
-either reset is asserted. Each reset may be asserted alone or both together.
+Each reset input is synchronized in its own domain, and edges are counted
+per domain. E1 is the first edge at which the synchronizer samples the input
+low and R1 the first at which it samples it high, each with one cycle of
+uncertainty against the input. Both clocks must run while either reset is
+asserted, and each reset may be asserted alone or both together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - ``core_clk`` domain
+     - ``fabric_clk`` domain
+   * - E1, E2
+     - Beats and AXI handshakes complete. ``vtx_ready`` falls right after
+       E2.
+     - Address phases are accepted as usual.
+   * - E3
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` go to 0. AXI
+       handshakes at this edge still complete.
+     - ``ahb_hreadyout`` and ``ahb_hresp`` go to 0.
+   * - E4 to R3
+     - The logic is in reset and discards the transfers of E1 to E3. Ports
+       stay at their reset values.
+     - The logic is in reset. Ports stay at their reset values.
+   * - R4
+     - First normal update.
+     - First normal update.
+
+.. list-table:: AHB transfers around a fabric reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - address phase accepted at
+     - outcome
+   * - E1 or E2
+     - Completes with OKAY, and its effect is cleared by the reset.
+   * - E3 to R3
+     - Ended after the reset with no effect. The first cycle after R3 is a
+       wait state, followed by the two-cycle ERROR response.
+   * - R4 or later
+     - Normal zero-wait-state transfer.
+
+A data phase that is still open at E3 ends in the same way as one accepted
+from E3 on.
 
 Core reset alone
 ----------------
@@ -566,20 +660,12 @@ Core reset alone
   source must restart at the first beat of a pass.
 * The skew queues, open lines, spare chunks and outstanding writes are
   cleared. The AXI slave is reset together with the core.
-* After the reset the tail SRAMs are written fresh, 256 ``core_clk`` cycles.
 * The event counts restart at 0. The first snapshot is a baseline, which the
-  fabric stores without setting any status bit. It also makes the fabric send
-  the last committed set to the core again, with CONFIG_PENDING set during
-  the transfer. Register writes made after that set was sent are not part of it.
-  When no COMMIT has been written since the fabric reset, nothing is sent and
-  the core waits for one.
+  fabric stores without setting any status bit and which triggers a resend.
+* CORE_READY and the counts keep the last snapshot until the baseline
+  arrives.
 * The fabric keeps STATUS[3:0], ``irq``, CONTROL and the configuration
   registers.
-* ``vtx_ready`` rises once the tails are initialised, the configuration has
-  arrived and the baseline snapshot has been acknowledged.
-* CORE_READY and the count registers keep their old values until the
-  baseline snapshot arrives, which must happen within 16 ``fabric_clk``
-  cycles after the reset ends.
 
 Fabric reset alone
 ------------------
@@ -588,13 +674,12 @@ Fabric reset alone
 * The first snapshot after the reset is stored as the baseline without
   setting any status bit. A pass that completes during the reset, or before
   that snapshot, shows in PASS_COUNT but sets no PASS_DONE.
-* ``ahb_hreadyout`` is 0 during the reset. A data phase that overlaps the
-  reset is ended after it with the two-cycle ERROR response.
 * A configuration transfer in flight reaches the core whole or not at all.
 * The core keeps its staged and active configuration, and a running pass
   goes on.
 * No set counts as committed after the reset. Until software writes COMMIT
-  again, a later core reset leaves the core waiting for one.
+  again, a later core reset leaves the core waiting for one, with
+  ``vtx_ready`` and CORE_READY at 0.
 
 Both resets together
 --------------------
@@ -627,12 +712,6 @@ Minimum lengths
        acknowledge. The margin also covers both clocks at the 10 ns period of
        the shift mode.
 
-The pipelines take their synchronous reset in one edge with the clock gates
-open, so they set no longer minimum. In the first cycle after the fabric
-reset ends an AHB access completes normally. In the first cycle after the
-core reset ends ``axi_bready`` is 1, and ``vtx_ready`` stays 0 until the core
-is ready.
-
 Software sequence
 =================
 
@@ -649,9 +728,9 @@ For each pass:
    clear the bits that are set.
 
 The configuration of the next pass may be committed while a pass runs, and
-applies from the next pass. After
-a core reset, software waits 16 ``fabric_clk`` cycles from the end of the
-reset before step 3, and the pass is sent again from its first beat.
+applies from the next pass. After a core reset, software waits for the
+status delay from R4 before step 3, so that CORE_READY comes from the
+baseline, and the pass is sent again from its first beat.
 
 Integration rules
 =================
@@ -660,7 +739,9 @@ Integration rules
 * After a core reset, restart the vertex source at the first beat of a pass.
 * Hold ``scan_en`` and ``test_mode`` at 0 in functional mode.
 * Hold each reset for at least its minimum length, with both clocks running.
+* During the first fabric reset after power-up, drive ``ahb_hready`` at 1
+  with no transfer selected at one or more ``fabric_clk`` edges, because the
+  flop that tracks the data phase has no reset.
 * Connect ``l2_return_out`` of each instance to ``l2_return_in`` of the
   instance to its north, pin to pin at the same x and layer. Each instance
-  adds one ``core_clk`` stage and leaves 472 ps outside the macro on each
-  side.
+  adds one ``core_clk`` stage.

@@ -17,9 +17,9 @@ instance from south to north with one register stage per instance.
 
 The parameter ``SKEW_DEPTH`` sets the number of records in each face's skew
 queue. Depths from 4 to 16 are supported, and the block is built at 4, the
-depth that brings the cell count nearest the planned 50,000 (the first
-synthesis at the planned depth of 8 gave about 89,000 cells, most of them in
-the write combiners' line state). The ports, the registers
+depth that brings the cell count nearest the planned 50,000 (synthesis at
+the planned depth of 8 gave 88,134 cells, most of them in the write
+combiners' line state). The ports, the registers
 and the behaviour seen at them are given in the Ettringite-BIN interface
 document.
 
@@ -88,34 +88,38 @@ instances (skew queue, walker and combiner) and one tail unit.
 Vertex intake
 -------------
 
-Intake accepts one beat per cycle. Three beats make a triangle, vertex 0
-first, and the primitive index and the end-of-pass flag are taken from the
-third beat. Each FP32 coordinate whose exponent field is 0 is replaced by +0,
-which flushes subnormals and turns -0 into +0. A triangle with an exponent
-field of 255 in any of its nine coordinates (NaN or infinity) is rejected.
-Intake drops a rejected triangle without using a credit, unless the triangle
-ends the pass. It then goes to setup marked as rejected, and each face pushes
-an empty record that carries the end of pass.
+Intake accepts one beat per cycle into three vertex slots. Each FP32
+coordinate whose exponent field is 0 is replaced by +0, which flushes
+subnormals and turns -0 into +0. A triangle with an exponent field of 255 in
+any of its nine coordinates (NaN or infinity) is rejected. A rejected
+triangle that does not end the pass is dropped at its third beat. One that
+ends the pass goes to setup marked as rejected, and every face pushes an
+empty record that carries the end of pass.
 
 Each face has a credit counter that starts at ``SKEW_DEPTH``. Intake releases
-a triangle only when all six counters are above zero and takes one credit from
-each face on release. A full queue on any face therefore stops intake and
-setup together through registered state, and no combinational stall crosses
-the block. After the end-of-pass triangle has been accepted, ``vtx_ready``
-stays low until the pass is complete, so no face starts the next pass while
-another is still in the old one.
+a complete triangle only when all six counters are above zero and takes one
+credit from each face on release. While a complete triangle waits for
+credits, the first beat of the next one goes into a skid register, and
+``vtx_ready`` is a register that falls with it. A full queue on any face
+therefore stops intake and setup together through registered state, and no
+combinational stall crosses the block. After the end-of-pass triangle has
+been accepted, ``vtx_ready`` stays low until the pass is complete, so no face
+starts the next pass while another is still in the old one.
 
 Face setup
 ----------
 
 Setup computes the reciprocals of \|x\|, \|y\| and \|z\| and the six shared
 projections per vertex, and then runs the tests of each face, as given in
-`Face setup arithmetic`_. Its latency from release to push is fixed and at
-most 9 cycles, and it has no stall input. Intake releases at most one triangle
-every three cycles, so units may be shared among the three vertices. A face
-that rejects a triangle returns its credit from setup at once and pushes
+`Face setup arithmetic`_. It has a fixed latency and no stall input. The
+three vertices enter one per cycle, so triangles must be at least three
+cycles apart, which intake guarantees because a triangle takes three beats.
+Each vertex is compared with NEAR from the active configuration one cycle
+after it enters, that is 1 to 3 cycles after release. A face that rejects a
+triangle returns its credit from setup in the cycle of the push and pushes
 nothing, except that a triangle carrying the end of pass yields an empty
-record instead.
+record instead. An empty record has empty set, widened and the rectangle at
+0, and keeps the primitive index.
 
 A record is 43 bits wide.
 
@@ -131,7 +135,7 @@ A record is 43 bits wide.
      - last triangle of the pass
    * - 41
      - empty
-     - no rectangle, used only together with end_of_pass
+     - no rectangle, only together with end_of_pass
    * - 40
      - widened
      - a vertex was at or behind the near plane, rectangle is the whole face
@@ -192,12 +196,13 @@ The tail unit of a pair keeps the tail words of the pair's 512 lists in its
 256x64 single-port SRAM. While a list has an open line, the line holds the
 list's tail and the SRAM word is stale. The tail is read when a miss opens a
 line and written back when the line closes, before the list can open or close
-another line. The SRAM has no write mask, so each tail write is
-a read-modify-write of the word that the tail unit performs atomically. A
-request that follows a pending write to the same word uses the pending value,
-and the requests of one face are answered in order. After a core reset the
-tail unit writes all 256 words with the fresh marker in both halves before the
-core reports ready.
+another line. The SRAM has no write mask, so each tail write is a
+read-modify-write of the word that changes only its own face's half. The
+pipeline rules are given in section "List protocol". The two faces are served
+round robin, and a request waits at most three cycles. A read is answered
+three cycles after it is accepted. After a core reset the tail unit writes all 256
+words with the fresh marker in both halves and refuses requests meanwhile,
+so the tails are ready about 257 cycles after the reset.
 
 Eviction and allocation
 -----------------------
@@ -205,9 +210,8 @@ Eviction and allocation
 The evict arbiter takes one staged line per cycle, round robin over the six
 faces, and the AXI write master issues it as one single-beat write. The
 allocator grants at most one chunk per cycle, round robin over the faces that
-want one. It hands out POOL_BASE, POOL_BASE + 128 and so on while the chunk
-ends at or below POOL_LIMIT, and after that each grant is marked exhausted and
-carries no chunk.
+want one, in the order given in `Lists in memory`_. Once the next chunk would
+pass POOL_LIMIT, each grant is marked exhausted and carries no chunk.
 
 Passes
 ------
@@ -223,8 +227,8 @@ rise again.
 
 The core keeps these event counts, which a core reset clears: pass_count (16
 bits), truncated_count (16), dropped_count (32), berror_count (16),
-berror_addr (32, the address of the first failing write since the core reset)
-and stray_count (16). Counts wrap at their width.
+berror_addr (bits [31:5] of the first failing write's address since the
+core reset) and stray_count (16). Counts wrap at their width.
 
 Pipeline and latencies
 ======================
@@ -238,9 +242,9 @@ Pipeline and latencies
    * - triangle into setup
      - one every 3 cycles (one beat per cycle)
    * - release to skew-queue push
-     - at most 9 cycles, fixed
+     - 9 cycles
    * - credit round trip, release to credit back at intake
-     - at most 12 cycles
+     - 12 cycles
    * - appends per face
      - one entry per cycle while appends hit open lines
    * - tag compare to fill-count update
@@ -252,11 +256,40 @@ Pipeline and latencies
    * - ``l2_return_in`` to ``l2_return_out``
      - one cycle, port to flop to port
 
-The bench reports ``triangle_interval_cycles`` (cycles per triangle into setup
-in a stream whose appends all hit open lines, goal at most 3.0) and
-``append_interval_cycles`` (cycles per entry per busy face in a window in
-which every list written already has an open line, line rollovers included,
-goal at most 1.0).
+The testbench reports the figures below in its workload run (commit
+e7b7827).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - figure
+     - meaning
+     - goal
+     - at ``SKEW_DEPTH`` 4
+   * - ``triangle_interval_cycles``
+     - cycles per triangle into setup in a stream whose appends all hit open
+       lines
+     - at most 3.0
+     - 3.000
+   * - ``append_interval_cycles``
+     - cycles per entry per busy face in a window in which every list
+       written already has an open line, line rollovers included
+     - at most 1.0
+     - 1.000
+   * - ``flush_cycles``
+     - cycles from the end-of-pass beat until ``vtx_ready`` rises again
+     -
+     - 1,573
+
+The append rate falls below one entry per cycle when a face has all 32 lines
+open and many of them fill within a few cycles, as with 32 lists appended in
+lockstep. A full line with no free line to move to is read out in place,
+which holds the face's reader for four cycles, so such a wave of rollovers
+proceeds at the reader's rate. A unit-level simulation of the write combiner
+gave about 1.15 to 1.37 cycles per append for 32 lists in lockstep. The
+testbench's line_pressure run checks the function in this case but does not
+measure the rate.
 
 Face setup arithmetic
 =====================
@@ -585,18 +618,20 @@ It drives two resets::
    port_rst  = ~s2 | ~s3
    logic_rst = ~s3
 
-Both assertion and release are synchronous. The ready and valid outputs
-(``vtx_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and
-``ahb_hreadyout``) are forced to 0 by port_rst, so the ports go to their reset
-values one edge before the logic behind them is reset and leave reset together
-with it. No port accepts a transfer while the logic behind it is in reset, and
-no output changes between clock edges. An earlier version of the design gated
-these outputs with an asynchronously asserted reset, which let a ready output
-fall at any point of the cycle into a running neighbour, as recorded in the
-Ettringite-BIN design review. With ``test_mode`` at 1, both resets follow the
-reset input directly.
+Both assertion and release are synchronous. ``vtx_ready`` is its register
+ANDed with the inverse of port_rst, and ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready``, ``ahb_hreadyout`` and ``ahb_hresp`` are registers that
+port_rst resets. The ports therefore reach their reset values before the
+logic behind them is reset and leave reset together with it, and since
+port_rst comes from flops, no output changes between clock edges. The edges
+at which each port changes are given in the Ettringite-BIN interface, section
+"Resets". An earlier version of the design gated these outputs with an
+asynchronously asserted reset, which let a ready output fall at any point of
+the cycle into a running neighbour, as recorded in the Ettringite-BIN design
+review. With ``test_mode`` at 1, both resets follow the reset input directly.
 
-The core also holds ``vtx_ready`` low until core_ready is set::
+The core registers its ready condition, and ``vtx_ready`` follows it one
+cycle later::
 
    core_ready = tails initialised & config_received & baseline_done
 
@@ -606,9 +641,10 @@ Clock gating
 Every register bank with a load enable is clocked through ``clock_gate``, one
 ``ICGx1_ASAP7_75t_R`` whose test enable is driven by ``scan_en``. The enable is
 the load term ORed with the domain's reset, so each gated bank takes its
-synchronous reset. The banks without reset (the payload registers of the
-crossings and the line staging registers) are enabled by their load term
-alone. The pass-through flops are neither gated nor reset.
+synchronous reset. Banks without reset, such as the payload registers of the
+crossings, the setup stages, the line staging registers and the AXI output
+register, are enabled by their load term alone. The pass-through flops and
+the AHB data-phase flop are neither gated nor reset.
 
 Configuration crossing
 ----------------------
@@ -617,9 +653,7 @@ Configuration crosses from the fabric to the core as one set of 107 bits
 (NEAR and bits [31:7] of POOL_LIMIT, POOL_BASE and LIST_BASE) on a four-phase
 request and acknowledge handshake. A write of COMMIT sets CONFIG_PENDING, and
 the transfer starts as soon as the crossing is idle, loading the payload
-register from the four registers at that edge. CONFIG_PENDING clears when the
-acknowledge of the latest set returns.
-The core stores the set as its staged configuration and sets config_received
+register from the four registers at that edge. The core stores the set as its staged configuration and sets config_received
 on the first transfer after a core reset. Committing the four registers as one
 set, and copying it into the active registers only at the start of a pass,
 means that no pass runs with a mix of two configurations.
@@ -653,11 +687,10 @@ AHB across a fabric reset
 -------------------------
 
 One flop without reset tracks whether the slave is in a data phase. It loads
-``hsel & htrans[1]`` when ``hready`` is 1 and holds otherwise. A data phase
-that overlaps a fabric reset, because its address phase was accepted during
-reset or the reset was asserted during it, is ended after the reset with the
+``hsel & htrans[1]`` when ``hready`` is 1 and holds otherwise. While the port
+reset is asserted, a second flop copies it, so it holds at R3 whether a data
+phase is still open. Such a data phase is ended after the reset with the
 two-cycle ERROR response, so the master learns that the write was lost.
-``ahb_hreadyout`` is 0 while the fabric port reset is asserted.
 
 Scan
 ----
@@ -803,10 +836,10 @@ Sizes and margins
 Credit loop
    One triangle enters every three cycles, so ``SKEW_DEPTH`` credits cover a
    round trip of 3 × ``SKEW_DEPTH`` cycles without stopping intake. At the
-   smallest depth of 4 this is 12 cycles, of which setup takes at most 9 and
-   the push, the pop and the registered credit return take the other 3, so
-   the built depth of 4 sustains one triangle per three cycles with no
-   margin. It leaves no record per face to absorb walker bursts, and a
+   smallest depth of 4 this is 12 cycles, which the loop takes exactly, with
+   setup and the push taking 9 and the pop and the registered credit return
+   the other 3. The built depth of 4 therefore sustains one triangle per
+   three cycles with no margin. It leaves no record per face to absorb walker bursts, and a
    sustained stream whose busiest face averages more than three tiles per
    triangle runs at that face's rate. A depth of 8 would absorb bursts of up
    to 4 records per face.
@@ -830,7 +863,8 @@ Tail SRAM access
 
 End-of-pass flush
    Each face closes all 256 of its lists at the end of a pass, so the flush
-   costs at least 1,536 single-beat writes. At one line per cycle this takes
-   about 1,600 cycles (1.5 us) with intake stopped. Each pair's tail SRAM
+   costs at least 1,536 single-beat writes, which take at least as many
+   cycles at one line per cycle while intake is stopped. Each pair's tail SRAM
    needs up to three accesses for each of its 512 lists, 1,536 in all, which
-   fit the same window.
+   fit the same window. The measured flush is given in `Pipeline and
+   latencies`_.

@@ -30,6 +30,7 @@ module axi_slave_model (
   input  int           w_wait_max,
   input  int           b_wait_max,
   input  logic         fixed_waits,
+  input  logic         aw_hold,
   input  int unsigned  seed,
   input  int           epoch,
   input  int           error_write_1,
@@ -362,7 +363,7 @@ module axi_slave_model (
         w_wait_left = draw_wait(w_wait_max);
       else if (wvalid && w_wait_left > 0)
         w_wait_left--;
-      awready_q <= (aw_wait_left == 0);
+      awready_q <= (aw_wait_left == 0) && !aw_hold;
       wready_q <= (w_wait_left == 0);
 
       pending_aw = awvalid && !aw_handshake;

@@ -41,6 +41,7 @@ module ettringite_bin_tb;
   int w_wait_max;
   int b_wait_max;
   logic fixed_waits;
+  logic aw_hold;
   int error_write_1;
   int error_write_2;
   logic error_arm;
@@ -226,6 +227,7 @@ module ettringite_bin_tb;
     .w_wait_max    (w_wait_max),
     .b_wait_max    (b_wait_max),
     .fixed_waits   (fixed_waits),
+    .aw_hold       (aw_hold),
     .seed          (seed * 32'h9E37_79B9 + 32'd7),
     .epoch         (slave_epoch),
     .error_write_1 (error_write_1),
@@ -1210,6 +1212,10 @@ module ettringite_bin_tb;
         logic [31:0] chunk;
         offset = list_offset[expect_pass][n];
         count = int'(expect_words[offset]);
+        // Every list must start at LIST_BASE + 128n, so a tail half that the previous pass left stale fails
+        // here. Both faces of a pair write the tail word of one tile in consecutive cycles when both hold the
+        // tile's list at the end of a pass, and runs directed, random and rollover follow such a pass with
+        // another one without a core reset.
         chunk = list_base + 32'(128 * n);
         held = 0;
         slot = 0;
@@ -1717,6 +1723,30 @@ module ettringite_bin_tb;
       $display("FIGURE triangle_interval_cycles %0.3f", triangle_interval);
       $display("FIGURE append_interval_cycles %0.3f", append_interval);
       $display("FIGURE flush_cycles %0d", ready_cycle[p] - eop_cycle[p]);
+    endtask
+
+    // Faces 0 and 1 in turn, rectangles of one to four tiles at random on 128 tiles of each face, so that most
+    // appends miss and close a victim. The faces then drift against each other, and a victim's tail write-back
+    // on one face is at times followed two cycles later by a tail read of the other face, which the tail unit
+    // must refuse for one cycle.
+    task test_rollover();
+      int first;
+      int last;
+      int pair_pass;
+      test_case_passes();
+
+      phase = "victim write-backs on both faces of a pair";
+      first = beat_total;
+      for (int t = 0; t < 192; t++) begin
+        int column;
+        int row;
+        column = int'(random_below(13));
+        row = int'(random_below(8));
+        append_face_triangle(t % 2, column, column + int'(random_below(4)), row, row, 32'h0004_0000 + t, t == 191);
+      end
+      last = beat_total - 1;
+      pair_pass = own_pass(first, last, 32'h0100_0000, 32'h0110_0000, 32'h0110_8000, 32'h3F00_0000);
+      run_pass(pair_pass);
     endtask
 
     function longint walk_key(int list, int primitive_index);
@@ -2374,6 +2404,73 @@ module ettringite_bin_tb;
       make_lockstep_stream(32, 32'h0002_0000, first, last);
       lockstep_pass = own_pass(first, last, 32'h0200_0000, 32'h0210_0000, 32'h0210_8000, 32'h3F00_0000);
       run_pass(lockstep_pass);
+
+      test_empty_victim();
+      test_rollover_held();
+    endtask
+
+    // On face 2, 31 lists take one line each and list A the last line. A's eighth entry rolls it over in place
+    // to an empty line at segment 1. Misses on the 32 lists of rows 2 and 3 then close every line once as a
+    // victim, A's empty line among them, so A's tail must come back as its segment 1 and the terminator lands
+    // on entry 8.
+    task test_empty_victim();
+      int first;
+      int last;
+      int victim_pass;
+      int list_a;
+      logic [31:0] address;
+      logic [31:0] value;
+      longint written;
+      phase = "empty line closed as a victim";
+      first = beat_total;
+      append_face_triangle(2, 0, 15, 0, 0, 32'h0005_0000, 1'b0);
+      append_face_triangle(2, 0, 14, 1, 1, 32'h0005_0001, 1'b0);
+      for (int i = 0; i < 8; i++)
+        append_face_triangle(2, 15, 15, 1, 1, 32'h0005_0010 + i, 1'b0);
+      append_face_triangle(2, 0, 15, 2, 3, 32'h0005_0020, 1'b1);
+      last = beat_total - 1;
+      victim_pass = own_pass(first, last, 32'h0400_0000, 32'h0410_0000, 32'h0410_8000, 32'h3F00_0000);
+      list_a = 2 * 256 + 16 + 15;
+      if (reference_count[list_a] != 8)
+        fail($sformatf("list %0d has %0d entries in the reference, 8 planned", list_a, reference_count[list_a]));
+      run_pass(victim_pass);
+      address = pass_config[victim_pass][0] + 32'(128 * list_a + 32);
+      if (!u_slave.read_word(address, attempt_epoch[victim_pass], value, written) || value != TERMINATOR)
+        fail($sformatf("list %0d: no terminator at entry 8 (0x%08h)", list_a, address));
+    endtask
+
+    // On face 4 all 32 lines hold seven entries. With awready held low, the terminators of the other faces fill
+    // the write master, and an in-place rollover fills the face's staging register. Two lists then fill their
+    // segments in consecutive appends. The first takes the eviction reader, and the second must wait until
+    // the reader is free again, which needs awready.
+    task test_rollover_held();
+      int first;
+      int last;
+      int held_pass;
+      int held_beat;
+      phase = "in-place rollovers with awready held low";
+      first = beat_total;
+      for (int round = 0; round < 7; round++)
+        append_face_triangle(4, 0, 15, 0, 1, 32'h0006_0000 + round, 1'b0);
+      held_beat = beat_total;
+      append_face_triangle(4, 8, 8, 1, 1, 32'h0006_0010, 1'b0);
+      append_face_triangle(4, 4, 5, 0, 0, 32'h0006_0020, 1'b1);
+      last = beat_total - 1;
+      held_pass = own_pass(first, last, 32'h0500_0000, 32'h0510_0000, 32'h0510_8000, 32'h3F00_0000);
+
+      program_pass(held_pass);
+      @(negedge core_clk);
+      driver_hold_at = held_beat;
+      stream_one(held_pass);
+      while (driver_index != held_beat || vtx_valid)
+        @(negedge core_clk);
+      wait_core_cycles(40);
+      aw_hold = 1'b1;
+      driver_hold_at = -1;
+      wait_end_of_pass(held_pass);
+      wait_core_cycles(200);
+      aw_hold = 1'b0;
+      finish_pass(held_pass);
     endtask
 
     // A bus error on a write at each position of the 16-deep outstanding window, each after a core reset so that
@@ -2495,6 +2592,7 @@ module ettringite_bin_tb;
     sequence_random = seed * 32'h2545_F491 + 32'h6C07_8965;
     source_random = seed * 32'h9E37_79B9 + 32'h1234_5679;
     fixed_waits = 1'b0;
+    aw_hold = 1'b0;
     error_write_1 = -1;
     error_write_2 = -1;
     error_arm = 1'b0;
@@ -2545,6 +2643,7 @@ module ettringite_bin_tb;
       "resets_together": bench.test_resets_together();
       "status":          bench.test_status();
       "line_pressure":   bench.test_line_pressure();
+      "rollover":        bench.test_rollover();
       "bus_errors":      bench.test_bus_errors();
       default:           bench.test_case_passes();
     endcase
