@@ -728,9 +728,11 @@ starting utilization of 53%, counted as cells and macros over the core area.
      - 25,080
 
 A width of √(25,080 / 1.5) = 129 um and a height of 194 um give an outline of
-roughly 130 × 195 um. The cell area is a planning figure. The first
-synthesis's area replaces it, and the outline is derived again with the same
-rule and then frozen.
+roughly 130 × 195 um. The cell area is a planning figure. The flow replaces it
+with the synthesized area and derives the outline with the same rule. At
+``SKEW_DEPTH`` 4 (run r02) synthesis gave 12,857 um² of standard cells, so the
+core is (12,857 + 3,792) / 0.53 = 31,431 um² and the die, with its 2.16 um
+margin, is 148.4 × 222.6 um. The outline is frozen at RTL freeze.
 
 Regions
 -------
