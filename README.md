@@ -10,7 +10,7 @@ Placed layout of run r02: three pair bands of SRAMs facing west, shared logic in
 
 ## Targets and results
 
-Figures come from commit e7b7827 (bench, mutants and coverage on the RTL of that commit; flow run r02). Timing at placement uses ideal clocks and typical-only SRAM views, so it is an estimate.
+Bench, coverage and mutant figures come from commit 9ff005a (RTL unchanged since e7b7827), and layout figures from flow run r02 on commit e7b7827. Timing at placement uses ideal clocks and typical-only SRAM views, so it is an estimate.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the reference model's self-checks and a regeneration of the bench cases, a four-state reset simulation in Icarus, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`.
+It runs the reference model's self-checks and a regeneration of the bench cases, a four-state reset simulation in Icarus, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A run from a clean clone took about 38 minutes, most of it the flow through placement (23 minutes on 6 threads).
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make picture ODB=... PNG=...`.
 
