@@ -39,7 +39,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the reference model's self-checks and a regeneration of the bench cases, a four-state reset simulation in Icarus, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A run from a clean clone took about 38 minutes, most of it the flow through placement (23 minutes on 6 threads).
+It runs the reference model's self-checks and a regeneration of the bench cases, a four-state reset simulation in Icarus, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A run from a clean clone took about 38 minutes, most of it the flow through placement (23 minutes on 6 threads), against an aim of 20 minutes.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make picture ODB=... PNG=...`.
 
