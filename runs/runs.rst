@@ -39,4 +39,15 @@ so every figure here is an estimate. Hold is at the fast corner.
      - 86,147 synthesized, 86,720 placed
      - 16,572 cells, die 148.4 x 222.6
 
-Records: r01_trial_depth8.rst, r02_depth4_stitched.rst.
+   * - r03 (stock tree on r02)
+     - 0190fb5
+     - clock tree, stopped in hold repair
+     - -15.1 after the tree
+     - -26,355 (start-point sum)
+     - -94.2, 16,693 endpoints
+     - not routed
+     - not routed
+     - as r02
+     - as r02
+
+Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst.
