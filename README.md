@@ -65,4 +65,4 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving; constraints in both modes; flow through placement with scan chains stitched by location, on a floorplan that the project's check holds to its targets.
 
-Open: the clock tree, routing, GDS, power and IR analysis, the full `signoff run` in both modes and corners, the hand-off views and the four-high column timing. The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops. RTL freeze has not been declared.
+Open: the clock tree (a trial with the stock tree builder, run r03, left 16,693 hold misses on scan paths and was stopped), routing, GDS, power and IR analysis, the full `signoff run` in both modes and corners, the hand-off views and the four-high column timing. The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops. RTL freeze has not been declared.
