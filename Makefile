@@ -12,11 +12,13 @@ include model/cases.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/picture.mk
+include scripts/power.mk
 
-.PHONY: help lint bench mutants early floorplan-check ci clean
+.PHONY: help lint bench mutants early floorplan-check ci signoff record clean
 
 help:
-	@echo "targets: lint cases cases-check model bench mutants synth floorplan place early floorplan-check ci"
+	@echo "targets: lint cases cases-check model bench mutants synth floorplan place cts grt route finish early"
+	@echo "         floorplan-check placed-checks scan-check four-state clock-report power-sources ci signoff record"
 
 # rtl lint
 lint:
@@ -40,6 +42,14 @@ early: place
 
 ci:
 	bash scripts/ci_steps.sh
+
+# the flow to GDS, every sign-off group and the project's own checks on the final layout
+signoff:
+	FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff_steps.sh
+
+# renews runs/signoff.csv from a whole run
+record:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --record
 
 clean:
 	rm -rf $(BUILD)/*

@@ -787,9 +787,12 @@ Power grid
      - mesh, the M9 straps are the macro's supply pins
 
 M6 and M8 are both horizontal, so the M8 mesh cannot reach the M6 straps
-without the M7 connection. The static drop must stay within 3% per rail, 18.9
-mV at 0.63 V. The analysis assumes 3 mW for each 128x64 and 4 mW for each
-256x64 macro, 30 mW in all, and its result is an estimate.
+without the M7 connection. The static drop must stay within 3% per rail. The
+analysis assumes 3 mW for each 128x64 and 4 mW for each 256x64 macro, 30 mW in
+all. How the chip feeds the grid, and how the 3% is shared between the chip
+and the macro, follows.
+
+.. include:: power_feed.rst
 
 Timing and clock tree
 =====================

@@ -57,10 +57,21 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -repair_clock_nets
 # repair waits until the constraints have been read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# the stage reports are read by the project's own scripts instead
+export SKIP_REPORT_METRICS = 1
+
+# global route
+# Repair at global route took longer than the routing itself; the post-route ECO stage
+# repairs on extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -27,6 +27,18 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 floorplan-check: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)
@@ -39,9 +51,25 @@ flow-clean:
 	  $(FLOW_WORK)/reports/asap7/ettringite_bin/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/ettringite_bin/$(FLOW_VARIANT)
 
 # unconstrained endpoints, names that match nothing, illegal placement and floating supplies
+# The four sessions run side by side on one thread each. Their output is held back and printed
+# in a fixed order once every session has ended, and every session that fails is named.
 placed-checks: place
-	@for mode in flow func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/placed_checks.tcl) RUN_LOG_NAME_STEM=3_checks_$$mode CHECK_MODE=$$mode || exit 1; \
-	  if grep -E "\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_LOGS)/3_checks_$$mode.log; then \
-	    echo "FAIL constraints name objects that do not exist in mode $$mode"; exit 1; fi; \
-	done
+	@console=$$(mktemp -d); pids=; status=0; \
+	for session in layout flow func shift; do \
+	  rm -f $(FLOW_LOGS)/3_checks_$$session.log; \
+	  $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath scripts/placed_checks.tcl) RUN_LOG_NAME_STEM=3_checks_$$session \
+	    CHECK_MODE=$$session >$$console/$$session 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	for session in layout flow func shift; do \
+	  wait $$1; result=$$?; shift; \
+	  cat $$console/$$session; \
+	  if [ $$result -ne 0 ]; then echo "FAIL placed checks in session $$session, exit status $$result"; status=1; fi; \
+	  if [ $$session != layout ]; then \
+	    grep -E "\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_LOGS)/3_checks_$$session.log; found=$$?; \
+	    if [ $$found -eq 0 ]; then echo "FAIL constraints name objects that do not exist in mode $$session"; status=1; fi; \
+	    if [ $$found -gt 1 ]; then echo "FAIL no log of the placed checks in mode $$session"; status=1; fi; \
+	  fi; \
+	done; \
+	rm -rf $$console; exit $$status

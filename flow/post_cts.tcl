@@ -1,9 +1,18 @@
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
+detailed_placement
+global_connect
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before timing repair.
 set ::clock_tree_built 1
 log_cmd source $::env(PROJECT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Each setup move costs about ten seconds of incremental timing on this design, so setup
+# repair works on the worst paths for a bounded number of moves and leaves the rest to the
+# routed database. Hold repair then runs to the end.
+repair_timing_helper -setup -repair_tns 0 -max_iterations 60
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect

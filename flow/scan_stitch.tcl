@@ -85,6 +85,38 @@ proc serpentine {flops strip_height port_y} {
     return [lmap entry $keyed { lindex $entry 2 }]
 }
 
+# Flops behind one clock gate sit on one branch of the tree, while neighbouring branches can
+# arrive tens of picoseconds apart. A flop-to-flop shift path has no logic to absorb that, so
+# each gated group is kept together in the chain, at the mean position of its members along
+# the serpentine, and only the joins between groups need hold buffers. Flops on the ungated
+# clock keep their own positions.
+proc group_by_gate {order} {
+    set position 0
+    set sums {}
+    set groups {}
+    foreach inst $order {
+        set net [[$inst findITerm CLK] getNet]
+        if {[lindex [driver_of $net] 0] eq "port"} {
+            set group $inst
+        } else {
+            set group [$net getName]
+        }
+        dict lappend sums $group $position
+        lappend groups $group
+        incr position
+    }
+    set keyed {}
+    set position 0
+    foreach inst $order group $groups {
+        set members [dict get $sums $group]
+        set mean [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
+        lappend keyed [list $mean $position $inst]
+        incr position
+    }
+    set keyed [lsort -real -index 0 [lsort -integer -index 1 $keyed]]
+    return [lmap entry $keyed { lindex $entry 2 }]
+}
+
 # height of a chain's scan_in and scan_out pins
 proc port_height {block chain} {
     set sum 0
@@ -104,9 +136,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     set band [lrange $core_flops $first $last]
-    lappend chains [list $chain core_clk [serpentine $band $strip_height [port_height $block $chain]]]
+    lappend chains [list $chain core_clk [group_by_gate [serpentine $band $strip_height [port_height $block $chain]]]]
 }
-set fabric_order [serpentine $fabric_flops $strip_height [port_height $block $core_chains]]
+set fabric_order [group_by_gate [serpentine $fabric_flops $strip_height [port_height $block $core_chains]]]
 lappend chains [list $core_chains fabric_clk $fabric_order]
 
 # A synchronizer's first stage is followed by its own second stage, so that its output

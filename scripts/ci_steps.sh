@@ -5,68 +5,56 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failed_steps=()
+source scripts/steps.sh
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/   | /'
-  fi
-}
+# function sign-off in the background
+# It needs only the sources, so it runs beside the flow in its own folder. Its pid is that of
+# timeout, which passes a kill on to the whole run, and a run past the limit fails.
+function_command=(signoff run signoff/ettringite_bin.toml -j 6 --only lock,design,bench,coverage,mutants
+  --out build/ci/signoff_function)
+function_limit=3600
+function_start=$(date +%s)
+echo "== signoff_function: ${function_command[*]} (in the background, at most $function_limit s)"
+timeout --kill-after=60 $function_limit "${function_command[@]}" </dev/null >"$LOGS/signoff_function.log" 2>&1 &
+function_pid=$!
+trap '[ -n "$function_pid" ] && kill "$function_pid" 2>/dev/null' EXIT
 
-# a signoff verdict other than PASS, OPEN or PARTIAL fails the step
-signoff_step() {
-  signoff run "$@"
-  local status=$?
-  local verdict
-  verdict=$(grep -aoE "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$LOGS/$current.log" | tail -n 1)
-  echo "verdict: ${verdict:-none}"
-  [ $status -eq 0 ] && [ -n "$verdict" ] && [ "$verdict" != "SIGNOFF FAIL" ] && [ "$verdict" != "SIGNOFF ERROR" ]
-}
-
-current=model_tests
 step model_tests python3 -B -m unittest model.test_binning
 
-current=cases_check
 step cases_check make --no-print-directory cases-check
 
-current=four_state
 step four_state make --no-print-directory four-state
 
-current=signoff_function
-step signoff_function signoff_step signoff/ettringite_bin.toml -j 8 --only lock,design,bench,mutants
-
-current=flow_place
 step flow_place make --no-print-directory place
 
-current=placed_checks
 step placed_checks make --no-print-directory placed-checks
 
-current=signoff_early
 step signoff_early signoff_step signoff/ettringite_bin.toml --early build/flow/results/asap7/ettringite_bin/base/3_place.odb
 
-current=floorplan_check
 step floorplan_check make --no-print-directory floorplan-check
 
-current=vt_share
 step vt_share make --no-print-directory vt-share
 
-current=scan_check
 step scan_check make --no-print-directory scan-check
 
-if [ $failed -gt 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+# collect the function sign-off
+# The run time is taken from the last write of its log, because the run may have ended
+# long before this point.
+echo "== signoff_function: collected"
+wait "$function_pid"
+function_status=$?
+function_pid=
+function_seconds=$(($(stat -c %Y "$LOGS/signoff_function.log") - function_start))
+case $function_status in
+  0) ;;
+  124)
+    function_seconds=$function_limit
+    echo "stopped at the limit of $function_limit s"
+    ;;
+  137) echo "killed, at the limit of $function_limit s or by the system" ;;
+  *) echo "exit status $function_status" ;;
+esac >>"$LOGS/signoff_function.log"
+verdict $function_status "$LOGS/signoff_function.log" >>"$LOGS/signoff_function.log"
+report signoff_function $? $function_seconds
+
+summary

@@ -1,0 +1,28 @@
+# Clock nets are routed on M5 and above, while the platform estimates every clock wire at an
+# average of 51 mohm/um; M5 has 19.
+set_wire_rc -clock -layer M5
+
+# The clock gates take the tree buffers' SLVT, which shortens the insertion delay that every
+# gated branch carries.
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+        if {![$inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]]} { error "clock tree: [$inst getName] keeps its LVT cell" }
+    }
+}
+
+# The tree builder would cluster the SRAM clock pins with the clock gates and balance them to
+# the flops. They are taken off here and joined early in the window after the tree is built,
+# because the SRAM inputs need hold margin that a late clock would take away.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "clock tree: [$inst getName] has an unconnected clock pin" }
+        lappend ::sram_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"

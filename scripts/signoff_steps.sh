@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# the whole sign-off: the flow to GDS, the signoff command on every group, and the project's
+# own checks on the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+VARIANT=${FLOW_VARIANT:-base}
+RESULTS=build/flow/results/asap7/ettringite_bin/$VARIANT
+LOGS=build/signoff_steps/$VARIANT
+mkdir -p "$LOGS"
+source scripts/steps.sh
+
+step flow make --no-print-directory finish FLOW_VARIANT="$VARIANT"
+step signoff signoff_step signoff/ettringite_bin.toml -D variant="$VARIANT" -j 8
+step scan_check make --no-print-directory scan-check FLOW_VARIANT="$VARIANT" \
+  SCAN_ODB="$RESULTS/6_final.odb" SCAN_NETLIST=build/scan/final_$VARIANT.v
+step four_state make --no-print-directory four-state
+step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$VARIANT"
+step vt_share openroad -python -exit scripts/vt_share.py "$RESULTS/6_final.odb"
+step floorplan openroad -python -exit scripts/check_floorplan.py "$RESULTS/6_final.odb"
+
+summary
