@@ -830,6 +830,25 @@ their inputs. The hand-off timing views are written from an SDC without a
 driving cell on the clocks, which would otherwise add about 25 ps to each
 arc.
 
+Each clock enters through a BUFx24 placed at its port on the west edge, so the
+outside driver sees only the pin and a few microns of wire. Without it the
+port's BUFx2 drove the 140 um route to the root of the tree, which cost about
+120 ps at the slow corner. Below the entry buffer the tree builder makes an
+H-tree of SLVT BUFx12 buffers with a BUFx24 root, and balances the branches of
+the clock gates against the ungated registers with delay buffers. The clock
+gates are SLVT as well, because every gated branch carries the gate's delay.
+Clock wires are estimated at the resistance of M5, where they are routed,
+rather than the platform's average.
+
+The SRAM clock pins are left off the tree while it is built. Each SRAM then
+gets a buffer of its own beside its clock pin, fed from the ungated tree at a
+point that places the pin about 15 ps above the bottom of the window. After
+that, every leaf net whose earliest register lies more than 60 ps below the
+latest register of its clock gets a delay buffer, and a leaf driver whose
+registers see a clock edge slower than 50 ps is sized up. Scan chains keep the
+registers of one clock gate together, because a shift path between two gated
+branches has no logic to absorb their skew.
+
 Threshold voltage
 -----------------
 

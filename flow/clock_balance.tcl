@@ -172,3 +172,57 @@ dict for {name pins} $srams {
         puts [format "clock balance: %s/%s at %.1f ps" $name $pin [pin_arrival $inst $pin]]
     }
 }
+
+# Clock-pin slew: a leaf driver whose registers see a slow edge is sized up. Sign-off holds the
+# slew at every register's clock pin to 60 ps at the typical corner, and this session reads
+# the slow one, which is a few picoseconds slower.
+set slew_limit 50.0
+set strong_master [$db findMaster BUFx24_ASAP7_75t_SL]
+for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max_rise]
+        if {$slew > $slew_limit} { dict set slow_nets [[$inst findITerm CLK] getNet] $slew }
+    }
+    puts "clock balance: round $round, [dict size $slow_nets] clock nets with register slew over $slew_limit ps"
+    if {![dict size $slow_nets]} break
+    dict for {net slew} $slow_nets {
+        set driver [net_driver $net]
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] getName] ne [$strong_master getName]} {
+            $driver_inst swapMaster $strong_master
+            continue
+        }
+
+        # a strong driver that is still slow has too much wire: a sibling takes the far half
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set sibling [odb::dbInst_create $block $strong_master clock_split_[incr added]]
+        set sibling_net [odb::dbNet_create $block clock_split_[set added]_net]
+        $sibling_net setSigType CLOCK
+        [$sibling findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$sibling findITerm Y] connect $sibling_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $sibling_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $sibling setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $sibling setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+}

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route finish floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish eco floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -39,6 +39,23 @@ route:
 
 finish:
 	$(ORFS) finish
+
+# Post-route repair on the finished database, as a variant of its own whose 6_1_fill.odb
+# takes the place of the fill step's. The final report and the GDS are then made from it.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(ECO_VARIANT)
+ECO_SETUP_ITERATIONS ?= 100
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
+
+eco: finish
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ettringite_bin/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/ettringite_bin/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.sdc \
+	  $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/outline.txt $(ECO_RESULTS)/
+	cp -p $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 floorplan-check: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)

@@ -1,5 +1,3 @@
-# outline: height 1.5 times width, cells and macros at 53% of the core
-set utilization 0.53
 set aspect 1.5
 set margin 2.16
 set site_width 0.054
@@ -22,14 +20,13 @@ if {$cell_area <= 0 || $macro_count != 9} {
     error "outline: expected standard cells and nine macros, found $cell_area um2 of cells and $macro_count macros"
 }
 
-# (W - 2m)(1.5 W - 2m) = core area, with W rounded up to two sites so that 1.5 W stays on grid
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
-set step [expr {2 * $site_width}]
-set width [expr {ceil($width / $step - 1e-9) * $step}]
-set height [expr {$aspect * $width}]
+# The outline was fixed at RTL freeze. It is the one that the rule (W - 2m)(1.5 W - 2m) = core
+# area, with W rounded up to two sites, gave for the frozen RTL's synthesized area.
+set width 148.392
+set height 222.588
 set core_width [expr {floor(($width - 2 * $margin) / $site_width + 1e-9) * $site_width}]
 set core_height [expr {floor(($height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
+if {abs($height - $aspect * $width) > 1e-6} { error "outline: $width x $height is not 1.5 times as high as wide" }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

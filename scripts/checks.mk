@@ -8,7 +8,7 @@ SCAN_CUT_CHAIN ?= 3
 
 .PHONY: scan-check scan-check-negative four-state four-state-negative clock-report
 
-$(SCAN_BUILD)/placed.v: $(SCAN_ODB)
+$(SCAN_NETLIST): $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ openroad -no_init -exit -threads 1 scripts/scan_shift_check.tcl
 

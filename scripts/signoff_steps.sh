@@ -5,17 +5,18 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 VARIANT=${FLOW_VARIANT:-base}
-RESULTS=build/flow/results/asap7/ettringite_bin/$VARIANT
+FINAL=${VARIANT}_eco
+RESULTS=build/flow/results/asap7/ettringite_bin/$FINAL
 LOGS=build/signoff_steps/$VARIANT
 mkdir -p "$LOGS"
 source scripts/steps.sh
 
-step flow make --no-print-directory finish FLOW_VARIANT="$VARIANT"
-step signoff signoff_step signoff/ettringite_bin.toml -D variant="$VARIANT" -j 8
-step scan_check make --no-print-directory scan-check FLOW_VARIANT="$VARIANT" \
-  SCAN_ODB="$RESULTS/6_final.odb" SCAN_NETLIST=build/scan/final_$VARIANT.v
+step flow make --no-print-directory eco FLOW_VARIANT="$VARIANT"
+step signoff signoff_step signoff/ettringite_bin.toml -D variant="$FINAL" -j 8
+step scan_check make --no-print-directory scan-check FLOW_VARIANT="$FINAL" \
+  SCAN_ODB="$RESULTS/6_final.odb" SCAN_NETLIST=build/scan/final_$FINAL.v
 step four_state make --no-print-directory four-state
-step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$VARIANT"
+step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$FINAL"
 step vt_share openroad -python -exit scripts/vt_share.py "$RESULTS/6_final.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py "$RESULTS/6_final.odb"
 

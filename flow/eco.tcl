@@ -1,0 +1,64 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 5_route.sdc
+source $::env(PRE_FINAL_REPORT_TCL)
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed layout, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+puts "eco: start"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup first on the worst paths, then hold with a smaller margin than at the tree, since
+# these parasitics are extracted.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets on a new, moved or resized cell lose their wires, and the router takes them again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
