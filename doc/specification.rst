@@ -728,11 +728,21 @@ starting utilization of 53%, counted as cells and macros over the core area.
      - 25,080
 
 A width of √(25,080 / 1.5) = 129 um and a height of 194 um give an outline of
-roughly 130 × 195 um. The cell area is a planning figure. The flow replaces it
-with the synthesized area and derives the outline with the same rule. At
+roughly 130 × 195 um. The cell area is a planning figure, and the outline
+was derived again from the synthesized area with the same rule. At
 ``SKEW_DEPTH`` 4 (run r02) synthesis gave 12,857 um² of standard cells, so the
 core is (12,857 + 3,792) / 0.53 = 31,431 um² and the die, with its 2.16 um
-margin, is 148.4 × 222.6 um. The outline is frozen at RTL freeze.
+margin and its width rounded up to two sites, is 148.392 × 222.588 um
+(33,030 um²). This outline was fixed at RTL freeze, and its die area is a goal
+of the sign-off configuration.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit e7b7827, the last commit that changed rtl/, sim/
+or design.json. The physical runs from r02 onwards use that RTL. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it in the design review.
 
 Regions
 -------
@@ -745,8 +755,11 @@ The data flow runs from west to east and back.
 * The centre holds three pair bands stacked from south to north, (+X, -X),
   (+Y, -Y) and (+Z, -Z), each about 65 um high. A band holds its two face
   engines, their two line SRAMs and the pair's tail SRAM. Each SRAM has its
-  pins facing west towards the logic that drives it, with a channel for hold
-  buffers in front of the pins.
+  pins facing west towards the logic that drives it. The rows stop 2.16 um
+  short of the pin edge, and a 4 um channel beyond that is kept for hold
+  buffers. The odd face's logic and every wire to its SRAM pass through the
+  20 um channel between the even and the odd SRAM, which was 14 um until
+  detailed routing found no path to some pins there (run r04).
 * The east strip, about 20 um wide, holds the pass-through. Its 288 flops sit
   at mid-height inside a fence. The fence covers the flops only, and the rest
   of the strip's rows stays open to port, clock and hold buffers and to other
@@ -842,7 +855,9 @@ rather than the platform's average.
 
 The SRAM clock pins are left off the tree while it is built. Each SRAM then
 gets a buffer of its own beside its clock pin, fed from the ungated tree at a
-point that places the pin about 15 ps above the bottom of the window. After
+point that places the pin about 70 ps before the latest register, below the
+window of the registers. The SRAM inputs need about 50 ps of hold, which an
+early clock mostly covers. After
 that, every leaf net whose earliest register lies more than 60 ps below the
 latest register of its clock gets a delay buffer, and a leaf driver whose
 registers see a clock edge slower than 50 ps is sized up. Scan chains keep the

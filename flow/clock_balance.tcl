@@ -1,10 +1,10 @@
 # After the tree: an entry buffer at each clock port, delay buffers on early leaf nets until
 # every leaf lies within the window below the latest register of its clock, and each SRAM
-# clocked through a buffer of its own from the ungated tree, early in that window.
+# clocked through a buffer of its own from the ungated tree, below the earliest register.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set window 60.0
-set sram_lead 15.0
+set sram_early 70.0
 set buffer_delay 25.0
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set entry_master [$db findMaster BUFx24_ASAP7_75t_SL]
@@ -101,7 +101,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # SRAM clocks: a net of the ungated tree whose driver switches about one buffer delay ahead of
-# the target, nearest to the SRAM's clock pin
+# the target, nearest to the SRAM's clock pin. The SRAM inputs need about 50 ps of hold, and
+# their hold buffers crowded the pin edge of the SRAMs in the channels between the columns,
+# where the router found no path to some pins. An SRAM clock 70 ps before the latest
+# register, below the window of the registers, takes most of that hold need away.
 proc ungated {net} {
     set name [$net getName]
     if {[dict exists $::clock_ungated $name]} { return [dict get $::clock_ungated $name] }
@@ -119,7 +122,7 @@ proc ungated {net} {
 }
 set ::clock_ungated {}
 
-set target [expr {$latest_core_clk - $window + $sram_lead}]
+set target [expr {$latest_core_clk - $sram_early}]
 set candidates {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue

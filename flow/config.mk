@@ -22,6 +22,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# for the hand-off views only; the flow itself times slow and fast
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -39,7 +41,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/l2_stage.tcl
-export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -69,9 +71,10 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # global route
-# Repair at global route took longer than the routing itself; the post-route ECO stage
-# repairs on extracted parasitics instead.
+# The flow's own repair at global route runs setup repair to the end, which took longer than
+# the routing; the project's hook bounds it.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

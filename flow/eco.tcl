@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Setup first on the worst paths, then hold with a smaller margin than at the tree, since

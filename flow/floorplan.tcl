@@ -7,7 +7,7 @@ namespace eval ::floorplan {
     # sram columns in each pair band, east to west: tail, odd face, even face
     variable east_gap 1.08
     variable tail_channel 9.0
-    variable face_channel 14.0
+    variable face_channel 20.0
     variable hold_channel 4.0
 
     # l2 stage fence, centred in the east strip at mid-height, with flop columns on a pitch

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route finish eco floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish eco views floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -56,6 +56,17 @@ eco: finish
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
+# hand-off views of the ECO's final layout: Liberty at SS, TT and FF, one session a corner, with
+# the abstract LEF, netlist, SDC, SPEF and GDS
+VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
+
+views:
+	@for corner in slow:SS typical:TT fast:FF; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$${corner#*:} \
+	    CORNERS=$${corner%%:*} VIEW_CORNER=$${corner#*:} VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	ls -l $(VIEWS_DIR)
 
 floorplan-check: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)

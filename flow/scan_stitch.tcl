@@ -86,35 +86,34 @@ proc serpentine {flops strip_height port_y} {
 }
 
 # Flops behind one clock gate sit on one branch of the tree, while neighbouring branches can
-# arrive tens of picoseconds apart. A flop-to-flop shift path has no logic to absorb that, so
-# each gated group is kept together in the chain, at the mean position of its members along
-# the serpentine, and only the joins between groups need hold buffers. Flops on the ungated
-# clock keep their own positions.
-proc group_by_gate {order} {
-    set position 0
-    set sums {}
-    set groups {}
-    foreach inst $order {
-        set net [[$inst findITerm CLK] getNet]
-        if {[lindex [driver_of $net] 0] eq "port"} {
-            set group $inst
-        } else {
-            set group [$net getName]
+# arrive tens of picoseconds apart, and a flop-to-flop shift path has no logic to absorb that.
+# Within each window of consecutive flops along the serpentine, the flops of one gated group
+# are therefore kept together, at the mean position of its members in the window, so that
+# only the joins between groups need hold buffers. The window bounds the length of a shift
+# hop: grouping over a whole band gave hops of 100 um that the flops' x1 outputs could not
+# drive. Flops on the ungated clock keep their own positions.
+proc group_by_gate {order window} {
+    set result {}
+    for {set first 0} {$first < [llength $order]} {incr first $window} {
+        set sums {}
+        set groups {}
+        set position 0
+        set slice [lrange $order $first [expr {$first + $window - 1}]]
+        foreach inst $slice {
+            set net [[$inst findITerm CLK] getNet]
+            set group [expr {[lindex [driver_of $net] 0] eq "port" ? $inst : [$net getName]}]
+            dict lappend sums $group $position
+            lappend groups $group
+            incr position
         }
-        dict lappend sums $group $position
-        lappend groups $group
-        incr position
+        set keyed {}
+        foreach inst $slice group $groups {
+            set members [dict get $sums $group]
+            lappend keyed [list [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}] $inst]
+        }
+        foreach entry [lsort -real -index 0 $keyed] { lappend result [lindex $entry 1] }
     }
-    set keyed {}
-    set position 0
-    foreach inst $order group $groups {
-        set members [dict get $sums $group]
-        set mean [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
-        lappend keyed [list $mean $position $inst]
-        incr position
-    }
-    set keyed [lsort -real -index 0 [lsort -integer -index 1 $keyed]]
-    return [lmap entry $keyed { lindex $entry 2 }]
+    return $result
 }
 
 # height of a chain's scan_in and scan_out pins
@@ -129,6 +128,7 @@ proc port_height {block chain} {
 
 set core_chains 7
 set strip_height [ord::microns_to_dbu 2.16]
+set group_window 32
 set chains {}
 set core_flops [lsort -integer -index 2 $core_flops]
 set total [llength $core_flops]
@@ -136,9 +136,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     set band [lrange $core_flops $first $last]
-    lappend chains [list $chain core_clk [group_by_gate [serpentine $band $strip_height [port_height $block $chain]]]]
+    lappend chains [list $chain core_clk [group_by_gate [serpentine $band $strip_height [port_height $block $chain]] $group_window]]
 }
-set fabric_order [group_by_gate [serpentine $fabric_flops $strip_height [port_height $block $core_chains]]]
+set fabric_order [group_by_gate [serpentine $fabric_flops $strip_height [port_height $block $core_chains]] $group_window]
 lappend chains [list $core_chains fabric_clk $fabric_order]
 
 # A synchronizer's first stage is followed by its own second stage, so that its output

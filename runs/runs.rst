@@ -38,7 +38,6 @@ so every figure here is an estimate. Hold is at the fast corner.
      - not routed
      - 86,147 synthesized, 86,720 placed
      - 16,572 cells, die 148.4 x 222.6
-
    * - r03 (stock tree on r02)
      - 0190fb5
      - clock tree, stopped in hold repair
@@ -50,4 +49,16 @@ so every figure here is an estimate. Hold is at the fast corner.
      - as r02
      - as r02
 
-Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst.
+   * - r04 (own tree, routed)
+     - 6fa4c08 to daa2adf, variant d5
+     - detailed routing, stopped (DRT-0255)
+     - -25.7 after the tree, -408.5 at global route
+     - -358,451 at global route
+     - -51.3 at global route
+     - 0
+     - stopped in the first iteration
+     - 86,147 synthesized
+     - as r02
+
+Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
+r04_own_tree_route.rst.
