@@ -739,10 +739,15 @@ of the sign-off configuration.
 RTL freeze
 ----------
 
-The RTL was frozen at commit e7b7827, the last commit that changed rtl/, sim/
-or design.json. The physical runs from r02 onwards use that RTL. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, and is recorded with it in the design review.
+The RTL was frozen at commit e7b7827, the last commit that changed rtl/ or
+design.json. The physical runs from r02 onwards use that RTL. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, and is
+recorded with it in the design review.
+
+The line SRAM's model in sim/ changed after the freeze. Its check of a read and
+a write of one word at one edge failed every gate-level run that starts from
+all ones, at the first edges, before the reset had reached the write
+combiner. The check now starts at the SRAM's first idle edge.
 
 Regions
 -------

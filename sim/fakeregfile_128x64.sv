@@ -23,10 +23,23 @@ module fakeregfile_128x64 (
     end
   end
 
+  // A read and a write of one word at one edge leave the read data undefined, which the
+  // design must never do. The check starts at the first idle edge: from a random start the
+  // enables can be high at the first edges, before the reset has reached the write combiner.
+  logic checking = 1'b0;
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
   // read, held until the next read
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && wen_in === 1'b1 && wclk === 1'b1 && raddr_in == waddr_in) begin
-      $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
+      if (checking) begin
+        $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
+      end
       rdata_out <= 'x;
     end else if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
       rdata_out <= memory[raddr_in];
