@@ -154,6 +154,7 @@ def main():
 
     # macros: names, masters, bands, orientation, core, strips, overlap
     halo = number(config.get("MACRO_ROWS_HALO_X"), "MACRO_ROWS_HALO_X")
+    halo_y = number(config.get("MACRO_ROWS_HALO_Y"), "MACRO_ROWS_HALO_Y")
     band_height = (core[3] - core[1]) / 3.0
     west_limit = core[0] + floorplan["west_strip"]
     east_limit = core[2] - floorplan["east_strip"]
@@ -205,7 +206,7 @@ def main():
             continue
         cell = box_microns(block, inst.getBBox())
         for name, box in boxes.items():
-            if overlaps(cell, (box[0] - halo + 0.001, box[1] - halo + 0.001, box[2] + halo - 0.001, box[3] + halo - 0.001)):
+            if overlaps(cell, (box[0] - halo + 0.001, box[1] - halo_y + 0.001, box[2] + halo - 0.001, box[3] + halo_y - 0.001)):
                 intruders.append(f"{inst.getName()} at {name}")
     check.expect(not intruders, "no cell inside a macro halo", "; ".join(intruders[:5]))
     soft = [box_microns(block, blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
