@@ -25,9 +25,13 @@ proc snap {value origin step} {
 # Every SRAM keeps R0, which puts its pins on the west edge facing the logic that drives it.
 # Rows stop a halo short of each macro, and a soft blockage in front of the pins keeps the
 # placer's logic back so that hold buffers find room there later.
+# The SRAM pins are 24 nm squares on M4, whose tracks repeat every 48 nm. A macro whose y is
+# on the row grid but off the M4 grid has every pin between two tracks, and detailed routing
+# found no path to some of them (runs r04 and r05). Rows (0.27 um) and M4 tracks (0.048 um)
+# meet every 2.16 um.
 proc place_sram {inst x y core_left core_bottom} {
     set x [snap $x $core_left 0.054]
-    set y [snap $y $core_bottom 0.27]
+    set y [snap $y $core_bottom 2.16]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
