@@ -59,6 +59,16 @@ so every figure here is an estimate. Hold is at the fast corner.
      - stopped in the first iteration
      - 86,147 synthesized
      - as r02
+   * - r05 (windowed scan, routed)
+     - ea94a9e to 4928005, variant d7
+     - detailed routing, stopped (DRT-0255)
+     - -35.0 after the tree, -47.0 at global route
+     - -24,949 at global route (start-point sum)
+     - -103.8 at global route
+     - 0
+     - stopped in the first iteration
+     - 86,147 synthesized
+     - as r02
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
-r04_own_tree_route.rst.
+r04_own_tree_route.rst, r05_windowed_scan_route.rst.
