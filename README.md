@@ -2,35 +2,36 @@
 
 Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a geometry slice in a tile-based mobile GPU. It takes shadow-map triangles on a 128-bit vertex stream, finds the 32-pixel tiles that each triangle covers on each of the six cube faces, and appends its primitive index to one list per face and tile. The 1,536 lists are built in memory through write-combining lines and leave on a 256-bit AXI4 write master. An AHB-Lite slave on the fabric clock holds the configuration and status. The block is one ASAP7 macro, arrayed four high along the geometry spine, with the L2 fabric's 288-bit return bus passing through it with one register stage.
 
-<img src="runs/layout_small.png" width="200" alt="placed layout of run r02">
+<img src="runs/layout_small.png" width="200" alt="layout of the latest run">
 
 Placed layout of run r02: three pair bands of SRAMs facing west, shared logic in the west strip, the pass-through in the east strip.
 
-**The block is not signed off.** It has been taken through detailed placement. The clock tree, routing, extraction and the sign-off run are not done yet.
+**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing has stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; the fix is in the floorplan and its run is the next step. The full `signoff run` has not been made on a routed layout yet.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit 9ff005a (RTL unchanged since e7b7827), and layout figures from flow run r02 on commit e7b7827. Timing at placement uses ideal clocks and typical-only SRAM views, so it is an estimate.
+Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since e7b7827). Layout figures come from the runs named in the last column; their records are in runs/. Timing before routing rests on estimated parasitics and typical-only SRAM views, so it is an estimate.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS +8.3 ps, TNS 0 at placement (func, SS) | run r02 |
-| fabric clock | 2.5 ns, asynchronous | met at placement (crossings bounded by set_max_delay) | run r02 |
+| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS -47.0 ps at global route (func, SS, estimate) | run r05 |
+| fabric clock | 2.5 ns, asynchronous | met at global route (crossings bounded by set_max_delay) | run r05 |
+| hold | no negative slack | -103.8 ps at global route (FF, estimate); a clock leaf net detoured | run r05 |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| size | about 50,000 placed cells | 86,147 synthesized, 86,720 placed at SKEW_DEPTH 4 | run r02 |
-| starting utilization | 53% | 52.97% (die 148.4 x 222.6 um) | run r02 |
-| outline | height 1.5 times width | 1.500 | run r02 |
-| SLVT share | at most 25% of cells | 5.88% | run r02 |
+| size | about 50,000 placed cells | 86,147 synthesized, 86,705 placed | run r05 |
+| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um) | run r05 |
+| outline | height 1.5 times width | 1.500, fixed at RTL freeze | specification |
+| SLVT share | at most 25% of cells | 5.88% at placement | run r05 |
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage |
-| clock insertion and skew | at most 350 ps and 80 ps | not built | open |
-| setup and hold, every mode and corner | no negative slack | not run (hold -13.3 ps at FF before the tree) | open |
-| port budgets | 377, 424, 472, 1,250 ps | constraints pass `signoff --early`; not timed on a layout | open |
-| static IR drop | at most 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| hand-off views within 10 ps | SS, TT, FF | not built | open |
+| clock insertion | at most 350 ps | 410.5 ps SS, 327.5 TT, 286.6 FF (placement estimate) | run r05 |
+| clock skew, SRAM pins included | at most 80 ps | 72.7 ps SS, 55.7 TT, 50.0 FF (placement estimate) | run r05 |
+| port budgets | 377, 424, 472, 1,250 ps | constraints pass `signoff --early`; not timed on a routed layout | run r05 |
+| static IR drop | at most 3% per rail | about 2.2% estimated by hand; not run | doc/power_feed.rst |
+| DRC, LVS, antennas | clean | not routed | open |
+| hand-off views within 10 ps | SS, TT, FF | not built (`make views` written) | open |
 | four-high column | pass-through chain closes | not built | open |
 
 ## Using the repository
@@ -39,9 +40,15 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the reference model's self-checks and a regeneration of the bench cases, a four-state reset simulation in Icarus, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A run from a clean clone took about 38 minutes, most of it the flow through placement (23 minutes on 6 threads), against an aim of 20 minutes.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run from a clean clone took about 38 minutes before the function group moved beside the flow and the placed checks ran side by side (363 s down to 90 s on their own); the flow through placement (23 minutes on 6 threads) is most of it, against an aim of 20 minutes.
 
-Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make picture ODB=... PNG=...`.
+The whole sign-off is
+
+    make signoff
+
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`), then `signoff run` on every group in both modes at SS, TT and FF, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, and the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers). It takes several hours. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+
+Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`. `FLOW_VARIANT=name` keeps a run's results apart.
 
 Tools that the project needs: the `signoff` command of this machine (the project's sign-off, and the only judge of SIGNOFF PASS), OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout's Python module (`$PYTHON_EXE`) and Python 3.11. `build/` holds every output and is never committed.
 
@@ -55,14 +62,26 @@ Tools that the project needs: the `signoff` command of this machine (the project
 | model/ | Python reference model, case generator, Murphi models |
 | tests/cases/ | generated bench cases |
 | constraints/ | the SDC for the functional, shift and flow modes |
-| flow/ | OpenROAD-flow-scripts configuration and hook scripts |
-| scripts/ | the project's own checks and the CI steps |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review, list protocol |
-| runs/ | run table, run records and layout pictures |
+| flow/ | OpenROAD-flow-scripts configuration and hook scripts: floorplan, pins, macros, grid, scan, clock tree, repair, ECO, views |
+| scripts/ | the project's own checks, the CI steps and the sign-off steps |
+| signoff/ | sign-off configuration, the locked limits, the power feed points and the open misses |
+| doc/ | specification (with power feed), interface, design review, list protocol |
+| runs/ | run table, run records, layout pictures and the sign-off record |
 
 ## Status
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving; constraints in both modes; flow through placement with scan chains stitched by location, on a floorplan that the project's check holds to its targets.
+RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Open: the clock tree (a trial with the stock tree builder, run r03, left 16,693 hold misses on scan paths and was stopped), routing, GDS, power and IR analysis, the full `signoff run` in both modes and corners, the hand-off views and the four-high column timing. The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops. RTL freeze has not been declared.
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan, clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run; crossings, structure, equivalence and size pass on the r04 netlist.
+
+Open, with the run that showed it:
+
+* Detailed routing stopped at off-track SRAM pins (r04, r05). SRAMs now snap to the M4 track grid.
+* Clock insertion is 410.5 ps at SS on placement estimates against 350 ps (r05). The longest branch carries the entry buffer, four tree levels, up to three delay buffers that balance the gated branches, the clock gate and two levels below it.
+* Hold repair at global route stalled on a clock leaf net that global routing detoured (r05). Hold is left to the ECO stage.
+* Hold buffers: 10,189 after the tree, mostly at joins between gated groups on the scan chains (r05).
+* Setup misses of 35 to 47 ps at clock-gate enables in the write combiners, whose gates sit early on their branches (r04, r05).
+* The full `signoff run`, power and drop, DRC and LVS, the hand-off views and the four-high column timing have not been run on a routed layout.
+* The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
+
+`signoff/pending` lists no rows yet, because no whole run has been made.
