@@ -69,6 +69,16 @@ so every figure here is an estimate. Hold is at the fast corner.
      - stopped in the first iteration
      - 86,147 synthesized
      - as r02
+   * - r06 (SRAMs on the M4 tracks)
+     - 6bcf94a, variant d8
+     - detailed routing, under way
+     - -10.1 after the tree, -15.3 at global route
+     - -52.7 at global route
+     - -98.7 at global route
+     - 0
+     - 24,244 at 60% of the first iteration
+     - 86,147 synthesized
+     - as r02
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
-r04_own_tree_route.rst, r05_windowed_scan_route.rst.
+r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst.

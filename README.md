@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Placed layout of run r02: three pair bands of SRAMs facing west, shared logic in the west strip, the pass-through in the east strip.
 
-**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing has stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; the fix is in the floorplan and its run is the next step. The full `signoff run` has not been made on a routed layout yet.
+**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; with the SRAMs on the track grid, run r06 passed that point and was still in detailed routing when this was written. The full `signoff run` has not been made on a routed layout yet.
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS -47.0 ps at global route (func, SS, estimate) | run r05 |
-| fabric clock | 2.5 ns, asynchronous | met at global route (crossings bounded by set_max_delay) | run r05 |
-| hold | no negative slack | -103.8 ps at global route (FF, estimate); a clock leaf net detoured | run r05 |
+| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS -15.3 ps, TNS -52.7 ps at global route (func, SS, estimate) | run r06 |
+| fabric clock | 2.5 ns, asynchronous | met at global route (crossings bounded by set_max_delay) | run r06 |
+| hold | no negative slack | -98.7 ps at global route (FF, estimate), on one detoured clock leaf net | run r06 |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
 | size | about 50,000 placed cells | 86,147 synthesized, 86,705 placed | run r05 |
@@ -26,8 +26,8 @@ Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage |
-| clock insertion | at most 350 ps | 410.5 ps SS, 327.5 TT, 286.6 FF (placement estimate) | run r05 |
-| clock skew, SRAM pins included | at most 80 ps | 72.7 ps SS, 55.7 TT, 50.0 FF (placement estimate) | run r05 |
+| clock insertion | at most 350 ps | 407.4 ps SS, 324.8 TT, 282.0 FF (placement estimate) | run r06 |
+| clock skew, SRAM pins included | at most 80 ps | 69.2 ps SS, 53.2 TT, 46.3 FF (placement estimate) | run r06 |
 | port budgets | 377, 424, 472, 1,250 ps | constraints pass `signoff --early`; not timed on a routed layout | run r05 |
 | static IR drop | at most 3% per rail | about 2.2% estimated by hand; not run | doc/power_feed.rst |
 | DRC, LVS, antennas | clean | not routed | open |
@@ -72,15 +72,15 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan, clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run; crossings, structure, equivalence and size pass on the r04 netlist.
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan, clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run; gatesim (24 of 24 runs), equivalence, RTL against netlist, crossings, structure, size, placement, macros, grid and the die-area goal pass on the r05 global-route database, where files.odb pointed at it in a scratch copy of the configuration (`signoff run --only`, not a sign-off).
 
 Open, with the run that showed it:
 
-* Detailed routing stopped at off-track SRAM pins (r04, r05). SRAMs now snap to the M4 track grid.
-* Clock insertion is 410.5 ps at SS on placement estimates against 350 ps (r05). The longest branch carries the entry buffer, four tree levels, up to three delay buffers that balance the gated branches, the clock gate and two levels below it.
-* Hold repair at global route stalled on a clock leaf net that global routing detoured (r05). Hold is left to the ECO stage.
-* Hold buffers: 10,189 after the tree, mostly at joins between gated groups on the scan chains (r05).
-* Setup misses of 35 to 47 ps at clock-gate enables in the write combiners, whose gates sit early on their branches (r04, r05).
+* Detailed routing stopped at off-track SRAM pins (r04, r05). With the SRAMs on the M4 track grid, r06 passed that point; its detailed routing, first iteration alone, takes about 45 minutes on 6 threads.
+* Clock insertion is 407.4 ps at SS on placement estimates against 350 ps (r06). The longest branch carries the entry buffer, four tree levels, up to three delay buffers that balance the gated branches, the clock gate and two levels below it.
+* Hold repair at global route stalled on a clock leaf net of one line clock that global routing detoured (r05, and the same in r06). Hold is left to the ECO stage.
+* Hold buffers: 10,560 after the tree, mostly at joins between gated groups on the scan chains (r06).
+* Setup misses of 10 to 47 ps at clock-gate enables in the write combiners, whose gates sit early on their branches (r04 to r06).
 * The full `signoff run`, power and drop, DRC and LVS, the hand-off views and the four-high column timing have not been run on a routed layout.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
 
