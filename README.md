@@ -40,7 +40,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run from a clean clone took about 38 minutes before the function group moved beside the flow and the placed checks ran side by side (363 s down to 90 s on their own); the flow through placement (23 minutes on 6 threads) is most of it, against an aim of 20 minutes.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 1689a61, with an empty HOME, ended `10 passed, 0 failed` in 20 minutes 16 seconds, against an aim of 20 minutes: the flow through placement took 857 s on 6 threads, the scan shift 178 s, `signoff --early` 107 s and the placed checks 66 s, while the function group ran beside them.
 
 The whole sign-off is
 
