@@ -64,6 +64,21 @@ paths into one line of the pair-0 odd face, whose line clock has a leaf net
 with 50.1 fF of load and 136.1 ps of delay on global-route parasitics
 (``g_line[8]`` here, ``g_line[5]`` in r05).
 
+That line's 42 flops are spread from x = 109 to 143 um and from y = 3 to 89 um,
+across the tail SRAM's column, into the east strip and into the pair-1 band,
+so its gated subtree spans most of a band:
+
+.. code-block:: text
+
+   clkbuf_0_u_pair0.u_face_odd.u_combiner.g_line\[8\].line_clk 127.44 44.28
+     load clkbuf_2_3__f_... 133.272 68.58   fanout 11 bbox x 131.911 142.711 y 44.679 84.92
+     load clkbuf_2_1__f_... 131.166 21.33   fanout 9 bbox x 127.969 140.497 y 5.0 38.739
+
+The write combiners' line state, about 2,340 flops a face, is placed wherever
+the placer finds room, and the gated groups of the odd faces reach into the
+east strip. Keeping each face's line state in its band, or a tree that treats
+a spread group as several, is for a later run.
+
 Detailed routing passed the point where r04 and r05 stopped without a
 DRT-0255 error:
 
