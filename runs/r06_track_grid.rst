@@ -1,5 +1,5 @@
-Run r06: SRAMs on the M4 track grid (detailed routing under way)
-================================================================
+Run r06: SRAMs on the M4 track grid (detailed routing stopped)
+==============================================================
 
 The floorplan of r05 with the SRAMs snapped to 2.16 um, where rows and M4
 tracks meet, was taken from the floorplan onwards (``make route``, variant
@@ -80,16 +80,33 @@ east strip. Keeping each face's line state in its band, or a tree that treats
 a spread group as several, is for a later run.
 
 Detailed routing passed the point where r04 and r05 stopped without a
-DRT-0255 error:
+DRT-0255 error, but converged too slowly to finish and was stopped 30% into
+its second iteration, after about 2 h 40 min on 6 threads with 35 GB of
+memory. The first iteration ended with 54,115 violations, most of them on M2
+and M3:
 
 .. code-block:: text
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 20% with 0 violations.
-       Completing 30% with 12444 violations.
-       Completing 60% with 24244 violations.
-       elapsed time = 00:26:32, memory = 26861.10 (MB).
+   [INFO DRT-0199]   Number of violations = 54115.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    850      0    761      0     52      0     47      0
+   EOL                  0   2611      0    872      0    522      0     72      0     17      0     11
+   Metal Spacing      308   1334      0   3892      0   1340      0    785      0    116      0     67
+   Recheck             41   5995      0   4075      0   1310      0    263      0     22      0      3
+   Short                0   4794    255   2043     48    975    113    498      3     75      2      9
+   eolKeepOut           0  14097      0   2945      0   2442      0    363      0     51      0     36
+   [INFO DRT-0267] cpu time = 07:05:24, elapsed time = 01:12:38, memory = 32873.92 (MB), peak = 34444.43 (MB)
+       Completing 30% with 41444 violations.
+       elapsed time = 00:29:09, memory = 34963.00 (MB).
 
-Its first iteration takes about 45 minutes on 6 threads, and the run had not
-ended when this record was written. Fill, the final report, the GDS, the ECO
-stage and the sign-off run have not been made on it.
+Global routing had M2 at 48% and M3 at 58% of their capacity, which its
+layer adjustment of 0.25 treats as easy. The 10,560 hold buffers after the
+tree (3.9% of the area) sit mostly along the scan chains and add M1 and M2
+pins in the densest rows. Where the violations lie on the die was not read,
+because the router writes its report only every fifth iteration. Next: the
+violation map from a shorter run, a larger layer adjustment on M2 and M3 so
+that global routing spreads the load, fewer hold buffers at the group joins,
+and more threads for detailed routing at a pinned count.
+
+Not made on this run: fill, the final report, the GDS, the ECO stage, the
+clock figures on extracted parasitics and the sign-off run.

@@ -71,12 +71,12 @@ so every figure here is an estimate. Hold is at the fast corner.
      - as r02
    * - r06 (SRAMs on the M4 tracks)
      - 6bcf94a, variant d8
-     - detailed routing, under way
+     - detailed routing, stopped in the second iteration
      - -10.1 after the tree, -15.3 at global route
      - -52.7 at global route
      - -98.7 at global route
      - 0
-     - 24,244 at 60% of the first iteration
+     - 54,115 after the first iteration
      - 86,147 synthesized
      - as r02
 

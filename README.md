@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Placed layout of run r02: three pair bands of SRAMs facing west, shared logic in the west strip, the pass-through in the east strip.
 
-**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; with the SRAMs on the track grid, run r06 passed that point and was still in detailed routing when this was written. The full `signoff run` has not been made on a routed layout yet.
+**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; with the SRAMs on the track grid, run r06 passed that point, but detailed routing left 54,115 violations after its first iteration (mostly M2 and M3) and was stopped in its second, after 2 h 40 min. The full `signoff run` has not been made on a routed layout yet.
 
 ## Targets and results
 
@@ -76,7 +76,7 @@ Closed: specification, interface and review documents; protocol models; referenc
 
 Open, with the run that showed it:
 
-* Detailed routing stopped at off-track SRAM pins (r04, r05). With the SRAMs on the M4 track grid, r06 passed that point; its detailed routing, first iteration alone, takes about 45 minutes on 6 threads.
+* Detailed routing stopped at off-track SRAM pins (r04, r05). With the SRAMs on the M4 track grid, r06 passed that point, but its first iteration took 73 minutes on 6 threads and left 54,115 violations, mostly on M2 and M3; it was stopped in the second iteration.
 * Clock insertion is 407.4 ps at SS on placement estimates against 350 ps (r06). The longest branch carries the entry buffer, four tree levels, up to three delay buffers that balance the gated branches, the clock gate and two levels below it.
 * Hold repair at global route stalled on a clock leaf net of one line clock that global routing detoured (r05, and the same in r06). Hold is left to the ECO stage.
 * Hold buffers: 10,560 after the tree, mostly at joins between gated groups on the scan chains (r06).
