@@ -59,7 +59,7 @@ track.
      - -98.7
 
 The floorplan check, the placed checks in all three modes and the clock-pin
-slew limit pass. The worst hold paths at global route are again the shift
+slew limit pass. The placed layout is r06_placed.png. The worst hold paths at global route are again the shift
 paths into one line of the pair-0 odd face, whose line clock has a leaf net
 with 50.1 fF of load and 136.1 ps of delay on global-route parasitics
 (``g_line[8]`` here, ``g_line[5]`` in r05).

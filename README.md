@@ -2,9 +2,9 @@
 
 Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a geometry slice in a tile-based mobile GPU. It takes shadow-map triangles on a 128-bit vertex stream, finds the 32-pixel tiles that each triangle covers on each of the six cube faces, and appends its primitive index to one list per face and tile. The 1,536 lists are built in memory through write-combining lines and leave on a 256-bit AXI4 write master. An AHB-Lite slave on the fabric clock holds the configuration and status. The block is one ASAP7 macro, arrayed four high along the geometry spine, with the L2 fabric's 288-bit return bus passing through it with one register stage.
 
-<img src="runs/layout_small.png" width="200" alt="layout of the latest run">
+<img src="runs/layout_small.png" width="200" alt="placed layout of run r06">
 
-Placed layout of run r02: three pair bands of SRAMs facing west, shared logic in the west strip, the pass-through in the east strip.
+Placed layout of run r06 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip.
 
 **The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; with the SRAMs on the track grid, run r06 passed that point, but detailed routing left 54,115 violations after its first iteration (mostly M2 and M3) and was stopped in its second, after 2 h 40 min. The full `signoff run` has not been made on a routed layout yet.
 
