@@ -65,7 +65,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 # repair waits until the constraints have been read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # the stage reports are read by the project's own scripts instead
 export SKIP_REPORT_METRICS = 1
@@ -74,6 +74,7 @@ export SKIP_REPORT_METRICS = 1
 # The flow's own repair at global route runs setup repair to the end, which took longer than
 # the routing; the project's hook bounds it.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # final report

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Setup first on the worst paths, then hold with a smaller margin than at the tree, since
@@ -34,7 +35,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalisation: the routed cells are locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Nets on a new, moved or resized cell lose their wires, and the router takes them again.

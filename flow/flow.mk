@@ -51,7 +51,9 @@ eco: finish
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ettringite_bin/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/ettringite_bin/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.sdc \
-	  $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/outline.txt $(ECO_RESULTS)/
+	  $(FLOW_RESULTS)/outline.txt $(ECO_RESULTS)/
+	# the chains as reordered after the clock tree (flow/scan_reorder.tcl)
+	cp -p $(FLOW_RESULTS)/4_scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp -p $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb

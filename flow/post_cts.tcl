@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 log_cmd source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# shift order by clock arrival on the built tree, ahead of hold repair
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Each setup move costs about ten seconds of incremental timing on this design, so setup
 # repair works on the worst paths for a bounded number of moves and leaves the rest to the
 # routed database. Hold repair then runs to the end.
