@@ -699,7 +699,8 @@ The design is fully scanned with eight chains. Chains 0 to 6 are on
 ``core_clk`` and chain 7 on ``fabric_clk``, so no chain mixes clocks. Scan
 replaces all flops except s1 and s2 of the two reset synchronizers, and
 ``test_mode`` bypasses those. The chains are stitched by location after
-placement. ``scan_en`` drives the test enable of every clock gate.
+placement and reordered after the clock tree (see Clock structure).
+``scan_en`` drives the test enable of every clock gate.
 
 Floorplan
 =========
@@ -865,9 +866,16 @@ window of the registers. The SRAM inputs need about 50 ps of hold, which an
 early clock mostly covers. After
 that, every leaf net whose earliest register lies more than 60 ps below the
 latest register of its clock gets a delay buffer, and a leaf driver whose
-registers see a clock edge slower than 50 ps is sized up. Scan chains keep the
-registers of one clock gate together, because a shift path between two gated
-branches has no logic to absorb their skew.
+registers see a clock edge slower than 50 ps is sized up.
+
+A shift path has no logic to absorb skew, and the derates of the constraints
+widen the uncommon part of the clock paths of any two leaves. The chains are
+therefore stitched in windows of 32 flops along the placement, and once the
+tree is built the flops of each window are regrouped by leaf net, with the
+leaves in order of falling clock arrival at the fast corner. Only the joins
+between windows keep a hold need on the chains. Hold repair after the tree
+works to a margin of 5 ps, which the routed database keeps by its own repair
+stage.
 
 Threshold voltage
 -----------------

@@ -30,8 +30,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# Setup first on the worst paths, then hold with a smaller margin than at the tree, since
-# these parasitics are extracted.
+# setup on the worst paths, then hold
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 5 -verbose

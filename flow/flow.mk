@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES := 6
+ROUTE_CORES := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ettringite_bin/$(FLOW_VARIANT)
@@ -28,16 +29,17 @@ floorplan:
 place:
 	$(ORFS) place
 
-cts:
+cts: place
 	$(ORFS) cts
 
-grt:
+grt: cts
 	$(ORFS) grt
 
-route:
-	$(ORFS) route
+# detailed routing takes most of the run, and its memory did not grow with the thread count
+route: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Post-route repair on the finished database, as a variant of its own whose 6_1_fill.odb
@@ -55,7 +57,7 @@ eco: finish
 	# the chains as reordered after the clock tree (flow/scan_reorder.tcl)
 	cp -p $(FLOW_RESULTS)/4_scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp -p $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
