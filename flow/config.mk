@@ -77,5 +77,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
+# detailed route
+# The first iteration of r06 and r07 left 54,115 and 45,138 violations, and the second
+# took over an hour, so the first full pass stops after the first iteration and lists
+# what is left.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
