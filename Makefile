@@ -18,7 +18,7 @@ include scripts/power.mk
 
 help:
 	@echo "targets: lint cases cases-check model bench mutants synth floorplan place cts grt route finish early"
-	@echo "         floorplan-check placed-checks scan-check four-state clock-report power-sources ci signoff record"
+	@echo "         floorplan-check placed-checks scan-check four-state clock-report power-sources drc-map ci signoff record"
 
 # rtl lint
 lint:
