@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 source $::env(PRE_FINAL_REPORT_TCL)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

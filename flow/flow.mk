@@ -42,17 +42,18 @@ route: grt
 finish: route
 	$(ORFS) finish
 
-# Post-route repair on the finished database, as a variant of its own whose 6_1_fill.odb
-# takes the place of the fill step's. The final report and the GDS are then made from it.
+# Post-route repair on the routed database, as a variant of its own whose 6_1_fill.odb
+# takes the place of the fill step's. The final report and the GDS are then made from it, so
+# the routed variant itself needs no final report or GDS.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(ECO_VARIANT)
-ECO_SETUP_ITERATIONS ?= 100
+ECO_SETUP_ITERATIONS ?= 60
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
 
-eco: finish
+eco: route
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ettringite_bin/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/ettringite_bin/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.sdc \
+	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  $(FLOW_RESULTS)/outline.txt $(ECO_RESULTS)/
 	# the chains as reordered after the clock tree (flow/scan_reorder.tcl)
 	cp -p $(FLOW_RESULTS)/4_scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
