@@ -78,10 +78,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # detailed route
-# The first iteration of r06 and r07 left 54,115 and 45,138 violations, and the second
-# took over an hour, so the first full pass stops after the first iteration and lists
-# what is left.
+# The first iteration of r06 and r07 left 54,115 and 45,138 violations, and each later one
+# takes over an hour, so the first full pass stops after iterations 0 and 1 and lists what
+# is left. The ECO's routing makes one pass (iteration 0) over the nets that it touched.
 export DETAILED_ROUTE_END_ITERATION = 1
+export ECO_ROUTE_END_ITERATION = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

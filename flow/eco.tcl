@@ -69,7 +69,7 @@ foreach net [dict values $touched] {
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
