@@ -3,7 +3,8 @@ Runs
 
 One row per run of the physical flow. Slack is at the slow corner in the
 functional mode, with ideal clocks before the tree and typical-only SRAM views,
-so every figure here is an estimate. Hold is at the fast corner.
+so every figure before the sign-off run of r07 is an estimate. Hold is at the
+fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -80,5 +81,17 @@ so every figure here is an estimate. Hold is at the fast corner.
      - 86,147 synthesized
      - as r02
 
+   * - r07 (scan reorder, first full pass)
+     - fee0ad3, variant d10
+     - GDS and whole sign-off run, routing bounded to two iterations
+     - -16.7 after the tree, -32.2 at global route, -33.4 at sign-off (SS)
+     - -1,135 at sign-off (156 endpoints)
+     - -44.5 at sign-off (FF, 293 endpoints)
+     - 0
+     - 7,626 router violations; sign-off DRC 213 on M4 to V6, LVS 319 shorts
+     - 86,147 synthesized, 95,543 after routing
+     - die 148.4 x 222.6
+
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
-r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst.
+r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
+r07_scan_reorder_route.rst.

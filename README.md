@@ -2,35 +2,36 @@
 
 Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a geometry slice in a tile-based mobile GPU. It takes shadow-map triangles on a 128-bit vertex stream, finds the 32-pixel tiles that each triangle covers on each of the six cube faces, and appends its primitive index to one list per face and tile. The 1,536 lists are built in memory through write-combining lines and leave on a 256-bit AXI4 write master. An AHB-Lite slave on the fabric clock holds the configuration and status. The block is one ASAP7 macro, arrayed four high along the geometry spine, with the L2 fabric's 288-bit return bus passing through it with one register stage.
 
-<img src="runs/layout_small.png" width="200" alt="placed layout of run r06">
+<img src="runs/layout_small.png" width="200" alt="routed layout of run r07">
 
-Placed layout of run r06 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip.
+Routed layout of run r07 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip.
 
-**The block is not signed off.** It has been taken through the project's clock tree and global routing without overflow. Detailed routing stopped in runs r04 and r05 at SRAM pins that lay off the M4 track grid; with the SRAMs on the track grid, run r06 passed that point, but detailed routing left 54,115 violations after its first iteration (mostly M2 and M3) and was stopped in its second, after 2 h 40 min. The full `signoff run` has not been made on a routed layout yet.
+**The block is not signed off.** Run r07 is the first full pass: the layout was routed, written to GDS and put through the whole `signoff run` (every group, both modes, SS, TT and FF) on commit fee0ad3 with variant `d10`. Detailed routing was bounded to two iterations and left 7,626 violations, and the verdict lists timing, slew, drop, clock, DRC and LVS misses. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since e7b7827). Layout figures come from the runs named in the last column; their records are in runs/. Timing before routing rests on estimated parasitics and typical-only SRAM views, so it is an estimate.
+Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since e7b7827). Layout figures come from run r07 (sign-off of variant `d10` at commit fee0ad3 unless another run is named); its record is runs/r07_scan_reorder_route.rst. The sign-off figures are on the routed layout, extracted, with its remaining routing violations.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS -15.3 ps, TNS -52.7 ps at global route (func, SS, estimate) | run r06 |
-| fabric clock | 2.5 ns, asynchronous | met at global route (crossings bounded by set_max_delay) | run r06 |
-| hold | no negative slack | -98.7 ps at global route (FF, estimate), on one detoured clock leaf net | run r06 |
+| core clock | 943.3 ps at SS, 0.63 V, 100 C | WNS -33.4 ps, 156 endpoints, TNS -1.135 ns (func, SS); -7.5 ps after the ECO stage | run r07, sign-off; ECO log |
+| fabric clock | 2.5 ns, asynchronous | met | run r07, sign-off |
+| hold | no negative slack | -44.5 ps at FF, 293 endpoints; +5.0 ps after the ECO's 1,084 hold buffers (its own timing) | run r07, sign-off; ECO log |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| size | about 50,000 placed cells | 86,147 synthesized, 86,705 placed | run r05 |
-| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um) | run r05 |
+| size | about 50,000 placed cells | 86,147 synthesized, 95,543 after routing | run r07 |
+| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um) | run r07, floorplan check |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze | specification |
-| SLVT share | at most 25% of cells | 5.88% at placement | run r05 |
+| SLVT share | at most 25% of cells | 12.00% after routing | run r07 |
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage |
-| clock insertion | at most 350 ps | 407.4 ps SS, 324.8 TT, 282.0 FF (placement estimate) | run r06 |
-| clock skew, SRAM pins included | at most 80 ps | 69.2 ps SS, 53.2 TT, 46.3 FF (placement estimate) | run r06 |
-| port budgets | 377, 424, 472, 1,250 ps | constraints pass `signoff --early`; not timed on a routed layout | run r05 |
-| static IR drop | at most 3% per rail | about 2.2% estimated by hand; not run | doc/power_feed.rst |
-| DRC, LVS, antennas | clean | not routed | open |
+| clock insertion | at most 350 ps | 456.3 ps SS, 376.7 TT (routed, extracted) | run r07, `make clock-report` |
+| clock skew, SRAM pins included | at most 80 ps | 109.1 ps SS, 101.7 TT (routed, extracted) | run r07, `make clock-report` |
+| port budgets | 377, 424, 472, 1,250 ps | met in the sign-off timing except as listed in `signoff/pending` | run r07, sign-off |
+| static IR drop | at most 3% per rail | 5.76% VDD, 5.33% VSS, worst in the east strip | run r07, sign-off |
+| DRC, LVS | clean | 7,626 router violations; LVS 319 shorts | run r07 |
+| antennas | clean | the kit has no antenna rules (N/A in sign-off) | run r07, sign-off |
 | hand-off views within 10 ps | SS, TT, FF | not built (`make views` written) | open |
 | four-high column | pass-through chain closes | not built | open |
 
@@ -72,16 +73,13 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan, clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run; gatesim (24 of 24 runs), equivalence, RTL against netlist, crossings, structure, size, placement, macros, grid and the die-area goal pass on the r05 global-route database, where files.odb pointed at it in a scratch copy of the configuration (`signoff run --only`, not a sign-off).
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run. Run r07 took the layout to GDS and through the whole `signoff run`; lock, design, bench, coverage, mutants, size, structure, crossings, equiv, placement, macros, grid, power, parasitics and corners pass there, and the scan shift, four-state reset, floorplan check and SLVT share pass on the same layout.
 
-Open, with the run that showed it:
+Open, with the run that showed it (rows in `signoff/pending`):
 
-* Detailed routing stopped at off-track SRAM pins (r04, r05). With the SRAMs on the M4 track grid, r06 passed that point, but its first iteration took 73 minutes on 6 threads and left 54,115 violations, mostly on M2 and M3; it was stopped in the second iteration.
-* Clock insertion is 407.4 ps at SS on placement estimates against 350 ps (r06). The longest branch carries the entry buffer, four tree levels, up to three delay buffers that balance the gated branches, the clock gate and two levels below it.
-* Hold repair at global route stalled on a clock leaf net of one line clock that global routing detoured (r05, and the same in r06). Hold is left to the ECO stage.
-* Hold buffers: 10,560 after the tree, mostly at joins between gated groups on the scan chains (r06).
-* Setup misses of 10 to 47 ps at clock-gate enables in the write combiners, whose gates sit early on their branches (r04 to r06).
-* The full `signoff run`, power and drop, DRC and LVS, the hand-off views and the four-high column timing have not been run on a routed layout.
+* Detailed routing does not converge within a session. Its first iteration leaves about 45,000 violations and each later one takes over an hour on 8 threads, so the first full pass stopped after two iterations at 7,626 (r07). The violations are spread thinly, with the busiest spot beside the top of the clock tree between the pair-1 and pair-2 bands (runs/r07_drc_map.png). The sign-off DRC and LVS misses follow from them.
+* Timing at sign-off: setup -33.4 ps at SS and hold -44.5 ps at FF before the ECO stage. The ECO stage repaired both on its own extraction (-7.5 ps setup, hold met with 1,084 buffers), but its routing pass was stopped for memory beside the sign-off run, so no sign-off figure after the ECO exists yet (r07).
+* Clock tree on the routed layout: insertion 456.3 ps at SS and skew 109.1 ps against 350 and 80 (r07, `make clock-report`). The routed line clocks of the odd faces, whose flops reach into the east strip, run 40 to 50 ps slower than the placement estimate, and one line clock of the pair-2 odd face has a 124.5 ps edge at its registers.
+* Static drop 5.76% on VDD and 5.33% on VSS against 3%, worst at the port buffers in the east strip (r07).
+* The ECO's routed database and its sign-off, the hand-off views, the four-high column timing and `make signoff` from a clean checkout have not been run.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
-
-`signoff/pending` lists no rows yet, because no whole run has been made.
