@@ -185,6 +185,27 @@ fitted in the session. Excerpts:
            fail drop/VSS: 5.3253 % (at most 3), 37.3 mV at input312 (128.007, 112.86)
    FAIL  drc          3 of 11 items passed, 1040 s
            fail rule/M4.S.2: 70 of 'Min. horizontal spacing between M4 : 40nm' at (70.81, 149.34) in ettringite_bin, ...
+   FAIL  routing      4 of 35 items passed, 1417 s
+           fail rules/Lef58EolKeepOut/M2: 2001 in .../routing/violations.txt: _000169_ and _000170_ at 18.257 40.140 um, ...
+   FAIL  clocks       14 of 16 items passed, 1632 s
+           fail slew/func/TT: 123.72 ps (at most 60), u_pair2.u_face_odd.u_combiner.g_line[13].segment[26]$_DFF_P_/CLK; 39 of 20342 pins over
+
+The run ended as follows. The pending list was written while it ran, so the
+verdict is FAIL rather than OPEN; every failing item is now matched by a row of
+``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 882 s
+   PASS  rtl          6 of 6 items passed, 3304 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ettringite_bin (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slow clock edge is on a leaf net of eight flops that spans 27 x 49 um
+(x 103.7 to 130.6, y 158.9 to 207.5 um), driven from the east strip. The tree
+builder's sink clusters may reach 50 um across, and the odd faces' line groups
+are spread that far.
 
 The project's own checks on the same layout (``6_final.odb`` with its
 extracted SPEF):

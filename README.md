@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r07 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip.
 
-**The block is not signed off.** Run r07 is the first full pass: the layout was routed, written to GDS and put through the whole `signoff run` (every group, both modes, SS, TT and FF) on commit fee0ad3 with variant `d10`. Detailed routing was bounded to two iterations and left 7,626 violations, and the verdict lists timing, slew, drop, clock, DRC and LVS misses. Each miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** Run r07 is the first full pass: the layout was routed, written to GDS and put through the whole `signoff run` (every group, both modes, SS, TT and FF) on commit fee0ad3 with variant `d10`. Detailed routing was bounded to two iterations and left 7,626 violations, and the verdict lists timing, slew, drop, clock, DRC and LVS misses. Each miss stands in `signoff/pending` with its figure. The run ended `SIGNOFF FAIL` with routing, ir, drc, lvs, slack, clocks and electrical failed, because the pending list was written while it ran; every failing item of its report now has a row there, and the run has not been repeated with the list. Its figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -26,9 +26,10 @@ Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage |
-| clock insertion | at most 350 ps | 456.3 ps SS, 376.7 TT (routed, extracted) | run r07, `make clock-report` |
-| clock skew, SRAM pins included | at most 80 ps | 109.1 ps SS, 101.7 TT (routed, extracted) | run r07, `make clock-report` |
-| port budgets | 377, 424, 472, 1,250 ps | met in the sign-off timing except as listed in `signoff/pending` | run r07, sign-off |
+| clock insertion | at most 350 ps | 456.3 ps SS, 376.7 TT, 335.4 FF (routed, extracted) | run r07, `make clock-report` |
+| clock skew, SRAM pins included | at most 80 ps | 109.1 ps SS, 101.7 TT, 97.0 FF (routed, extracted) | run r07, `make clock-report` |
+| clock-pin slew | at most 60 ps at TT | 123.7 ps, 39 of 20,342 pins over | run r07, sign-off |
+| port budgets | 377, 424, 472, 1,250 ps | constrained as specified (`sdc` passes); port paths are timed in `slack`, whose misses are listed in `signoff/pending`; port registers within 30 ps of the mean arrival (`clocks`) | run r07, sign-off |
 | static IR drop | at most 3% per rail | 5.76% VDD, 5.33% VSS, worst in the east strip | run r07, sign-off |
 | DRC, LVS | clean | 7,626 router violations; LVS 319 shorts | run r07 |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | run r07, sign-off |
@@ -41,7 +42,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 1689a61, with an empty HOME, ended `10 passed, 0 failed` in 20 minutes 16 seconds, against an aim of 20 minutes: the flow through placement took 857 s on 6 threads, the scan shift 178 s, `signoff --early` 107 s and the placed checks 66 s, while the function group ran beside them.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 37d7f73, with an empty HOME, ended `10 passed, 0 failed` in 21 minutes 6 seconds, against an aim of 20 minutes, while a sign-off run shared the machine at higher priority: the flow through placement took 864 s on 6 threads, the scan shift 202 s, `signoff --early` 106 s and the placed checks 80 s, while the function group ran beside them.
 
 The whole sign-off is
 
@@ -73,7 +74,7 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run. Run r07 took the layout to GDS and through the whole `signoff run`; lock, design, bench, coverage, mutants, size, structure, crossings, equiv, placement, macros, grid, power, parasitics and corners pass there, and the scan shift, four-state reset, floorplan check and SLVT share pass on the same layout.
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run. Run r07 took the layout to GDS and through the whole `signoff run`; lock, design, bench, coverage, mutants, gatesim (24 of 24 on the synthesized and final netlists), size, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and goals pass there, and the scan shift, four-state reset, floorplan check and SLVT share pass on the same layout.
 
 Open, with the run that showed it (rows in `signoff/pending`):
 
