@@ -13,12 +13,15 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/power.mk
+include scripts/column.mk
+include scripts/views.mk
 
 .PHONY: help lint bench mutants early floorplan-check ci signoff record clean
 
 help:
 	@echo "targets: lint cases cases-check model bench mutants synth floorplan place cts grt route finish early"
 	@echo "         floorplan-check placed-checks scan-check four-state clock-report power-sources drc-map ci signoff record"
+	@echo "         eco views views-check column-timing"
 
 # rtl lint
 lint:

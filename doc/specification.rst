@@ -877,6 +877,71 @@ between windows keep a hold need on the chains. Hold repair after the tree
 works to a margin of 5 ps, which the routed database keeps by its own repair
 stage.
 
+Column timing
+-------------
+
+The pass-through is closed over a column of four instances that is timed with
+the hand-off views alone (``make column-timing``). Instance *k* drives its
+``l2_return_out`` into ``l2_return_in`` of instance *k* + 1, bit for bit. The
+bottom instance's ``l2_return_in`` and the top instance's ``l2_return_out`` are
+the column's ports, and every other input is tied to its inactive level. One
+OpenSTA session for each corner reads that corner's Liberty view. The check
+passes when setup is met at SS and TT and hold at SS, TT and FF, at each of the
+864 endpoints between instances and at the column ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - model
+   * - clock
+     - one ``core_clk`` at 943.3 ps, propagated
+   * - clock pins
+     - each instance's clock pin arrives anywhere in a window of 20 ps
+       (``COLUMN_SKEW``)
+   * - uncertainty
+     - that of the macro's constraints, plus 5% of the view's latest
+       clock-tree path
+   * - derates
+     - 0.95 early and 1.05 late, on cells and nets
+   * - channel
+     - 5 um (``COLUMN_CHANNEL``) of the pin's layer, M5 or M7, as one pi
+       section per bit
+   * - column ports
+     - 472 ps outside, counted from the midpoint of the view's earliest and
+       latest clock-tree paths, with the load of the macro's constraints
+
+The column tree is balanced to the four clock pins, which sit at the same place
+in every instance, so its nominal skew is zero and its shared part cancels on
+every pass-through path. What remains is OCV on the unshared branches. Between
+the two middle instances these are about 340 um of wire and two buffers on
+each side, about 180 ps at SS with the wire at the resistance of M5. A 5% early
+derate on one side and a 5% late derate on the other give 18 ps, rounded up to
+a window of 20 ps. Every clock pin may arrive anywhere in the window, which
+covers both signs of the skew between neighbours for both checks.
+
+The pins of each bit line up, so the channel is a straight vertical wire as
+long as the gap between two instances. With the platform's 19.3 ohm and
+0.172 fF per um on M5 and 12.5 ohm and 0.147 fF per um on M7, 5 um add at most
+97 ohm and 0.86 fF, about 3.5 ps on the heaviest input pin. Each output drives
+the next instance's input capacitance from the view.
+
+The views are written without derates, so sign-off's derates are applied to
+the clock-to-output arcs and to the channel. A view's setup and hold values
+include the capturing instance's own clock tree at nominal delay, which no
+derate reaches, and 5% of the view's latest clock-tree path is added to both
+uncertainties in its place. The macro's port budgets count from the mean clock
+arrival of its registers, which the views do not carry, so the midpoint of
+their clock-tree paths stands in for it.
+
+The column is more pessimistic than the macro's own constraints in one
+respect. The pass-through inputs present 1.7 to 36 fF, because each is wired
+to its flop at mid-height without a buffer, while the macro's constraints load
+``l2_return_out`` with 10 fF. The views hold one clock-to-output table per bit,
+so hold uses the nominal arc with the early derate, and their setup and hold
+values do not depend on the slew at the pin (218 ps at SS on the heaviest bit).
+
 Threshold voltage
 -----------------
 

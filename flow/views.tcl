@@ -14,6 +14,11 @@ source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# The tables of the views span the load, so the constraints' output loads come off. The
+# parasitics are read again, since a load set after them is not timed until then.
+set_load 0 [all_outputs]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views

@@ -19,5 +19,8 @@ step four_state make --no-print-directory four-state
 step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$FINAL"
 step vt_share openroad -python -exit scripts/vt_share.py "$RESULTS/6_final.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py "$RESULTS/6_final.odb"
+step views make --no-print-directory views FLOW_VARIANT="$VARIANT"
+step views_check make --no-print-directory views-check FLOW_VARIANT="$VARIANT"
+step column_timing make --no-print-directory column-timing FLOW_VARIANT="$VARIANT"
 
 summary

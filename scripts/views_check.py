@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import re
+import sys
+from pathlib import Path
+
+TOLERANCE_PS = 10.0
+NEGATIVE_SHIFT_PS = 15.0
+
+GROUP = re.compile(r"^\s*(\w+)\s*\(\s*(.*?)\s*\)\s*\{\s*$")
+COMPLEX = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*;\s*$")
+SIMPLE = re.compile(r"^\s*(\w+)\s*:\s*(\S.*?)\s*;?\s*$")
+CLOSE = re.compile(r"^\s*\}\s*;?\s*$")
+COMMENT = re.compile(r"/\*.*?\*/")
+
+CHECK_TYPES = {
+    "setup_rising": ("setup", "rise"),
+    "setup_falling": ("setup", "fall"),
+    "hold_rising": ("hold", "rise"),
+    "hold_falling": ("hold", "fall"),
+}
+EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
+TREE_TYPES = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
+ARC_TYPES = [
+    "setup",
+    "hold",
+    "clock to output, max",
+    "clock to output, min",
+    "combinational, max",
+    "combinational, min",
+    "clock tree, min",
+    "clock tree, max",
+]
+
+
+class LibertyError(Exception):
+    pass
+
+
+class Group:
+    def __init__(self, kind, args, line):
+        self.kind = kind
+        self.args = args
+        self.line = line
+        self.simple = {}
+        self.complex = {}
+        self.children = []
+
+    def name(self):
+        return self.args.strip().strip('"')
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def read_liberty(path):
+    root = Group("file", "", 0)
+    stack = [root]
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = COMMENT.sub("", raw)
+        if not line.strip():
+            continue
+        if match := GROUP.match(line):
+            group = Group(match[1], match[2], number)
+            stack[-1].children.append(group)
+            stack.append(group)
+        elif CLOSE.match(line):
+            if len(stack) == 1:
+                raise LibertyError(f"{path}:{number}: unbalanced '}}'")
+            stack.pop()
+        elif match := COMPLEX.match(line):
+            stack[-1].complex.setdefault(match[1], []).append(match[2])
+        elif match := SIMPLE.match(line):
+            stack[-1].simple[match[1]] = match[2].strip('"')
+        else:
+            raise LibertyError(f"{path}:{number}: unparsed line: {raw.strip()}")
+    if len(stack) != 1:
+        raise LibertyError(f"{path}: group '{stack[-1].kind}' from line {stack[-1].line} is not closed")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise LibertyError(f"{path}: {len(libraries)} library groups")
+    return libraries[0]
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").replace(",", " ").split()]
+
+
+def read_table(group, templates, path):
+    values = group.complex.get("values")
+    if not values or len(values) != 1:
+        raise LibertyError(f"{path}:{group.line}: {group.kind} without one values attribute")
+    values = numbers(values[0])
+    template = group.name()
+    if template == "scalar":
+        if len(values) != 1:
+            raise LibertyError(f"{path}:{group.line}: scalar {group.kind} with {len(values)} values")
+        return {"scalar": values[0]}
+    if template not in templates:
+        raise LibertyError(f"{path}:{group.line}: unknown template {template}")
+    variable, index = templates[template]
+    if "index_1" in group.complex:
+        index = numbers(group.complex["index_1"][0])
+    if variable != "total_output_net_capacitance" or len(index) != len(values) or len(index) < 2:
+        raise LibertyError(f"{path}:{group.line}: {group.kind} is not a one-axis table of output load")
+    return {"index": index, "values": values}
+
+
+def lookup(table, load):
+    if "scalar" in table:
+        return table["scalar"]
+    index, values = table["index"], table["values"]
+    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
+    low, high = index[position - 1], index[position]
+    fraction = (load - low) / (high - low)
+    return values[position - 1] + fraction * (values[position] - values[position - 1])
+
+
+def view_arcs(path):
+    library = read_liberty(path)
+    if library.simple.get("time_unit") != "1ps":
+        raise LibertyError(f"{path}: time unit {library.simple.get('time_unit')}, 1ps expected")
+    if [text.replace(" ", "") for text in library.complex.get("capacitive_load_unit", [])] != ["1,fF"]:
+        raise LibertyError(f"{path}: capacitive load unit is not 1 fF")
+    templates = {}
+    for template in library.find("lu_table_template"):
+        variable = template.simple.get("variable_1")
+        index = template.complex.get("index_1")
+        if not variable or not index or "variable_2" in template.simple:
+            raise LibertyError(f"{path}:{template.line}: template {template.name()} is not a one-axis table")
+        templates[template.name()] = (variable, numbers(index[0]))
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise LibertyError(f"{path}: {len(cells)} cells")
+
+    pins = {}
+    for group in cells[0].children:
+        if group.kind == "pin":
+            pins[group.name()] = group
+        elif group.kind == "bus":
+            if group.find("timing"):
+                raise LibertyError(f"{path}:{group.line}: timing on a whole bus is not handled")
+            for pin in group.find("pin"):
+                pins[pin.name()] = pin
+
+    arcs = {}
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            kind = timing.simple.get("timing_type", "combinational")
+            tables = {}
+            for table in timing.children:
+                tables[table.kind] = read_table(table, templates, path)
+            related = timing.simple.get("related_pin", "").split()
+            where = f"{path}:{timing.line}"
+            if kind in CHECK_TYPES:
+                check, edge = CHECK_TYPES[kind]
+                for clock_port in related:
+                    for transition in ("rise", "fall"):
+                        if f"{transition}_constraint" in tables:
+                            key = ("check", name, check, clock_port, edge, transition)
+                            arcs[key] = (tables[f"{transition}_constraint"], where)
+            elif kind in EDGE_TYPES:
+                for clock_port in related:
+                    for transition in ("rise", "fall"):
+                        if f"cell_{transition}" in tables:
+                            key = ("clock_to_output", name, clock_port, EDGE_TYPES[kind], transition)
+                            arcs[key] = (tables[f"cell_{transition}"], where)
+            elif kind == "combinational":
+                for input_pin in related:
+                    for transition in ("rise", "fall"):
+                        if f"cell_{transition}" in tables:
+                            arcs[("combinational", input_pin, name, transition)] = (tables[f"cell_{transition}"], where)
+            elif kind in TREE_TYPES:
+                for transition in ("rise", "fall"):
+                    if f"cell_{transition}" in tables:
+                        arcs[("clock_tree", name, transition, TREE_TYPES[kind])] = (tables[f"cell_{transition}"], where)
+            else:
+                raise LibertyError(f"{where}: timing type {kind} is not handled")
+    return pins, arcs
+
+
+def read_figures(path):
+    figures = {"ports": {}, "loads": {}, "clocks": {}, "tree": {}, "output": {}, "check": {}, "combinational": {}}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise SystemExit(f"FAIL {path} is incomplete; the timing session did not finish")
+    for line in lines:
+        fields = line.split()
+        kind = fields[0]
+        if kind in ("corner", "database", "parasitics", "end"):
+            figures[kind] = " ".join(fields[1:])
+        elif kind == "port":
+            figures["ports"][fields[1]] = fields[2]
+        elif kind == "load":
+            figures["loads"][fields[1]] = float(fields[2])
+        elif kind == "clock":
+            figures["clocks"][fields[1]] = fields[2:]
+        elif kind == "clock_tree":
+            figures["tree"][(fields[1], fields[2], fields[3])] = float(fields[4])
+        elif kind == "clock_to_output":
+            port, clock, edge, transition, side = fields[1:6]
+            figures["output"][(port, clock, edge, transition, side)] = float(fields[6])
+        elif kind == "check":
+            port, check, clock, edge, transition = fields[1:6]
+            figures["check"][(port, check, clock, edge, transition)] = (float(fields[6]), fields[7])
+        elif kind == "combinational":
+            source, sink, transition, side = fields[1:5]
+            figures["combinational"][(source, sink, transition, side)] = float(fields[5])
+        else:
+            raise SystemExit(f"FAIL {path}: unknown line: {line}")
+    return figures
+
+
+def arc_name(key, side=None):
+    kind = key[0]
+    if kind == "check":
+        _, port, check, clock_port, edge, transition = key
+        return f"{check} {port} {transition} to {clock_port} {edge}"
+    if kind == "clock_to_output":
+        _, port, clock_port, edge, transition = key
+        return f"{clock_port} {edge} to {port} {transition} ({side})"
+    if kind == "combinational":
+        _, source, sink, transition = key
+        return f"{source} to {sink} {transition} ({side})"
+    _, clock_port, transition, side = key
+    return f"clock tree {clock_port} {transition} ({side})"
+
+
+def pin_capacitance(pin):
+    # a timer adds the view's own pin capacitance to the load it reads the tables at
+    try:
+        return float(pin.simple.get("capacitance", "0"))
+    except ValueError:
+        raise LibertyError(f"line {pin.line}: capacitance {pin.simple['capacitance']} is not a number")
+
+
+def compare(view_path, figures):
+    pins, arcs = view_arcs(view_path)
+    clock_of_port = {}
+    for clock, ports in figures["clocks"].items():
+        for port in ports:
+            clock_of_port[port] = clock
+    feedthrough = {key[1] for key in figures["combinational"]}
+
+    results = []
+    unmatched = []
+    used = set()
+    for key, (table, where) in arcs.items():
+        kind = key[0]
+        if kind == "check":
+            _, port, check, clock_port, edge, transition = key
+            flat = (port, check, clock_of_port.get(clock_port), edge, transition)
+            if flat not in figures["check"]:
+                unmatched.append(f"{arc_name(key)}: no such path in the routed timing ({where})")
+                continue
+            used.add(("check", flat))
+            value, endpoint = figures["check"][flat]
+            results.append((check, arc_name(key), table["scalar"] - value, f"worst at {endpoint}"))
+        elif kind == "clock_to_output":
+            _, port, clock_port, edge, transition = key
+            if port in feedthrough:
+                unmatched.append(f"{arc_name(key, 'max')}: {port} also has input paths, which the routed figures cannot separate")
+                continue
+            if port not in figures["loads"]:
+                unmatched.append(f"{arc_name(key, 'max')}: no external load for {port}")
+                continue
+            load = figures["loads"][port] + pin_capacitance(pins[port])
+            for side in ("max", "min"):
+                flat = (port, clock_of_port.get(clock_port), edge, transition, side)
+                if flat not in figures["output"]:
+                    unmatched.append(f"{arc_name(key, side)}: no such path in the routed timing ({where})")
+                    continue
+                used.add(("output", flat))
+                difference = lookup(table, load) - figures["output"][flat]
+                results.append((f"clock to output, {side}", arc_name(key, side), difference, f"at {load:.2f} fF"))
+        elif kind == "combinational":
+            _, source, sink, transition = key
+            load = figures["loads"].get(sink)
+            if load is not None:
+                load += pin_capacitance(pins[sink])
+            for side in ("max", "min"):
+                flat = (source, sink, transition, side)
+                if flat not in figures["combinational"] or load is None:
+                    unmatched.append(f"{arc_name(key, side)}: no such path in the routed timing ({where})")
+                    continue
+                used.add(("combinational", flat))
+                difference = lookup(table, load) - figures["combinational"][flat]
+                results.append((f"combinational, {side}", arc_name(key, side), difference, f"at {load:.2f} fF"))
+        else:
+            _, clock_port, transition, side = key
+            flat = (clock_of_port.get(clock_port), transition, side)
+            if flat not in figures["tree"]:
+                unmatched.append(f"{arc_name(key)}: no latency of this clock in the routed timing ({where})")
+                continue
+            used.add(("tree", flat))
+            results.append((f"clock tree, {side}", arc_name(key), table["scalar"] - figures["tree"][flat], ""))
+
+    # routed paths that the view leaves out
+    port_of_clock = {clock: ports[0] for clock, ports in figures["clocks"].items()}
+    for flat in figures["check"]:
+        if ("check", flat) not in used:
+            port, check, clock, edge, transition = flat
+            name = arc_name(("check", port, check, port_of_clock.get(clock, clock), edge, transition))
+            unmatched.append(f"{name}: routed path with no arc in the view")
+    for flat in figures["output"]:
+        port, clock, edge, transition, side = flat
+        if ("output", flat) not in used and port not in feedthrough:
+            name = arc_name(("clock_to_output", port, port_of_clock.get(clock, clock), edge, transition), side)
+            unmatched.append(f"{name}: routed path with no arc in the view")
+    for flat in figures["combinational"]:
+        if ("combinational", flat) not in used:
+            source, sink, transition, side = flat
+            unmatched.append(f"{arc_name(('combinational', source, sink, transition), side)}: routed path with no arc in the view")
+
+    missing_pins = sorted(set(figures["ports"]) - set(pins))
+    extra_pins = sorted(set(pins) - set(figures["ports"]))
+    unmatched += [f"port {port} is not in the view" for port in missing_pins]
+    unmatched += [f"pin {pin} of the view is not a port of the layout" for pin in extra_pins]
+    with_arcs = {name for key in arcs for name in key[1:3]}
+    without_arcs = sorted(port for port in figures["ports"] if port in pins and port not in with_arcs)
+    return results, unmatched, without_arcs
+
+
+def ranges(ports):
+    buses = {}
+    singles = []
+    for port in ports:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+        if match:
+            buses.setdefault(match[1], []).append(int(match[2]))
+        else:
+            singles.append(port)
+    names = list(singles)
+    for bus, bits in buses.items():
+        bits.sort()
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            names.append(f"{bus}[{previous}:{start}]" if previous != start else f"{bus}[{start}]")
+            if bit is not None:
+                start = previous = bit
+    return sorted(names)
+
+
+def signed(value):
+    return f"{round(value, 2) + 0.0:+.2f}"
+
+
+def report(view_path, figures, results, unmatched, without_arcs, tolerance, listing=None, shown=10):
+    lines = [f"view {view_path}",
+             f"routed timing {figures.get('database')} with {figures.get('parasitics')}, corner {figures.get('corner')}",
+             f"{'arc type':22} {'compared':>8} {'over':>6} {'worst (ps)':>11}  arc"]
+    failures = [entry for entry in results if abs(entry[2]) > tolerance]
+    for arc_type in ARC_TYPES:
+        entries = [entry for entry in results if entry[0] == arc_type]
+        over = sum(1 for entry in failures if entry[0] == arc_type)
+        if not entries:
+            lines.append(f"{arc_type:22} {0:8d} {0:6d} {'-':>11}")
+            continue
+        worst = max(entries, key=lambda entry: abs(entry[2]))
+        lines.append(f"{arc_type:22} {len(entries):8d} {over:6d} {signed(worst[2]):>11}  {worst[1]} {worst[3]}".rstrip())
+    lines.append(f"ports without arcs in the view ({len(without_arcs)}): {' '.join(ranges(without_arcs)) or 'none'}")
+    summary = len(lines)
+
+    failed_lines = {arc_type: [] for arc_type in ARC_TYPES}
+    for arc_type, name, difference, note in sorted(failures, key=lambda entry: -abs(entry[2])):
+        failed_lines[arc_type].append(f"FAIL {name}: view differs from the routed timing by {signed(difference)} ps {note}".rstrip())
+    printed = list(lines)
+    for arc_type in ARC_TYPES:
+        lines += failed_lines[arc_type]
+        printed += failed_lines[arc_type][:shown]
+        if len(failed_lines[arc_type]) > shown:
+            printed.append(f"     ... and {len(failed_lines[arc_type]) - shown} more {arc_type} arcs over {tolerance:g} ps")
+    for message in unmatched:
+        lines.append(f"FAIL {message}")
+    printed += [f"FAIL {message}" for message in unmatched[:shown * 2]]
+    if len(unmatched) > shown * 2:
+        printed.append(f"     ... and {len(unmatched) - shown * 2} more unmatched arcs")
+    if not results:
+        lines.append("FAIL no arc was compared")
+        printed.append(lines[-1])
+    failed = bool(failures or unmatched or not results)
+    verdict = (f"{'VIEW CHECK FAIL' if failed else 'VIEW CHECK PASS'} {figures.get('corner')}: {len(results)} compared, "
+               f"{len(failures)} over {tolerance:g} ps, {len(unmatched)} unmatched")
+    lines.append(verdict)
+    printed.append(verdict)
+    if listing:
+        Path(listing).write_text("\n".join(lines) + "\n")
+        if len(printed) < len(lines):
+            printed.insert(summary, f"every arc over the tolerance is listed in {listing}")
+    print("\n".join(printed))
+    return failed, {name for _, name, _, _ in failures} | set(unmatched)
+
+
+def shifted_copy(view_path, copy_path, figures):
+    # the first setup arc, shifted away from the routed figure
+    clock_of_port = {port: clock for clock, ports in figures["clocks"].items() for port in ports}
+    lines = Path(view_path).read_text().splitlines(keepends=True)
+    pin = kind = related = None
+    for number, line in enumerate(lines):
+        if match := re.match(r'\s*pin\("(.+)"\)', line):
+            pin = match[1]
+            kind = None
+        elif match := re.match(r'\s*related_pin : "(\S+)";', line):
+            related = match[1]
+            kind = None
+        elif match := re.match(r"\s*timing_type : (setup_rising|setup_falling);", line):
+            kind = match[1]
+        elif kind and (match := re.match(r'(\s*values\(")(-?[0-9.]+)("\);.*)', line, re.S)):
+            transition = "rise" if "rise_constraint" in lines[number - 1] else "fall"
+            check, edge = CHECK_TYPES[kind]
+            clock = clock_of_port.get(related)
+            flat = figures["check"].get((pin, check, clock, edge, transition))
+            if flat is None:
+                kind = None
+                continue
+            value = float(match[2])
+            shift = NEGATIVE_SHIFT_PS if value >= flat[0] else -NEGATIVE_SHIFT_PS
+            lines[number] = f"{match[1]}{value + shift:.5f}{match[3]}"
+            Path(copy_path).write_text("".join(lines))
+            return arc_name(("check", pin, check, related, edge, transition)), shift
+    raise SystemExit(f"FAIL {view_path}: no setup arc to shift")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare a hand-off Liberty view with the routed timing")
+    parser.add_argument("--view", required=True)
+    parser.add_argument("--figures", required=True)
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
+    parser.add_argument("--listing", help="file for the whole list of failures")
+    parser.add_argument("--negative", metavar="COPY", help="shift one setup arc in a copy of the view, which must then fail on that arc")
+    args = parser.parse_args()
+
+    for path in (args.view, args.figures):
+        if not Path(path).is_file():
+            raise SystemExit(f"FAIL {path} does not exist")
+    figures = read_figures(args.figures)
+    try:
+        results, unmatched, without_arcs = compare(args.view, figures)
+    except LibertyError as error:
+        raise SystemExit(f"FAIL {error}")
+    if not args.negative:
+        failed, named = report(args.view, figures, results, unmatched, without_arcs, args.tolerance, args.listing)
+        return 1 if failed else 0
+
+    failures = [entry for entry in results if abs(entry[2]) > args.tolerance]
+    named = {name for _, name, _, _ in failures} | set(unmatched)
+
+    name, shift = shifted_copy(args.view, args.negative, figures)
+    print(f"{args.view}: {len(named)} arcs fail before the shift")
+    print(f"{name} shifted by {shift:+g} ps in {args.negative}")
+    try:
+        results, unmatched, without_arcs = compare(args.negative, figures)
+    except LibertyError as error:
+        raise SystemExit(f"FAIL {error}")
+    altered_failed, altered_named = report(args.negative, figures, results, unmatched, without_arcs, args.tolerance,
+                                           args.listing)
+    new = altered_named - named
+    if altered_failed and new == {name}:
+        print(f"VIEW CHECK NEGATIVE PASS: the altered view fails on {name} alone")
+        return 0
+    print(f"VIEW CHECK NEGATIVE FAIL: expected a failure on {name} alone, new failures: {sorted(new) or 'none'}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
