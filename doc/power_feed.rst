@@ -2,7 +2,7 @@ Power feed
 ==========
 
 VDD and VSS enter the macro only on M9. The top of the grid is a mesh of
-1.6 um straps in VDD and VSS pairs, 1.6 um apart, repeated every 21.6 um, with
+1.8 um straps in VDD and VSS pairs, 1.6 um apart, repeated every 7.2 um, with
 vertical straps on M9 and horizontal straps on M8. The M9 straps are the
 supply pins. The chip's flip-chip bumps land on them through the pad layer
 above M9, so the chip has no grid of its own over the macro. From the mesh the
@@ -26,7 +26,7 @@ Bumps
      - 20 um
    * - reference bump
      - VDD, centred on the west strap pair at the south edge of the macro
-       (x = 6.76 um, y = 0 on the r02 placement)
+       (x = 6.86 um, y = 0 on the grid of run r08)
    * - instance pitch in the column
      - a multiple of 86.4 um
 
@@ -38,9 +38,9 @@ one bump of each rail would lie over the macro, and the estimate below would
 give a drop several times the budget. The pad is about half the pitch, the
 usual width of a pillar.
 
-The bump pitch is twice the mesh pitch. With the reference bump placed as in
-the table, every bump column lies over a VDD and VSS strap pair, and each bump
-lies over one strap of its own rail. The alternating arrangement puts the
+The bump pitch is six times the mesh pitch. With the reference bump placed as
+in the table, every bump column is centred on a VDD and VSS strap pair, and
+each pad covers three straps of its own rail. The alternating arrangement puts the
 nearest bumps of a rail 61 um apart on the diagonal, against 86.4 um across
 the straps if each rail had its own columns. The arrangement repeats every
 86.4 um in y. When the four instances are stepped by a multiple of that, each
@@ -64,8 +64,8 @@ the points to ``signoff/ettringite_bin.power.toml``. ``make power-sources``
 regenerates that file from the final database, or from the one named by
 ``POWER_ODB``. The script fails, and writes nothing, when a rail has no M9
 wire, when a bump whose centre lies on the die covers no strap of its rail, or
-when a point lies on no M9 wire of its rail. On the r02 placement it gives 12
-bumps and 52 points for each rail.
+when a point lies on no M9 wire of its rail. On the grid of run r08 it gives
+12 bumps for each rail, with 144 points for VDD and 142 for VSS.
 
 Drop budget
 -----------
@@ -95,9 +95,9 @@ typical corner, where the supply is 0.7 V.
 
 Because the bumps land on the macro's own straps, all lateral spreading on the
 die lies inside the macro's analysis, and the macro takes most of the budget.
-Its share is the estimate below (15.5 mV at most) with 2 mV of margin,
-2.5% in all. The chip keeps the remaining 0.5%. Of that, a bump path of
-about 20 mOhm (pillar, solder cap, pad and pad via) at 9.3 mA uses 0.2 mV, and
+Its share is 2.5%, which covers the estimate below (17 mV at most) with
+0.5 mV of margin. The chip keeps the remaining 0.5%. Of that, a bump path of
+about 20 mOhm (pillar, solder cap, pad and pad via) at 16.3 mA uses 0.3 mV, and
 the rest is left to the spread of bump voltages that the package planes leave
 along the column. The package and the regulator's tolerance are outside this
 budget.
@@ -105,52 +105,28 @@ budget.
 Drop estimate
 -------------
 
-The drop analysis has not yet been run, because the macro is not routed.
-Both the power and the drop below are estimates. The power is that of the r02
-placement at the typical corner, at 1.06 GHz.
+The first routed layout (run r07) drew 95.7 mW at the typical corner, against
+the 55 mW estimated from the r02 placement, and with the earlier mesh of 1.6 um
+straps every 21.6 um its drop reached 5.76% on VDD and 5.33% on VSS. The drop
+rose from about 10 mV at the west edge to about 30 mV at the east edge, where
+the SRAMs lie, and peaked at 40.3 mV in the east strip at mid-height, where the
+pass-through flops and their buffers sit. The mesh was the largest term. A copy
+of that layout whose M8 and M9 straps were widened to 6 um, without further
+vias, dropped 2.98% on VDD. The deck limits M8 and M9 to 2 um of width, so the
+mesh now takes three straps of 1.8 um for each rail in the place of one, at a
+pitch of 7.2 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 45 20
-
-   * - consumer
-     - basis
-     - power (mW)
-   * - 6 × ``fakeregfile_128x64``
-     - 3 mW each, by the specification
-     - 18
-   * - 3 × ``fakeram_256x64``
-     - 4 mW each, by the specification
-     - 12
-   * - flops
-     - 20,342 flops, a third of them clocked in an average cycle,
-       1.5 fJ a clocked cycle with pin and leaf wiring
-     - 11
-   * - clock tree
-     - buffers and clock gates
-     - 3
-   * - other cells
-     - 66,000 cells, toggle rate 0.1, 1.2 fJ a toggle
-     - 8
-   * - leakage
-     - typical corner
-     - 1
-   * - total
-     - rounded up to 55 mW for the estimate
-     - 53
-
-At 55 mW each rail carries 79 mA, 2.5 uA/um² over the 31,430 um² core. Each
-bump serves 2 × 43.2² = 3,732 um² of its rail, 9.3 mA.
-
-Each layer of the mesh acts as a sheet of 0.4 × 21.6 / 1.6 = 5.4 ohm per
-square for its rail, M9 in y and M8 in x. For a bump feeding a disc of the same
-area (radius R = 34.5 um) from a feed of equivalent radius r0 = 5 um (a quarter
-of the 20 um of strap under the pad), the drop to the edge of the disc is
+At 96 mW each rail carries 137 mA, 4.4 uA/um² over the 31,430 um² core, and
+each bump serves 2 × 43.2² = 3,732 um² of its rail, 16.3 mA. Each layer of the
+mesh acts as a sheet of 0.4 × 7.2 / 1.8 = 1.6 ohm per square for its rail, M9
+in y and M8 in x. For a bump feeding a disc of the same area (radius
+R = 34.5 um) from a feed of equivalent radius r0 = 5 um, the drop to the edge
+of the disc is
 
 .. math::
 
    \Delta V = \frac{R_s I}{2\pi}\left(\ln\frac{R}{r_0} - \frac{1}{2}\right)
-            = \frac{5.4 \times 9.3\ \mathrm{mA}}{2\pi}\,(1.93 - 0.5) = 11.4\ \mathrm{mV}
+            = \frac{1.6 \times 16.3\ \mathrm{mA}}{2\pi}\,(1.93 - 0.5) = 5.9\ \mathrm{mV}
 
 The lower grid adds, at mid-span between its feeds:
 
@@ -163,22 +139,27 @@ The lower grid adds, at mid-span between its feeds:
      - load
      - drop (mV)
    * - M7, 0.544 um straps every 10.8 um
-     - 21.6 um between M8 straps
-     - 27 uA/um
-     - 1.2
+     - 7.2 um between M8 straps
+     - 48 uA/um
+     - 0.2
    * - M6, 0.288 um straps every 5.4 um
      - 10.8 um between M7 straps
-     - 13.5 uA/um
-     - 0.3
+     - 24 uA/um
+     - 0.5
    * - M1 and M2 rails
      - 5.4 um between M5 straps
-     - 1.35 uA/um
-     - 0.1
+     - 2.4 uA/um
+     - 0.2
 
-Over most of the core the drop is therefore about 13 mV, 1.9%. The grid is
-weaker at two edges. The east strip has no M7 straps, so M6 and the rails
-carry its current for 21 um past the last M7 strap, which adds about 3 mV
-there. North of the last M8 strap, M7 and M5 carry the current for 18 um,
-which adds about 2 mV. The highest drop is estimated at about 15.5 mV, 2.2%,
-within the macro's share. Vias are left out of the estimate, and M8 is taken
-at M9's sheet resistance.
+Over most of the core the drop is therefore about 7 mV, 1.0%. The east strip
+has no M7 straps, because its M7 tracks carry the pass-through, so M6 and the
+rails carry its current for 21 um past the last M7 strap. In run r07 and in the
+widened copy that added 9 to 10 mV over the neighbouring core, which gives
+about 17 mV, 2.4%, at the pass-through flops. Vias are left out of the
+estimate, and M8 is taken at M9's sheet resistance. The SRAM power is lumped at
+their supply bars and raises the drop near them by a few millivolts.
+
+OpenROAD's drop analysis of the global-route database of run r08, fed at these
+points with the instance powers of r07, gave 16.5 mV (2.35%) on VDD and
+17.4 mV (2.49%) on VSS. Both peak at the pass-through input buffers in the
+east strip (x 128 um, y 113 um), and most of the core stays under 10 mV.

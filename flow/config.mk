@@ -78,10 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # detailed route
-# The first iteration of r06 and r07 left 54,115 and 45,138 violations, and each later one
-# takes over an hour, so the first full pass stops after iterations 0 and 1 and lists what
-# is left. The ECO's routing makes one pass (iteration 0) over the nets that it touched.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The first iteration of r06 and r07 left 54,115 and 45,138 violations, and r07 stopped
+# after iterations 0 and 1 with 7,626. The router now runs its whole schedule, to no
+# violations or its last iteration. The ECO's routing makes one pass (iteration 0).
+export DETAILED_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_END_ITERATION = 0
 
 # final report

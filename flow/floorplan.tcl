@@ -30,13 +30,15 @@ namespace eval ::floorplan {
     variable m6_offset 0.513
 
     # upper grid: M7 straps west of the east strip, M8 and M9 mesh
+    # The mesh straps stay under the deck's 2 um limit on M8 and M9 width, so the mesh
+    # gets its metal from the pitch.
     variable m7_width 0.544
     variable m7_spacing 0.32
     variable m7_pitch 10.8
     variable m7_offset 2.7
-    variable mesh_width 1.6
+    variable mesh_width 1.8
     variable mesh_spacing 1.6
-    variable mesh_pitch 21.6
+    variable mesh_pitch 7.2
     variable mesh_offset 3.0
 
     # a signal column keeps this distance from a supply strap

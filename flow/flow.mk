@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES := 6
-ROUTE_CORES := 8
+ROUTE_CORES := 12
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ettringite_bin/$(FLOW_VARIANT)
@@ -35,7 +35,8 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
-# detailed routing takes most of the run, and its memory did not grow with the thread count
+# detailed routing takes most of the run, and its memory did not grow with the thread count,
+# so it has the cores to itself
 route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
