@@ -80,9 +80,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # detailed route
 # The first iteration of r06 and r07 left 54,115 and 45,138 violations, and r07 stopped
 # after iterations 0 and 1 with 7,626. The router now runs its whole schedule, to no
-# violations or its last iteration. The ECO's routing makes one pass (iteration 0).
+# violations or its last iteration, and so does the ECO's. On the routed layout the
+# router's incremental mode, which routes only the nets without wires, grew past the
+# machine's 47 GB.
 export DETAILED_ROUTE_END_ITERATION = 64
-export ECO_ROUTE_END_ITERATION = 0
+export ECO_ROUTE_END_ITERATION = 64
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
