@@ -141,8 +141,9 @@ views has not been run yet and is marked so.
        vias cut every M7 track under each M8 strap.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
-     - make placed-checks (unconnected supplies). The grid and IR checks
-       have not been run yet.
+     - make placed-checks (unconnected supplies). Sign-off's grid check
+       passed on the layout of run r07, and its drop analysis failed there
+       (5.76%); the mesh was made finer for run r08.
    * - DR-12
      - medium
      - A macro that just meets both port budgets of the pass-through leaves
@@ -150,7 +151,8 @@ views has not been run yet and is marked so.
        instances and OCV.
      - Each half is held to a tighter budget inside the macro, derived in the
        specification, section "Pass-through".
-     - Not run yet (column timing with the hand-off views at SS and FF).
+     - make column-timing with the views of run r07's layout: the chain
+       closes with 222.7 ps of setup at SS and 106.4 ps of hold at FF.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops

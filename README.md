@@ -30,11 +30,11 @@ Bench, coverage and mutant figures come from commit abbe161 (RTL unchanged since
 | clock skew, SRAM pins included | at most 80 ps | 109.1 ps SS, 101.7 TT, 97.0 FF (routed, extracted) | run r07, `make clock-report` |
 | clock-pin slew | at most 60 ps at TT | 123.7 ps, 39 of 20,342 pins over | run r07, sign-off |
 | port budgets | 377, 424, 472, 1,250 ps | constrained as specified (`sdc` passes); port paths are timed in `slack`, whose misses are listed in `signoff/pending`; port registers within 30 ps of the mean arrival (`clocks`) | run r07, sign-off |
-| static IR drop | at most 3% per rail | 5.76% VDD, 5.33% VSS, worst in the east strip | run r07, sign-off |
+| static IR drop | at most 3% per rail | 5.76% VDD, 5.33% VSS, worst in the east strip; with the finer mesh of r08, 2.35% and 2.49% on its global-route database with r07's instance powers | run r07, sign-off; run r08, drop analysis before routing |
 | DRC, LVS | clean | 7,626 router violations; LVS 319 shorts | run r07 |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | run r07, sign-off |
-| hand-off views within 10 ps | SS, TT, FF | not built (`make views` written) | open |
-| four-high column | pass-through chain closes | not built | open |
+| hand-off views within 10 ps | SS, TT, FF | setup, hold and clock-tree arcs agree exactly, clock-to-output max within 3.6 ps; clock-to-output min up to 404.9 ps above the routed timing, because the views keep one table per output | views of r07's layout, `make views-check` |
+| four-high column | pass-through chain closes | closes at SS, TT and FF: 222.7 ps of setup at SS and 106.4 ps of hold at FF between instances, 65.2 ps and 12.2 ps at the column ports | views of r07's layout, `make column-timing` |
 
 ## Using the repository
 
@@ -48,11 +48,11 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`), then `signoff run` on every group in both modes at SS, TT and FF, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, and the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers). It takes several hours. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`), then `signoff run` on every group in both modes at SS, TT and FF, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). It takes several hours. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
-Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`. `FLOW_VARIANT=name` keeps a run's results apart.
+Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
-Tools that the project needs: the `signoff` command of this machine (the project's sign-off, and the only judge of SIGNOFF PASS), OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout's Python module (`$PYTHON_EXE`) and Python 3.11. `build/` holds every output and is never committed.
+Tools that the project needs: the `signoff` command of this machine (the project's sign-off, and the only judge of SIGNOFF PASS), OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenSTA's `sta` (column timing), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout's Python module (`$PYTHON_EXE`) and Python 3.11. `build/` holds every output and is never committed.
 
 ## Layout of the repository
 
