@@ -856,8 +856,10 @@ port's BUFx2 drove the 140 um route to the root of the tree, which cost about
 H-tree of SLVT BUFx12 buffers with a BUFx24 root, and balances the branches of
 the clock gates against the ungated registers with delay buffers. The clock
 gates are SLVT as well, because every gated branch carries the gate's delay.
-Clock wires are estimated at the resistance of M5, where they are routed,
-rather than the platform's average.
+Clock wires are estimated at the resistance of M5 rather than the platform's
+average. Global routing keeps the trunk nets on M4 to M7, but the leaf nets,
+which drive the registers, take the signal layers and run largely on M2 and M3
+(run r08 record), so long leaves come out slower than the estimate.
 
 The SRAM clock pins are left off the tree while it is built. Each SRAM then
 gets a buffer of its own beside its clock pin, fed from the ungated tree at a

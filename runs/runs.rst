@@ -91,7 +91,17 @@ fast corner.
      - 7,626 router violations; sign-off DRC 213 on M4 to V6, LVS 319 shorts
      - 86,147 synthesized, 95,543 after routing
      - die 148.4 x 222.6
+   * - r08 (finer mesh, routing without a bound)
+     - e733bbb, variant d13
+     - detailed routing, still running when recorded
+     - -32.2 at global route
+     - -2,194 at global route (317 endpoints)
+     - not timed after routing
+     - 0
+     - 6,121 router violations after iteration 2
+     - 86,147 synthesized, 95,255 at global route
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst.

@@ -1,0 +1,153 @@
+Run r08: finer supply mesh, detailed routing without a bound
+=============================================================
+
+Variant ``d13`` was built from synthesis at commit e733bbb: the M8 and M9 mesh
+of three 1.8 um straps per rail every 21.6 um in the place of one 1.6 um strap,
+and detailed routing on 12 threads without the bound of r07. Placement, the
+clock tree and global routing are otherwise those of r07 (``d10``): the same
+placed wire (672,240 um), the same 4,264 hold buffers after the tree and no
+overflow. The global-route hook then also held an explicit clock layer range of
+M4 to M7, equal to the platform's own setting, and the layer usage came out
+equal to that of ``d10``.
+
+Supply mesh
+-----------
+
+In r07 the drop reached 5.76% on VDD and 5.33% on VSS at 95.7 mW, against the
+55 mW of the estimate from the r02 placement. It rose from the west edge to the
+east edge and peaked in the east strip at mid-height. A copy of the r07 layout
+whose mesh straps were widened to 6 um, with no further vias, dropped 2.98% on
+VDD. The deck limits M8 and M9 to 2 um of width (M8.W.5, M9.W.5), so the mesh
+now takes its metal from the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r07 (``d10``)
+     - r08 (``d13``)
+   * - M8 and M9 straps
+     - 1.6 um every 21.6 um
+     - 1.8 um every 7.2 um
+   * - feed points, VDD and VSS
+     - 52 and 52
+     - 144 and 142
+   * - drop, VDD
+     - 5.76% (sign-off, routed)
+     - 2.35% (global-route database)
+   * - drop, VSS
+     - 5.33% (sign-off, routed)
+     - 2.49% (global-route database)
+
+The r08 figures come from OpenROAD's drop analysis of the global-route database
+of ``d13``, fed at the regenerated points of signoff/ettringite_bin.power.toml,
+with the instance powers of the r07 sign-off run and the sign-off layer
+resistances. They are not sign-off figures. Both rails peak at the input
+buffers of the pass-through in the east strip (x 128 um, y 113 um), whose M7
+tracks carry the pass-through and have no strap. Most of the core stays under
+10 mV.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - r07, 8 threads
+     - r08, 12 threads
+   * - 0
+     - 45,138 in 47 min
+     - 45,138 in 37 min
+   * - 1
+     - 7,626 in 75 min
+     - 7,626 in 59 min
+   * - 2
+     - not run
+     - 6,121 in 46 min
+
+Memory reached 40.4 GB in iteration 1 at 12 threads, against 37.8 GB at 8.
+The violation counts are the same as in r07, since the routing layers and the
+guides did not change.
+
+Iteration 3 ran at about 23 minutes an iteration, twice the pace of iteration 2,
+as the router turns to the nets near the violations. At that pace the run could
+not reach zero violations within the session, and this record was written while
+it continued. The counts after iteration 2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6121.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    171      0    156      0     18      0      6      0
+   EOL                  0    365      0     85      0     99      0     15      0      2      0      0
+   Metal Spacing      134    117      0    837      0    219      0     58      0     19      0      6
+   Recheck             11    452      0    266      0     24      0      2      0      0      0      0
+   Short                0    206      6    182      2    125      2     20      0      4      0      0
+   eolKeepOut           0   1629      0    294      0    508      0     75      0      6      0      0
+
+Iterations 1 and 2 rip up every net in each window, and iteration 2 removed
+only a fifth of what was left. End-of-line keep-out on M2 and spacing on M3
+beside the cells' pins are still most of the count, as in r07, which points to
+pin access in the densest rows rather than to the global routes.
+
+Post-route repair on the r07 layout
+-----------------------------------
+
+The ECO stage was tried on the routed layout of ``d10`` with the router's
+single-step mode: an incremental pass that routes only the nets without wires,
+then repair passes near the violations. The stock schedule instead opens with
+three passes that rip up every net. On a small design the steps behaved as
+intended, but on ``d10`` the incremental pass grew to 45 GB by a fifth of its
+windows and was ended by the kernel. A first attempt, with no cost on fixed
+shapes, had counted 1.75 million violations by 30% of the pass. The ECO stage
+therefore keeps the stock schedule, now to convergence
+(``ECO_ROUTE_END_ITERATION = 64``). There is no routed ECO database yet.
+
+Clock leaves
+------------
+
+Global routing applies the clock layer range only to clock nets that drive
+other clock buffers. Leaf nets, which drive the registers, take the signal
+range, and in r07 the leaf net ``clknet_2_0__leaf_...g_line[13].line_clk`` of
+the pair-2 odd face had 24 um of M2 and 59 um of M3 among its 131 um of wire.
+A small design with and without ``set_routing_layers -clock M4-M7`` gave the
+same guides on its leaf nets. The tree is sized for M5's resistance, about half
+that of M3, so leaves that span 30 to 50 um come out slower than their
+estimate. This is the likely cause of the 124 ps clock-pin slew and of the 40
+to 50 ps between the estimated and the routed insertion delay in r07. No fix
+was run.
+
+Hand-off views
+--------------
+
+The views of the r07 layout were written with ``flow/views.tcl`` and compared
+with the routed timing by ``make views-check``. Setup, hold and clock-tree arcs
+agree exactly at SS, TT and FF. Clock-to-output max arcs were up to 29.5 ps
+high because the output loads of the constraints were counted twice, once in
+the arrival and once in the tables. With the loads taken off before the views
+are written, they agree within 3.6 ps. The min arcs cannot agree, because the
+writer keeps one table per output, taken from the late path.
+
+.. code-block:: text
+
+   arc type               compared   over  worst (ps)  arc
+   setup                       946      0       +0.00  setup l2_return_in[242] fall to core_clk rise
+   hold                        942      0       +0.00  hold l2_return_in[14] fall to core_clk rise
+   clock to output, max       1300      0       -2.91  core_clk rise to axi_awaddr[9] rise (max) at 12.42 fF
+   clock to output, min       1300   1294     +404.86  fabric_clk rise to ahb_hrdata[24] rise (min) at 5.90 fF
+   VIEW CHECK FAIL SS: 4496 compared, 1294 over 10 ps, 0 unmatched
+
+The four-high column timed with the same views closes at every corner:
+
+.. code-block:: text
+
+   SS PASS: setup chain 222.7 ps (0 of 864 failing), ports 65.2 ps; hold chain 235.2 ps (0 of 864 failing), ports 56.2 ps
+   TT PASS: setup chain 435.1 ps (0 of 864 failing), ports 173.6 ps; hold chain 155.3 ps (0 of 864 failing), ports 28.5 ps
+   FF PASS: setup chain 535.6 ps (0 of 864 failing), ports 237.8 ps (not judged); hold chain 106.4 ps (0 of 864 failing), ports 12.2 ps
+
+Not run
+-------
+
+The final report, GDS, sign-off and the project's checks on the r08 layout, and
+its ECO stage.

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r07 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip.
 
-**The block is not signed off.** Run r07 is the first full pass: the layout was routed, written to GDS and put through the whole `signoff run` (every group, both modes, SS, TT and FF) on commit fee0ad3 with variant `d10`. Detailed routing was bounded to two iterations and left 7,626 violations, and the verdict lists timing, slew, drop, clock, DRC and LVS misses. Each miss stands in `signoff/pending` with its figure. The run ended `SIGNOFF FAIL` with routing, ir, drc, lvs, slack, clocks and electrical failed, because the pending list was written while it ran; every failing item of its report now has a row there, and the run has not been repeated with the list. Its figures are in `runs/signoff.csv`.
+**The block is not signed off.** Run r07 is the first full pass: the layout was routed, written to GDS and put through the whole `signoff run` (every group, both modes, SS, TT and FF) on commit fee0ad3 with variant `d10`. Detailed routing was bounded to two iterations and left 7,626 violations, and the verdict lists timing, slew, drop, clock, DRC and LVS misses. Each miss stands in `signoff/pending` with its figure. The run ended `SIGNOFF FAIL` with routing, ir, drc, lvs, slack, clocks and electrical failed, because the pending list was written while it ran; every failing item of its report now has a row there, and the run has not been repeated with the list. Its figures are in `runs/signoff.csv`. Run r08 (variant `d13`) has the finer supply mesh and routes without a bound; it was still in detailed routing, at 6,121 violations after iteration 2, when this was written (runs/r08_mesh_route.rst).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 37d7f73, with an empty HOME, ended `10 passed, 0 failed` in 21 minutes 6 seconds, against an aim of 20 minutes, while a sign-off run shared the machine at higher priority: the flow through placement took 864 s on 6 threads, the scan shift 202 s, `signoff --early` 106 s and the placed checks 80 s, while the function group ran beside them.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 8357f31, with an empty HOME, ended `10 passed, 0 failed` in 24 minutes 12 seconds, against an aim of 20 minutes, while a detailed routing run on 12 threads shared the machine at higher priority: the flow through placement took 1,105 s on 6 threads, the scan shift 146 s, `signoff --early` 119 s and the placed checks 73 s, while the function group ran beside them.
 
 The whole sign-off is
 
@@ -74,13 +74,14 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO, hand-off views and the whole sign-off run. Run r07 took the layout to GDS and through the whole `signoff run`; lock, design, bench, coverage, mutants, gatesim (24 of 24 on the synthesized and final netlists), size, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and goals pass there, and the scan shift, four-state reset, floorplan check and SLVT share pass on the same layout.
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO, hand-off views, their check against the routed timing, the four-high column timing and the whole sign-off run. Run r07 took the layout to GDS and through the whole `signoff run`; lock, design, bench, coverage, mutants, gatesim (24 of 24 on the synthesized and final netlists), size, equiv, rtl, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and goals pass there, and the scan shift, four-state reset, floorplan check and SLVT share pass on the same layout.
 
 Open, with the run that showed it (rows in `signoff/pending`):
 
-* Detailed routing does not converge within a session. Its first iteration leaves about 45,000 violations and each later one takes over an hour on 8 threads, so the first full pass stopped after two iterations at 7,626 (r07). The violations are spread thinly, with the busiest spot beside the top of the clock tree between the pair-1 and pair-2 bands (runs/r07_drc_map.png). The sign-off DRC and LVS misses follow from them.
-* Timing at sign-off: setup -33.4 ps at SS and hold -44.5 ps at FF before the ECO stage. The ECO stage repaired both on its own extraction (-7.5 ps setup, hold met with 1,084 buffers), but its routing pass was stopped for memory beside the sign-off run, so no sign-off figure after the ECO exists yet (r07).
-* Clock tree on the routed layout: insertion 456.3 ps at SS and skew 109.1 ps against 350 and 80 (r07, `make clock-report`). The routed line clocks of the odd faces, whose flops reach into the east strip, run 40 to 50 ps slower than the placement estimate, and one line clock of the pair-2 odd face has a 124.5 ps edge at its registers.
-* Static drop 5.76% on VDD and 5.33% on VSS against 3%, worst at the port buffers in the east strip (r07).
-* The ECO's routed database and its sign-off, the hand-off views, the four-high column timing and `make signoff` from a clean checkout have not been run.
+* Detailed routing has not converged. Its first iteration leaves 45,138 violations, and iterations 1 and 2, which rip up every net, end at 7,626 and 6,121 after 59 and 46 minutes on 12 threads (r08). End-of-line keep-out on M2 and spacing on M3 beside cell pins are most of what is left. r07 stopped after two iterations, and its sign-off DRC and LVS misses follow from that.
+* Timing at sign-off: setup -33.4 ps at SS and hold -44.5 ps at FF on the routed layout of r07. The ECO stage repaired both on its own extraction (-7.5 ps setup, hold met with 1,084 buffers), but it has no routed database yet: with the stock schedule its routing takes as long as the main route, and the router's incremental mode grew past the machine's memory (r08 record).
+* Clock tree on the routed layout: insertion 456.3 ps at SS and skew 109.1 ps against 350 and 80, and 124 ps of clock-pin slew against 60 (r07). Global routing keeps leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3, at about twice the resistance that the tree was built for.
+* Static drop 5.76% on VDD and 5.33% on VSS against 3% on r07's layout. The finer mesh of r08 gives 2.35% and 2.49% before routing; a routed sign-off figure is still missing.
+* The hand-off views' min clock-to-output arcs lie up to 404.9 ps above the routed timing, because the views keep one table per output (`make views-check`, views of r07's layout).
+* `make signoff` from a clean checkout has not been run, and neither the views nor the column have been made from a layout after its ECO stage.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
