@@ -1,9 +1,10 @@
 Run r08: finer supply mesh, detailed routing without a bound
 =============================================================
 
-Variant ``d13`` was built from synthesis at commit e733bbb: the M8 and M9 mesh
-of three 1.8 um straps per rail every 21.6 um in the place of one 1.6 um strap,
-and detailed routing on 12 threads without the bound of r07. Placement, the
+Variant ``d13`` was built from synthesis with the flow files of commit
+e733bbb: an M8 and M9 mesh with three 1.8 um straps per rail in every 21.6 um,
+in the place of one 1.6 um strap, and detailed routing on 12 threads without
+the bound of r07. Placement, the
 clock tree and global routing are otherwise those of r07 (``d10``): the same
 placed wire (672,240 um), the same 4,264 hold buffers after the tree and no
 overflow. The global-route hook then also held an explicit clock layer range of
