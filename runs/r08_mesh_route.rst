@@ -90,7 +90,37 @@ it continued. The counts after iteration 2:
 Iterations 1 and 2 rip up every net in each window, and iteration 2 removed
 only a fifth of what was left. End-of-line keep-out on M2 and spacing on M3
 beside the cells' pins are still most of the count, as in r07, which points to
-pin access in the densest rows rather than to the global routes.
+pin access rather than to the global routes. On r07's routed layout the
+violations left after iteration 1 rise only mildly with the local cell
+utilization of 10 um tiles, and even sparse tiles carry some:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell utilization of the tile
+     - tiles
+     - violations per tile
+     - signal pins per um²
+   * - 0.4 to 0.5
+     - 12
+     - 11.2
+     - 10.8
+   * - 0.5 to 0.6
+     - 55
+     - 25.2
+     - 14.6
+   * - 0.6 to 0.7
+     - 127
+     - 27.3
+     - 14.7
+   * - 0.7 to 0.8
+     - 58
+     - 36.1
+     - 14.9
+   * - 0.8 to 0.9
+     - 9
+     - 32.8
+     - 16.4
 
 Post-route repair on the r07 layout
 -----------------------------------
