@@ -75,6 +75,9 @@ export SKIP_REPORT_METRICS = 1
 # the routing; the project's hook bounds it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+# Global routing weighs each net's resistance. Leaf clock nets take the signal layers, and
+# without it 88% of their guides lay on M1 to M3 (run r08).
+export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # detailed route

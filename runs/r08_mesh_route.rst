@@ -149,6 +149,38 @@ estimate. This is the likely cause of the 124 ps clock-pin slew and of the 40
 to 50 ps between the estimated and the routed insertion delay in r07. No fix
 was run.
 
+The global route of ``d13``'s tree was repeated with resistance-aware
+routing (``ENABLE_RESISTANCE_AWARE = 1``, variant ``d13ra``, 3 threads), which
+weighs each net's resistance in layer assignment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``d13``
+     - ``d13ra``
+   * - leaf clock guides on M4 to M7
+     - 13%
+     - 46%
+   * - M2 and M3 usage
+     - 57.06% and 63.32%
+     - 55.08% and 60.31%
+   * - M6 and M7 usage
+     - 24.01% and 16.85%
+     - 29.29% and 25.20%
+   * - global-route wire
+     - 1.156 m
+     - 1.149 m
+   * - setup after the repair of the hook
+     - -32.2 ps, 317 endpoints
+     - -15.1 ps, 3 endpoints
+   * - overflow
+     - 0
+     - 0
+
+The flow now routes globally this way. ``d13ra`` was not taken further, so its
+effect on detailed routing and on the routed clock is still to be seen.
+
 Hand-off views
 --------------
 

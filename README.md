@@ -80,7 +80,7 @@ Open, with the run that showed it (rows in `signoff/pending`):
 
 * Detailed routing has not converged. Its first iteration leaves 45,138 violations, and iterations 1 and 2, which rip up every net, end at 7,626 and 6,121 after 59 and 46 minutes on 12 threads (r08). End-of-line keep-out on M2 and spacing on M3 beside cell pins are most of what is left. r07 stopped after two iterations, and its sign-off DRC and LVS misses follow from that.
 * Timing at sign-off: setup -33.4 ps at SS and hold -44.5 ps at FF on the routed layout of r07. The ECO stage repaired both on its own extraction (-7.5 ps setup, hold met with 1,084 buffers), but it has no routed database yet: with the stock schedule its routing takes as long as the main route, and the router's incremental mode grew past the machine's memory (r08 record).
-* Clock tree on the routed layout: insertion 456.3 ps at SS and skew 109.1 ps against 350 and 80, and 124 ps of clock-pin slew against 60 (r07). Global routing keeps leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3, at about twice the resistance that the tree was built for.
+* Clock tree on the routed layout: insertion 456.3 ps at SS and skew 109.1 ps against 350 and 80, and 124 ps of clock-pin slew against 60 (r07). Global routing keeps leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3, at about twice the resistance that the tree was built for. The flow now routes globally with resistance-aware layer assignment, which on r08's tree put 46% of the leaf clock guides on M4 to M7 (13% before) and took setup at global route from -32.2 to -15.1 ps; no layout has been routed with it yet.
 * Static drop 5.76% on VDD and 5.33% on VSS against 3% on r07's layout. The finer mesh of r08 gives 2.35% and 2.49% before routing; a routed sign-off figure is still missing.
 * The hand-off views' min clock-to-output arcs lie up to 404.9 ps above the routed timing, because the views keep one table per output (`make views-check`, views of r07's layout).
 * `make signoff` from a clean checkout has not been run, and neither the views nor the column have been made from a layout after its ECO stage.
