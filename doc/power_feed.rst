@@ -159,7 +159,7 @@ about 17 mV, 2.4%, at the pass-through flops. Vias are left out of the
 estimate, and M8 is taken at M9's sheet resistance. The SRAM power is lumped at
 their supply bars and raises the drop near them by a few millivolts.
 
-OpenROAD's drop analysis of the global-route database of run r08, fed at these
-points with the instance powers of r07, gave 16.5 mV (2.35%) on VDD and
-17.4 mV (2.49%) on VSS. Both peak at the pass-through input buffers in the
-east strip (x 128 um, y 113 um), and most of the core stays under 10 mV.
+Sign-off's drop analysis of the routed layout of run r08 gave 16.4 mV (2.34%)
+on VDD and 17.4 mV (2.49%) on VSS at 95.7 mW. Both rails peak at the
+pass-through input buffers in the east strip (x 128 um, y 109 to 113 um), and
+98% of the analysed nodes stay under 10 mV.

@@ -66,15 +66,24 @@ Detailed routing
    * - 2
      - not run
      - 6,121 in 46 min
+   * - 3
+     - not run
+     - 296 in 27 min
+   * - 4
+     - not run
+     - 28 in 7 min
+   * - 5
+     - not run
+     - 0 in 3 min
 
 Memory reached 40.4 GB in iteration 1 at 12 threads, against 37.8 GB at 8.
-The violation counts are the same as in r07, since the routing layers and the
-guides did not change.
+The counts of iterations 0 and 1 are those of r07, since the routing layers and
+the guides did not change.
 
-Iteration 3 ran at about 23 minutes an iteration, twice the pace of iteration 2,
-as the router turns to the nets near the violations. At that pace the run could
-not reach zero violations within the session, and this record was written while
-it continued. The counts after iteration 2:
+Routing converged in iteration 5, after 2 h 58 min in all. Iterations 1 and 2
+rip up every net in each window, and iteration 2 removed only a fifth of what
+was left. From iteration 3 the router reroutes only the nets near violations,
+and the count fell from 6,121 to 296, 28 and 0. The counts after iteration 2:
 
 .. code-block:: text
 
@@ -87,10 +96,9 @@ it continued. The counts after iteration 2:
    Short                0    206      6    182      2    125      2     20      0      4      0      0
    eolKeepOut           0   1629      0    294      0    508      0     75      0      6      0      0
 
-Iterations 1 and 2 rip up every net in each window, and iteration 2 removed
-only a fifth of what was left. End-of-line keep-out on M2 and spacing on M3
-beside the cells' pins are still most of the count, as in r07, which points to
-pin access rather than to the global routes. On r07's routed layout the
+End-of-line keep-out on M2 and spacing on M3 beside the cells' pins were still
+most of the count, as in r07, which points to pin access rather than to the
+global routes. On r07's routed layout the
 violations left after iteration 1 rise only mildly with the local cell
 utilization of 10 um tiles, and even sparse tiles carry some:
 
@@ -209,8 +217,59 @@ The four-high column timed with the same views closes at every corner:
    TT PASS: setup chain 435.1 ps (0 of 864 failing), ports 173.6 ps; hold chain 155.3 ps (0 of 864 failing), ports 28.5 ps
    FF PASS: setup chain 535.6 ps (0 of 864 failing), ports 237.8 ps (not judged); hold chain 106.4 ps (0 of 864 failing), ports 12.2 ps
 
+Final layout and sign-off
+-------------------------
+
+The final report and GDS of ``d13`` followed (``make finish``), and
+``signoff run signoff/ettringite_bin.toml -D variant=d13 -j 10 --only ...`` ran
+every netlist and layout group, both modes, SS, TT and FF, into its own folder
+(about 25 minutes). The RTL groups were left out, since the RTL is that of r07's
+whole run. Excerpts:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 72 s
+   OPEN  electrical   11 of 13 items passed, 222 s
+           fail slew/func/SS: 27 pins over; worst u_pair2.u_face_odd.u_combiner.g_buffer[2].word[30]$_DFF_P_/SI 0.3353 ns (at most 0.32), ...
+   OPEN  slack        29 of 36 items passed, 226 s
+           fail setup/func/SS: -0.034425 ns (at least 0), ...; 165 of 42345 endpoints miss, by 1.188 ns in all
+           fail hold/func/FF: -0.04443 ns (at least 0), ...; 301 of 42341 endpoints miss, by 1.951 ns in all
+   PASS  gatesim      24 of 24 items passed, 703 s
+   OPEN  clocks       14 of 16 items passed, 1333 s
+           fail slew/func/TT: 120.46 ps (at most 60), u_pair2.u_face_odd.u_combiner.g_line[13].segment[26]$_DFF_P_/CLK; 39 of 20342 pins over
+   PASS  sdc          21 of 21 items passed, 1334 s
+
+The routing, drc, lvs and ir groups failed only on the pending rows of r07 that
+no longer matched anything (``nothing fails under the pending row``), and those
+rows were removed. The drop was 16.4 mV (2.34%) on VDD and 17.4 mV (2.49%) on
+VSS at 95.7 mW, fed at 144 and 142 points. The drc group ran the deck on 69 of
+the die's 345 windows, drawn by the tool. The goals group had no bench figures,
+since the bench was not part of the run.
+
+The project's checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make scan-check``)
+     - PASS, 20,338 scan flops on 8 chains, the 4 synchronizer flops off them
+   * - floorplan check
+     - 0 failed
+   * - SLVT share
+     - 12.00% of 95,543 cells
+   * - clock report, SS, TT, FF
+     - insertion 457.0, 377.3, 336.0 ps; skew 109.0, 101.5, 96.7 ps; FAIL
+   * - views check
+     - clock-to-output max within 3.7 ps; min up to 402.9 ps over; FAIL
+   * - column timing
+     - PASS: setup 220.2 ps at SS, hold 109.7 ps at FF between instances
+
+The routed layout is runs/r08_routed.png.
+
 Not run
 -------
 
-The final report, GDS, sign-off and the project's checks on the r08 layout, and
-its ECO stage.
+The ECO stage on the r08 layout, and a whole sign-off run with ``--record``.

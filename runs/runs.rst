@@ -93,13 +93,13 @@ fast corner.
      - die 148.4 x 222.6
    * - r08 (finer mesh, routing without a bound)
      - e733bbb, variant d13
-     - detailed routing, still running when recorded
-     - -32.2 at global route
-     - -2,194 at global route (317 endpoints)
-     - not timed after routing
+     - GDS and sign-off of the netlist and layout groups, before the ECO stage
+     - -32.2 at global route, -34.4 at sign-off (SS)
+     - -1,188 at sign-off (165 endpoints)
+     - -44.4 at sign-off (FF, 301 endpoints)
      - 0
-     - 6,121 router violations after iteration 2
-     - 86,147 synthesized, 95,255 at global route
+     - 0 router violations after iteration 5; sign-off routing, DRC and LVS pass
+     - 86,147 synthesized, 95,543 after routing
      - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
