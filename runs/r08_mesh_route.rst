@@ -4,8 +4,8 @@ Run r08: finer supply mesh, detailed routing without a bound
 Variant ``d13`` was built from synthesis with the flow files of commit
 e733bbb: an M8 and M9 mesh with three 1.8 um straps per rail in every 21.6 um,
 in the place of one 1.6 um strap, and detailed routing on 12 threads without
-the bound of r07. Placement, the
-clock tree and global routing are otherwise those of r07 (``d10``): the same
+the bound of r07. Placement, the clock tree and global routing are otherwise
+those of r07 (``d10``): the same
 placed wire (672,240 um), the same 4,264 hold buffers after the tree and no
 overflow. The global-route hook then also held an explicit clock layer range of
 M4 to M7, equal to the platform's own setting, and the layer usage came out
@@ -33,20 +33,26 @@ now takes its metal from the pitch.
    * - feed points, VDD and VSS
      - 52 and 52
      - 144 and 142
-   * - drop, VDD
-     - 5.76% (sign-off, routed)
-     - 2.35% (global-route database)
-   * - drop, VSS
-     - 5.33% (sign-off, routed)
-     - 2.49% (global-route database)
+   * - drop, VDD, before routing
+     - not analysed
+     - 2.35%
+   * - drop, VSS, before routing
+     - not analysed
+     - 2.49%
+   * - drop, VDD, sign-off
+     - 5.76%
+     - 2.34%
+   * - drop, VSS, sign-off
+     - 5.33%
+     - 2.49%
 
-The r08 figures come from OpenROAD's drop analysis of the global-route database
-of ``d13``, fed at the regenerated points of signoff/ettringite_bin.power.toml,
-with the instance powers of the r07 sign-off run and the sign-off layer
-resistances. They are not sign-off figures. Both rails peak at the input
-buffers of the pass-through in the east strip (x 128 um, y 113 um), whose M7
-tracks carry the pass-through and have no strap. Most of the core stays under
-10 mV.
+The figures before routing come from OpenROAD's drop analysis of the
+global-route database of ``d13``, fed at the regenerated points of
+signoff/ettringite_bin.power.toml, with the instance powers of the r07 sign-off
+run and the sign-off layer resistances. They were the basis for routing the
+variant, and sign-off on the routed layout confirmed them. Both rails peak at
+the input buffers of the pass-through in the east strip (x 128 um, y 109 to
+113 um), whose M7 tracks carry the pass-through and have no strap.
 
 Detailed routing
 ----------------
@@ -98,9 +104,9 @@ and the count fell from 6,121 to 296, 28 and 0. The counts after iteration 2:
 
 End-of-line keep-out on M2 and spacing on M3 beside the cells' pins were still
 most of the count, as in r07, which points to pin access rather than to the
-global routes. On r07's routed layout the
-violations left after iteration 1 rise only mildly with the local cell
-utilization of 10 um tiles, and even sparse tiles carry some:
+global routes. On r07's routed layout the violations left after iteration 1
+rise only mildly with the local cell utilization of 10 um tiles, and even
+sparse tiles carry some:
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +160,8 @@ A small design with and without ``set_routing_layers -clock M4-M7`` gave the
 same guides on its leaf nets. The tree is sized for M5's resistance, about half
 that of M3, so leaves that span 30 to 50 um come out slower than their
 estimate. This is the likely cause of the 124 ps clock-pin slew and of the 40
-to 50 ps between the estimated and the routed insertion delay in r07. No fix
-was run.
+to 50 ps between the estimated and the routed insertion delay in r07, and r08
+shows the same (120.5 ps, 457.0 ps). No routed layout has a fix yet.
 
 The global route of ``d13``'s tree was repeated with resistance-aware
 routing (``ENABLE_RESISTANCE_AWARE = 1``, variant ``d13ra``, 3 threads), which
