@@ -13,7 +13,11 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 # that the RTL instantiates and for the port driver of the constraints: mapping and repair
 # keep to LVT and SLVT. The platform sets DONT_USE_CELLS itself, so the list goes on the
 # command line.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every call first dates the tracked files by their last commit (scripts/restamp.py), so that a
+# kept build folder is reused by a new checkout and a stage is redone only when the content of
+# an input changed.
+RESTAMP = $(PYTHON) scripts/restamp.py
+ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
@@ -51,7 +55,14 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(ECO_VARIANT)
 ECO_SETUP_ITERATIONS ?= 60
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
 
+# The stage is redone when the routed database or one of the stage's own inputs is newer than
+# its GDS.
+ECO_INPUTS := flow/eco.tcl flow/final_report.tcl flow/config.mk flow/global_route_setup.tcl $(wildcard constraints/*.sdc)
+
 eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds FLOW_VARIANT=$(FLOW_VARIANT)
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(ECO_INPUTS)
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ettringite_bin/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/ettringite_bin/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
@@ -62,6 +73,7 @@ eco: route
 	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	test -s $@
 
 # hand-off views of the ECO's final layout: Liberty at SS, TT and FF, one session a corner, with
 # the abstract LEF, netlist, SDC, SPEF and GDS
