@@ -69,6 +69,21 @@ foreach net [dict values $touched] {
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
 global_route -end_incremental
+
+# The router, run on the routed layout with only these nets unrouted, counted 1.76 million
+# violations at 30% of its first pass and outgrew the machine's 47 GB (run r09's first try,
+# as in r07's and r08's tries). Every signal net's wires come off, and the router takes the
+# whole layout again from the global routes, as in the main route.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "eco: wires of $unrouted nets taken off"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
