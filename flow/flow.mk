@@ -22,7 +22,7 @@ ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route finish eco views floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish eco eco-vt views floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -75,13 +75,37 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(ECO_INPUTS)
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	test -s $@
 
-# hand-off views of the ECO's final layout: Liberty at SS, TT and FF, one session a corner, with
-# the abstract LEF, netlist, SDC, SPEF and GDS
+# Last setup repair on the ECO's routed layout by flavour swaps that need no routing
+# (flow/eco_vt.tcl), as a variant of its own whose 6_1_fill.odb feeds the final report and GDS.
+# Its final layout is the one that the sign-off and the views read.
+VT_VARIANT := $(FLOW_VARIANT)_vt
+VT_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(VT_VARIANT)
+ORFS_VT = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(VT_VARIANT),$(ORFS))
+
+eco-vt: eco
+	$(MAKE) --no-print-directory $(VT_RESULTS)/6_final.gds FLOW_VARIANT=$(FLOW_VARIANT)
+
+$(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/eco_vt.tcl flow/final_report.tcl flow/config.mk $(wildcard constraints/*.sdc)
+	rm -rf $(VT_RESULTS) $(FLOW_WORK)/logs/asap7/ettringite_bin/$(VT_VARIANT) $(FLOW_WORK)/reports/asap7/ettringite_bin/$(VT_VARIANT)
+	mkdir -p $(VT_RESULTS)
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/outline.txt $(ECO_RESULTS)/scan_chains.txt $(VT_RESULTS)/
+	cp -p $(ECO_RESULTS)/6_final.odb $(VT_RESULTS)/eco_in.odb
+	cp -p $(ECO_RESULTS)/6_final.sdc $(VT_RESULTS)/eco_in.sdc
+	cp -p $(ECO_RESULTS)/6_final.spef $(VT_RESULTS)/eco_in.spef
+	cp -p $(ECO_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
+	cp -p $(ECO_RESULTS)/6_final.sdc $(VT_RESULTS)/5_route.sdc
+	$(ORFS_VT) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt
+	test -s $(VT_RESULTS)/6_1_fill.odb
+	$(ORFS_VT) do-6_final.sdc do-6_report do-gds
+	test -s $@
+
+# hand-off views of the final layout (the flavour-swap stage's): Liberty at SS, TT and FF, one
+# session a corner, with the abstract LEF, netlist, SDC, SPEF and GDS
 VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
 
 views:
 	@for corner in slow:SS typical:TT fast:FF; do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$${corner#*:} \
+	  $(ORFS_VT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$${corner#*:} \
 	    CORNERS=$${corner%%:*} VIEW_CORNER=$${corner#*:} VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
 	ls -l $(VIEWS_DIR)

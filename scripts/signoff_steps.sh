@@ -5,13 +5,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 VARIANT=${FLOW_VARIANT:-base}
-FINAL=${VARIANT}_eco
+FINAL=${VARIANT}_vt
 RESULTS=build/flow/results/asap7/ettringite_bin/$FINAL
-LOGS=build/signoff_steps/$VARIANT
+LOGS=build/signoff_steps/$FINAL
 mkdir -p "$LOGS"
 source scripts/steps.sh
 
-step flow make --no-print-directory eco FLOW_VARIANT="$VARIANT"
+step flow make --no-print-directory eco-vt FLOW_VARIANT="$VARIANT"
 # every group in both modes at SS, TT and FF; the figures renew runs/signoff.csv
 step signoff signoff_step signoff/ettringite_bin.toml -D variant="$FINAL" -j 8 --record
 step scan_check make --no-print-directory scan-check FLOW_VARIANT="$FINAL" \

@@ -1,6 +1,6 @@
 # hand-off Liberty views against the routed timing, one session a corner
-VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+VIEWS_ODB ?= $(VT_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(VT_RESULTS)/6_final.spef
 VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
 VIEWS_CHECK_BUILD := build/viewscheck
 VIEWS_NEGATIVE_CORNER := TT
