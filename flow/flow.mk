@@ -101,7 +101,7 @@ $(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/eco_vt.tcl flow/final
 
 # hand-off views of the final layout (the flavour-swap stage's): Liberty at SS, TT and FF, one
 # session a corner, with the abstract LEF, netlist, SDC, SPEF and GDS
-VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
+VIEWS_DIR ?= $(abspath build/views/$(VT_VARIANT))
 
 views:
 	@for corner in slow:SS typical:TT fast:FF; do \

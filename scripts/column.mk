@@ -1,7 +1,7 @@
 # four-high column of the hand-off views, one sta session a corner
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
+VIEWS_DIR ?= $(abspath build/views/$(VT_VARIANT))
 COLUMN_BUILD := build/column
 COLUMN_NEGATIVE := $(COLUMN_BUILD)/negative
 COLUMN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7

@@ -13,7 +13,7 @@ source scripts/steps.sh
 
 step flow make --no-print-directory eco-vt FLOW_VARIANT="$VARIANT"
 # every group in both modes at SS, TT and FF; the figures renew runs/signoff.csv
-step signoff signoff_step signoff/ettringite_bin.toml -D variant="$FINAL" -j 8 --record
+step signoff signoff_step signoff/ettringite_bin.toml -D variant="$FINAL" -j 8 --record --out build/signoff_final/"$FINAL"
 step scan_check make --no-print-directory scan-check FLOW_VARIANT="$FINAL" \
   SCAN_ODB="$RESULTS/6_final.odb" SCAN_NETLIST=build/scan/final_$FINAL.v
 step four_state make --no-print-directory four-state

@@ -1,7 +1,7 @@
 # hand-off Liberty views against the routed timing, one session a corner
 VIEWS_ODB ?= $(VT_RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(VT_RESULTS)/6_final.spef
-VIEWS_DIR ?= $(abspath build/views/$(FLOW_VARIANT))
+VIEWS_DIR ?= $(abspath build/views/$(VT_VARIANT))
 VIEWS_CHECK_BUILD := build/viewscheck
 VIEWS_NEGATIVE_CORNER := TT
 
