@@ -142,8 +142,9 @@ views has not been run yet and is marked so.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
      - make placed-checks (unconnected supplies). Sign-off's grid check
-       passed on the layouts of runs r07 and r08. Its drop analysis failed on
-       r07 (5.76%) and passed on r08 with a finer mesh (2.34% and 2.49%).
+       passed on the layouts of runs r07 to r10. Its drop analysis failed on
+       r07 (5.76%) and passed on r08 with a finer mesh (2.34% and 2.49%) and
+       on r09 after the ECO (2.34% and 2.48%).
    * - DR-12
      - medium
      - A macro that just meets both port budgets of the pass-through leaves
@@ -151,8 +152,9 @@ views has not been run yet and is marked so.
        instances and OCV.
      - Each half is held to a tighter budget inside the macro, derived in the
        specification, section "Pass-through".
-     - make column-timing with the views of run r08's layout: the chain
-       closes with 220.2 ps of setup at SS and 109.7 ps of hold at FF.
+     - make column-timing with the views of run r09's layout (after the
+       ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
+       hold at FF.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops

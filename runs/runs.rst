@@ -101,7 +101,27 @@ fast corner.
      - 0 router violations after iteration 5; sign-off routing, DRC and LVS pass
      - 86,147 synthesized, 95,543 after routing
      - die 148.4 x 222.6
+   * - r09 (ECO stage, routed again)
+     - bf4ec0c, variant d13_eco
+     - ECO on r08's layout, GDS, ``make signoff`` from a clean checkout
+     - -29.3 at sign-off (SS)
+     - -150 at sign-off (20 endpoints)
+     - +1.3 at sign-off (met)
+     - 0
+     - 0 router violations after iteration 7; sign-off routing, DRC and LVS pass
+     - 86,138 synthesized, 96,653 after the ECO
+     - die 148.4 x 222.6
+   * - r10 (flavour swap)
+     - 5013396 and 4531e96, variant d13_vt
+     - 96 cells to SLVT on r09's layout, GDS, ``make signoff`` from a clean checkout
+     - -9.5 at sign-off (SS)
+     - -34 at sign-off (5 endpoints)
+     - met at sign-off
+     - no routing change
+     - sign-off DRC and LVS pass
+     - 96,653
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10).
