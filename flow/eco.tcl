@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The stage's repair keeps to the flow's cells. Without this list r09's repair took RVT hold
+# buffers and a weak RVT wire buffer, which caused its worst setup path.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_FINAL_REPORT_TCL)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

@@ -211,8 +211,41 @@ hold +0.000834 ns, 95.76 mW). Excerpts:
 Sign-off's setup figure equals the stage's own (-9.5 ps on 5 endpoints), hold
 is met, and of r09's five slew pins the two at the wire buffer are gone. The
 pending list of the clone still held the hold row, which no longer matched, so
-slack failed on it instead of staying open; the row is removed. The scan shift
-and the four-state reset passed again on r10 (214 s and 2 s).
+slack failed on it instead of staying open; the row is removed. With the
+renewed list, ``signoff run --only slack,electrical -D variant=d13_vt`` (own
+folder) ends with both groups OPEN, every miss matched by a row.
+
+The project's checks of ``make signoff`` on r10 (68 minutes in all, ``7
+passed, 3 failed``: signoff, clock_tree, views_check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS, 214 s
+   * - four-state reset
+     - PASS
+   * - clock report
+     - FAIL, equal to r09 (the swap leaves the tree alone): insertion 457.2 ps SS, 377.7 ps TT; skew 109.4 and 102.0 ps
+   * - SLVT share
+     - PASS, 12.02% (83,930 LVT, 1,102 RVT, 11,621 SLVT)
+   * - floorplan check
+     - PASS
+   * - views, views check, column timing
+     - views at SS, TT and FF (326 s); views check FAIL only on the min clock-to-output arcs (409.3, 293.6 and 225.9 ps); column timing PASS (setup chain 266.0 ps at SS, hold chain 112.3 ps at FF, ports 68.6 and 17.1 ps)
+
+The ECO's list of excluded cells
+--------------------------------
+
+``flow/eco.tcl`` now applies the flow's ``set_dont_use`` before its repair
+(after r10). Its repair part alone, run on r08's layout in a scratch variant
+and stopped before legalization, inserted 1,344 BUFx2 hold buffers in LVT
+(instead of 1,106 HB4xp67 in RVT), three BUFx2 in SLVT and one BUFx12 as wire
+buffers, and ended at -3.4 ps of setup and +5.0 ps of hold on its own timing.
+It has not been routed, and r09 and r10 were made by the script before the
+change.
 
 Clock tree: experiments at the tree stage
 -----------------------------------------

@@ -22,7 +22,7 @@ Bench, coverage, mutant and layout figures come from the whole sign-off runs of 
 | size | about 50,000 placed cells | 86,138 synthesized, 96,653 after the ECO | run r09, sign-off and `vt_share` |
 | starting utilization | 53% | 52.97% (die 148.392 x 222.588 um) | run r07, floorplan check |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze | specification |
-| SLVT share | at most 25% of cells | 11.92% after the ECO, before the flavour swap of 96 cells | run r09 |
+| SLVT share | at most 25% of cells | 12.02% after the flavour swap of 96 cells (11.92% before) | run r10, `make signoff` |
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage |
@@ -33,8 +33,8 @@ Bench, coverage, mutant and layout figures come from the whole sign-off runs of 
 | static IR drop | at most 3% per rail | 2.34% VDD, 2.48% VSS, worst at the pass-through input buffers in the east strip | run r09, sign-off |
 | DRC, LVS | clean | detailed routing of the ECO converged to 0 violations; sign-off `routing`, `drc` (69 of 345 windows, drawn by the tool) and `lvs` pass | runs r09 and r10, sign-off |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | run r10, sign-off |
-| hand-off views within 10 ps | SS, TT, FF | setup, hold and clock-tree arcs agree exactly, clock-to-output max within 3.6 ps; clock-to-output min up to 409.3 ps above the routed timing, because the views keep one table per output | views of r09's layout, `make views-check` |
-| four-high column | pass-through chain closes | closes at SS, TT and FF: 262.5 ps of setup at SS and 112.3 ps of hold at FF between instances, 62.3 ps and 17.1 ps at the column ports | views of r09's layout, `make column-timing` |
+| hand-off views within 10 ps | SS, TT, FF | setup, hold and clock-tree arcs agree exactly, clock-to-output max within 3.6 ps; clock-to-output min up to 409.3 ps above the routed timing, because the views keep one table per output | views of r10's layout, `make views-check` |
+| four-high column | pass-through chain closes | closes at SS, TT and FF: 266.0 ps of setup at SS and 112.3 ps of hold at FF between instances, 68.6 ps and 17.1 ps at the column ports | views of r10's layout, `make column-timing` |
 
 ## Using the repository
 
@@ -74,14 +74,14 @@ Tools that the project needs: the `signoff` command of this machine (the project
 
 RTL freeze: the RTL was frozen at commit e7b7827 (see the specification, section RTL freeze). The outline is fixed at 148.392 x 222.588 um, and its die area is a goal of the sign-off configuration.
 
-Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO and flavour swap, hand-off views, their check against the routed timing, the four-high column timing and the whole sign-off run. `make signoff` ran from a clean checkout on r09 (commit bf4ec0c) with every check in both modes at SS, TT and FF; on r10 (commit 4531e96) design, bench, coverage, mutants, rtl, gatesim (24 of 24), size, equiv, structure, crossings, placement, macros, grid, routing, drc, lvs, ir, power, parasitics, corners, sdc, constrained, exceptions and goals pass, and the scan shift and four-state reset pass; the floorplan check and SLVT share passed on r09. The clones lay outside the work folder, so `lock` had no locked copy to compare there (N/A); it passes in the work checkout.
+Closed: specification, interface and review documents; protocol models; reference model; full RTL at SKEW_DEPTH 4; bench with twelve runs, both throughput goals met, no mutant surviving, coverage in CI; constraints in both modes; the project's scripts for floorplan, pins, grid, scan (stitched by location, reordered by clock arrival after the tree), clock tree, repair at global route, post-route ECO and flavour swap, hand-off views, their check against the routed timing, the four-high column timing and the whole sign-off run. `make signoff` ran from a clean checkout on r09 (commit bf4ec0c) with every check in both modes at SS, TT and FF; on r10 (commit 4531e96) design, bench, coverage, mutants, rtl, gatesim (24 of 24), size, equiv, structure, crossings, placement, macros, grid, routing, drc, lvs, ir, power, parasitics, corners, sdc, constrained, exceptions and goals pass, and the scan shift, four-state reset, floorplan check, SLVT share and column timing pass on both. The clones lay outside the work folder, so `lock` had no locked copy to compare there (N/A); it passes in the work checkout.
 
 Open, with the run that showed it (rows in `signoff/pending`):
 
 * Setup: -9.5 ps at SS on 5 endpoints (TNS -0.034 ns) in r10, on paths whose cells are all SLVT already; the next repair must size or rebuffer them, which needs routing. Before the flavour swap (r09) the worst was -29.3 ps on 20 endpoints, on pass-through inputs behind a slow wire buffer.
-* The ECO stage's repair in r09 ran without the flow's list of excluded cells, so its 1,106 hold buffers are HB4xp67 (RVT) and its wire buffers HB1xp67 (RVT and LVT). The hold buffers serve; one wire buffer caused r09's worst setup path and two of its slew misses, which the flavour swap cleared. flow/eco.tcl is left as run, because a change would redo the 3.5-hour ECO stage of the kept databases; the next ECO run gets the list.
+* The ECO stage's repair in r09 ran without the flow's list of excluded cells, so its 1,106 hold buffers are HB4xp67 (RVT) and its wire buffers HB1xp67 (RVT and LVT). The hold buffers serve; one wire buffer caused r09's worst setup path and two of its slew misses, which the flavour swap cleared. flow/eco.tcl now applies the list (after r10; its repair alone then inserted BUFx2 hold buffers in LVT, not yet routed), so `make signoff FLOW_VARIANT=d13` would redo the 3.5-hour ECO stage.
 * 3 pins up to 1.4 ps over the 320 ps slew limit at SS (r10).
 * Clock tree on the routed layout: insertion 457.2 ps at SS and skew 109.4 ps against 350 and 80, and 125.1 ps of clock-pin slew against 60 (r09). Global routing of r08's tree kept leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3. On the same tree, resistance-aware global routing (now the flow's setting) lowers the global-route estimate of insertion from 489.8 to 391.8 ps at SS, of skew from 135.5 to 66.5 ps and of clock-pin slew from 172.2 to 47.8 ps; insertion at SS stays over 350 ps, and the tree builder's levels below the clock gates are the next step (r09 record). No layout has been routed with either yet.
-* The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09).
+* The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
 * The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware (commit be9c96a), and their placement and tree are r07's (`d10`); OpenROAD-flow-scripts does not track its configuration file, so the current flow would build a different layout from synthesis. A rebuild from synthesis with the committed flow has not been run.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
