@@ -321,11 +321,25 @@ flow's figures at this stage) tried to shorten the longest branch:
    * - and larger gates through one level of buffers, one per 24 registers
      - 486.8 ps
      - 401.9 ps
+   * - gates flattened as in the last row (up to 40 direct, larger ones through
+       one level), the builder's delay buffers kept
+     - 474.3 ps
+     - 422.7 ps
+   * - gates flattened, larger ones through buffers for up to 40 registers each,
+       delay buffers out
+     - 460.2 ps
+     - 398.7 ps
 
-The mean falls by 47 ps, but the latest register stays. Its path in the last
-row runs through the gate of the combiner's stage registers (291 registers),
-whose ICGx8DC then drove 16 buffers, 65.4 fF, with a 95 ps edge, and the
-buffer behind it took 74.9 ps. A gate should drive at most a few buffers. The
-next tree will take these steps together with resistance-aware global routing;
-the entry wire from the west edge to the root (137 um, 40 ps routed in r08)
-gained only 4 ps in the estimate when the entry buffer moved to mid-height.
+The mean falls by up to 50 ps, but the latest register moves much less. Its
+path runs through the gate of the combiner's stage registers (291 registers).
+Driving 16 buffers, that gate's ICGx8DC saw 65.4 fF with a 95 ps edge and the
+buffer behind it took 74.9 ps; with 8 buffers of up to 40 registers, 41.8 fF,
+a 63 ps edge and 58.3 ps. With the delay buffers kept, the builder's balance to
+its old latest branch holds the latest register where it was. The gate still
+sits behind six buffer levels of the tree. Next steps for the tree, to be
+judged at global route: gates drive their registers directly or through one
+level of a few buffers, the builder's delay buffers come out and the window
+balances instead, and the largest gates hang from an earlier level of the tree,
+with resistance-aware global routing. The entry wire from the west edge to the
+root (137 um, 40 ps routed in r08) gained only 4 ps in the estimate when the
+entry buffer moved to mid-height.

@@ -42,7 +42,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit bf4ec0c, with an empty HOME, ended `10 passed, 0 failed` in 1,240 s (20 minutes 40 seconds), while the last minutes of a detailed routing run on 12 threads and its final report shared the machine.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit fca9b99, with an empty HOME, ended `10 passed, 0 failed` in 1,105 s (18 minutes 25 seconds), while a clock-tree trial on 3 threads shared the machine; one of commit bf4ec0c took 1,240 s beside the end of a detailed routing run.
 
 The whole sign-off is
 
