@@ -343,3 +343,13 @@ balances instead, and the largest gates hang from an earlier level of the tree,
 with resistance-aware global routing. The entry wire from the west edge to the
 root (137 um, 40 ps routed in r08) gained only 4 ps in the estimate when the
 entry buffer moved to mid-height.
+
+Rebuild from synthesis
+----------------------
+
+After r10, ``make grt FLOW_VARIANT=base`` rebuilt the layout from synthesis with
+the flow of commit 4700ff4 on 6 threads. Its synthesized netlist
+(``1_2_yosys.v``), floorplan, placement and clock-tree databases
+(``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``) have the same SHA-1 as
+those of ``d13``, so r08 to r10 rest on what the committed flow builds up to
+the clock tree. Global routing now differs, being resistance-aware.
