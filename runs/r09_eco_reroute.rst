@@ -352,4 +352,6 @@ the flow of commit 4700ff4 on 6 threads. Its synthesized netlist
 (``1_2_yosys.v``), floorplan, placement and clock-tree databases
 (``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``) have the same SHA-1 as
 those of ``d13``, so r08 to r10 rest on what the committed flow builds up to
-the clock tree. Global routing now differs, being resistance-aware.
+the clock tree. Its global-route database (``5_1_grt.odb``, 20 minutes) has the
+same SHA-1 as that of ``d13ra``, the resistance-aware global route of ``d13``'s
+tree in the table above, so the next routed layout starts from there.

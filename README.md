@@ -83,5 +83,5 @@ Open, with the run that showed it (rows in `signoff/pending`):
 * 3 pins up to 1.4 ps over the 320 ps slew limit at SS (r10).
 * Clock tree on the routed layout: insertion 457.2 ps at SS and skew 109.4 ps against 350 and 80, and 125.1 ps of clock-pin slew against 60 (r09). Global routing of r08's tree kept leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3. On the same tree, resistance-aware global routing (now the flow's setting) lowers the global-route estimate of insertion from 489.8 to 391.8 ps at SS, of skew from 135.5 to 66.5 ps and of clock-pin slew from 172.2 to 47.8 ps; insertion at SS stays over 350 ps, and the tree builder's levels below the clock gates are the next step (r09 record). No layout has been routed with either yet.
 * The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
-* The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware (commit be9c96a). A rebuild from synthesis with the committed flow (variant `base`, commit 4700ff4) gave a synthesized netlist and floorplan, placement and clock-tree databases byte for byte equal to `d13`'s, so only global and detailed routing would now differ; OpenROAD-flow-scripts does not track its configuration file, which is why the kept `d13` routing was reused. That rebuild has not been taken through routing.
+* The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware (commit be9c96a). A rebuild from synthesis with the committed flow (variant `base`, commit 4700ff4) gave a synthesized netlist and floorplan, placement and clock-tree databases byte for byte equal to `d13`'s, and a global route equal to that of `d13ra` (the resistance-aware global route of `d13`'s tree in the r09 record), so only the routing differs from r08 to r10; OpenROAD-flow-scripts does not track its configuration file, which is why the kept `d13` routing was reused. That rebuild has not been taken through detailed routing.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
