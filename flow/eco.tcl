@@ -33,9 +33,9 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# setup on the worst paths, then hold
+# Slew, load and hold only. Any cell that changes here costs a detailed route of the whole
+# layout, so setup is left to the flavour-swap stage, which needs no routing.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalisation: the routed cells are locked around it.
@@ -77,17 +77,21 @@ global_route -end_incremental
 # violations at 30% of its first pass and outgrew the machine's 47 GB (run r09's first try,
 # as in r07's and r08's tries). Every signal net's wires come off, and the router takes the
 # whole layout again from the global routes, as in the main route.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
+if {$changed > 0} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
+    puts "eco: wires of $unrouted nets taken off"
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+} else {
+    puts "eco: no cell changed, the routed wires stay"
 }
-puts "eco: wires of $unrouted nets taken off"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
 FLOW_VARIANT ?= base
 FLOW_CORES := 6
-ROUTE_CORES := 12
+ROUTE_CORES := 14
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ettringite_bin/$(FLOW_VARIANT)
@@ -16,7 +16,9 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 # Every call first dates the tracked files by their last commit (scripts/restamp.py), so that a
 # kept build folder is reused by a new checkout and a stage is redone only when the content of
 # an input changed.
-RESTAMP = $(PYTHON) scripts/restamp.py
+# Results older than a hook script, the configuration or the constraints are then removed
+# (scripts/stale_stages.py), since the flow itself does not follow those inputs.
+RESTAMP = $(PYTHON) scripts/restamp.py && $(PYTHON) scripts/stale_stages.py $(FLOW_RESULTS)
 ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
@@ -52,8 +54,7 @@ finish: route
 # the routed variant itself needs no final report or GDS.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/ettringite_bin/$(ECO_VARIANT)
-ECO_SETUP_ITERATIONS ?= 60
-ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 # The stage is redone when the routed database or one of the stage's own inputs is newer than
 # its GDS.

@@ -1,20 +1,29 @@
 # Repair on global-route parasitics. Long nets that placement estimates had left alone broke
 # the slew limit by up to four times once routed, so the design repair comes first. Setup
 # repair is bounded as after the tree, because each move costs seconds of incremental timing.
-# Hold was met after the tree with a 10 ps margin. Hold repair here stalled at -90 ps on a
-# shift path, adding buffers without moving the total, so the ECO stage takes hold on
-# extracted parasitics instead.
 estimate_parasitics -global_routing
-repair_design_helper
+# Three pins of r10 missed the library's slew limit by up to 1.4 ps once extracted, and a
+# repair at that stage costs a second detailed route, so the limit is met here with a margin.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -repair_tns 0 -max_iterations 60
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
+check_placement -verbose
+
+# Hold is repaired here, ahead of detailed routing, because every cell that the ECO stage adds
+# costs a second detailed route of the whole layout. With resistance-aware routing the
+# estimate put the worst hold miss at -15.4 ps on 140 pass-through inputs, whose flops are
+# clocked late. The margin covers the change from these estimates to extracted parasitics.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
