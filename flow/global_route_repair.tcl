@@ -1,7 +1,15 @@
 # Repair on global-route parasitics. Long nets that placement estimates had left alone broke
 # the slew limit by up to four times once routed, so the design repair comes first. Setup
 # repair is bounded as after the tree, because each move costs seconds of incremental timing.
+
+# Port budgets count from the mean arrival of the tree, which global routing changes, so the
+# constraints are read again on its estimate before any repair. With the tree stage's
+# constraints the hold repair here left 19 pass-through inputs at up to -14.3 ps.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -global_routing
+
 # Three pins of r10 missed the library's slew limit by up to 1.4 ps once extracted, and a
 # repair at that stage costs a second detailed route, so the limit is met here with a margin.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
