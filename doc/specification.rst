@@ -876,8 +876,12 @@ therefore stitched in windows of 32 flops along the placement, and once the
 tree is built the flops of each window are regrouped by leaf net, with the
 leaves in order of falling clock arrival at the fast corner. Only the joins
 between windows keep a hold need on the chains. Hold repair after the tree
-works to a margin of 5 ps, which the routed database keeps by its own repair
-stage.
+works to a margin of 5 ps on placement estimates. After global routing the
+constraints are read again on the global-route estimate of the tree, and slew,
+load and hold are repaired again, hold to a margin of 10 ps, so that the
+post-route ECO stage, whose every added cell costs a second detailed route of
+the whole layout, has little left to do. Setup on the routed layout is left to
+the flavour-swap stage, which needs no routing.
 
 Column timing
 -------------

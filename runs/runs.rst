@@ -122,6 +122,17 @@ fast corner.
      - 96,653
      - die 148.4 x 222.6
 
+   * - r11 (hold and slew at global route, routed from the committed flow)
+     - 89215c1, variant base
+     - RUNSTAGE
+     - -15.1 at global route (flow), -14.0 at global route (one-corner session, SS)
+     - -37.9 at global route (3 endpoints, flow)
+     - +8.5 at global route with a 10 ps margin (flow); -6.5 on 8 pass-through inputs in a one-corner session (FF)
+     - 0
+     - RUNDRC
+     - 99,497 after global route (8,199 hold buffers)
+     - die 148.4 x 222.6
+
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10).
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst.

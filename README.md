@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r09 (`make picture`; r10 differs only in cell flavours): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is not signed off.** Run r10 (variant `d13_vt`) is the current layout: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst).
 
 ## Targets and results
 
@@ -42,13 +42,13 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit fca9b99, with an empty HOME, ended `10 passed, 0 failed` in 1,105 s (18 minutes 25 seconds), while a clock-tree trial on 3 threads shared the machine; one of commit bf4ec0c took 1,240 s beside the end of a detailed routing run.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit b111f09, with an empty HOME, ended `10 passed, 0 failed` in 1,299 s (21 minutes 39 seconds) beside a global-routing run on 6 threads; later commits changed only the global-route hook, which CI does not reach, and documents.
 
 The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: timing and slew repair on the extracted layout, then detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis it takes eight to nine hours on this machine, most of it in the two detailed routings (3 to 3.5 hours each on 12 threads, 40 to 45 GB). `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`), so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew, load and hold repair on the extracted layout and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four hours on this machine (global routing with its repair about one hour, detailed routing about three hours on 14 threads and 40 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
@@ -79,9 +79,10 @@ Closed: specification, interface and review documents; protocol models; referenc
 Open, with the run that showed it (rows in `signoff/pending`):
 
 * Setup: -9.5 ps at SS on 5 endpoints (TNS -0.034 ns) in r10, on paths whose cells are all SLVT already; the next repair must size or rebuffer them, which needs routing. Before the flavour swap (r09) the worst was -29.3 ps on 20 endpoints, on pass-through inputs behind a slow wire buffer.
-* The ECO stage's repair in r09 ran without the flow's list of excluded cells, so its 1,106 hold buffers are HB4xp67 (RVT) and its wire buffers HB1xp67 (RVT and LVT). The hold buffers serve; one wire buffer caused r09's worst setup path and two of its slew misses, which the flavour swap cleared. flow/eco.tcl now applies the list (after r10; its repair alone then inserted BUFx2 hold buffers in LVT, not yet routed), so `make signoff FLOW_VARIANT=d13` would redo the 3.5-hour ECO stage.
+* The ECO stage's repair in r09 ran without the flow's list of excluded cells, so its 1,106 hold buffers are HB4xp67 (RVT) and its wire buffers HB1xp67 (RVT and LVT); one wire buffer caused r09's worst setup path and two of its slew misses, which the flavour swap cleared. The stage now applies the list and repairs slew, load and hold only.
 * 3 pins up to 1.4 ps over the 320 ps slew limit at SS (r10).
-* Clock tree on the routed layout: insertion 457.2 ps at SS and skew 109.4 ps against 350 and 80, and 125.1 ps of clock-pin slew against 60 (r09). Global routing of r08's tree kept leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3. On the same tree, resistance-aware global routing (now the flow's setting) lowers the global-route estimate of insertion from 489.8 to 391.8 ps at SS, of skew from 135.5 to 66.5 ps and of clock-pin slew from 172.2 to 47.8 ps; insertion at SS stays over 350 ps, and the tree builder's levels below the clock gates are the next step (r09 record). No layout has been routed with either yet.
+* Clock tree on the routed layout: insertion 457.2 ps at SS and skew 109.4 ps against 350 and 80, and 125.1 ps of clock-pin slew against 60 (r09). Global routing of r08's tree kept leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3. On the same tree, resistance-aware global routing (now the flow's setting) lowers the global-route estimate of insertion from 489.8 to 391.8 ps at SS, of skew from 135.5 to 66.5 ps and of clock-pin slew from 172.2 to 47.8 ps; insertion at SS stays over 350 ps, and the tree builder's levels below the clock gates and its delay buffers in front of the ungated registers are the next step (r09 and r11 records). r11 is the first layout routed from the resistance-aware global route.
 * The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
-* The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware (commit be9c96a). A rebuild from synthesis with the committed flow (variant `base`, commit 4700ff4) gave a synthesized netlist and floorplan, placement and clock-tree databases byte for byte equal to `d13`'s, and a global route equal to that of `d13ra` (the resistance-aware global route of `d13`'s tree in the r09 record), so only the routing differs from r08 to r10; OpenROAD-flow-scripts does not track its configuration file, which is why the kept `d13` routing was reused. That rebuild has not been taken through detailed routing.
+* The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware. Run r11 (variant `base`) is the committed flow's own layout: its synthesis, floorplan, placement and clock tree equal `d13`'s byte for byte, and its global route adds the constraints read again on the tree, slew and load repair with 10% margins and hold repair to 10 ps (3,935 more hold buffers, 8,199 in all). Its ECO stage, flavour swap and sign-off have not run yet.
+* Hold at the pass-through inputs after r11's global route: an OpenROAD session that reads the layout as sign-off does finds 8 inputs at up to -6.5 ps at FF, while the flow's own repair ended at +8.5 ps; the difference was not found (r11 record). The ECO stage reads the constraints as sign-off does.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
