@@ -87,8 +87,16 @@ the functional mode, as sign-off reads them. In that session 8 pass-through
 inputs stay at up to -6.5 ps, while the flow's own repair ended at +8.5 ps. The
 same session with both corners loaded gives the same -6.6 ps, and both sessions
 take a reference register of the same arrival, so neither the loaded corners
-nor the choice of the reference register explains the difference; it was not
-found. The ECO stage and sign-off read the constraints as that session does.
+nor the choice of the reference register explains the difference. A session
+like the stage's own (the flow's load of ``5_1_grt.odb`` with its written
+constraints, both corners, then the project's constraints read again) also
+gives -6.6 ps at ``u_l2_stage.q[219]``. So the database that the stage wrote
+misses where its repair reported none. The hook legalizes the new buffers and
+updates the global routes after the repair without timing the layout again,
+and the repair times its new nets on its own estimate; which of the two moved
+the figure was not found. The next change of the hook times the layout again
+after its last update and repeats the hold repair there. The ECO stage and
+sign-off read the constraints as these sessions do.
 
 The clock path of ``u_l2_stage.q[219]`` at FF (global-route estimate) shows the
 margin that such an input has. Its flop is clocked 7.8 ps after the mean

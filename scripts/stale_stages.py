@@ -17,8 +17,8 @@ import sys
 
 STAGES = [
     ("1_1_yosys_canonicalize.rtlil", ["flow/config.mk", "constraints/ettringite_bin.sdc", "design.json"]),
-    ("2_1_floorplan.odb", ["flow/outline.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl"]),
-    ("2_3_floorplan_tapcell.odb", ["flow/l2_stage.tcl", "flow/floorplan.tcl"]),
+    ("2_1_floorplan.odb", ["flow/outline.tcl", "flow/floorplan.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl"]),
+    ("2_3_floorplan_tapcell.odb", ["flow/l2_stage.tcl"]),
     ("3_3_place_gp.odb", ["flow/scan_stitch.tcl"]),
     ("3_4_place_resized.odb", ["flow/place_repair.tcl"]),
     ("4_1_cts.odb", ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/clock_balance.tcl", "flow/scan_reorder.tcl"]),
