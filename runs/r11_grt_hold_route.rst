@@ -142,4 +142,32 @@ the whole layout again when it changes a cell.
 Detailed routing
 ----------------
 
-Detailed routing runs on 14 threads in this run (12 before).
+Detailed routing ran on 14 threads (12 before) and was no faster than r08's,
+with 99,497 cells against 95,552.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - r08, 12 threads
+     - r11, 14 threads
+   * - 0
+     - 45,138 in 37 min
+     - 43,866 in 39 min
+   * - 1
+     - 7,626 in 59 min
+     - 8,802 in 62 min
+   * - 2
+     - 6,121 in 46 min
+     - 7,322 in 47 min
+   * - 3
+     - 296 in 27 min
+     - 586 in 34 min
+   * - 4
+     - 28 in 7 min
+     - 135 in 13 min
+
+The session ended with the router in its sixth iteration (iteration 5), so the
+ECO stage, the flavour swap and the sign-off of this run have not run. Peak
+memory was 42.5 GB. The times are the router's own elapsed times per
+iteration, rounded to the minute.

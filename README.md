@@ -48,7 +48,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew, load and hold repair on the extracted layout and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four hours on this machine (global routing with its repair about one hour, detailed routing about three hours on 14 threads and 40 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew, load and hold repair on the extracted layout and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four and a half hours on this machine (global routing with its repair about one hour, detailed routing about three and a half hours on 14 threads and 43 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
