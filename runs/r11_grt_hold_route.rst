@@ -166,8 +166,11 @@ with 99,497 cells against 95,552.
    * - 4
      - 28 in 7 min
      - 135 in 13 min
+   * - 5
+     - 0
+     - 61 in about 14 min
 
-The session ended with the router in its sixth iteration (iteration 5), so the
+The session ended with the router in its seventh iteration (iteration 6), so the
 ECO stage, the flavour swap and the sign-off of this run have not run. Peak
 memory was 42.5 GB. The times are the router's own elapsed times per
 iteration, rounded to the minute.

@@ -124,12 +124,12 @@ fast corner.
 
    * - r11 (hold and slew at global route, routed from the committed flow)
      - 89215c1, variant base
-     - detailed routing, iteration 5 at the end of the session (ECO, flavour swap and sign-off not run)
+     - detailed routing, iteration 6 at the end of the session (ECO, flavour swap and sign-off not run)
      - -15.1 after the global-route setup repair (flow), -14.0 at global route after all repairs (one-corner session, SS)
      - -37.9 at global route (3 endpoints, flow)
      - +8.5 at global route with a 10 ps margin (flow); -6.5 on 8 pass-through inputs in a one-corner session (FF)
      - 0
-     - router: 43,866, 8,802, 7,322, 586 and 135 after iterations 0 to 4
+     - router: 43,866, 8,802, 7,322, 586, 135 and 61 after iterations 0 to 5
      - 99,497 after global route (8,199 hold buffers)
      - die 148.4 x 222.6
 
