@@ -34,9 +34,16 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Slew, load and hold only. Any cell that changes here costs a detailed route of the whole
-# layout, so setup is left to the flavour-swap stage, which needs no routing.
+# layout, so setup is left to the flavour-swap stage, which needs no routing, and hold is
+# repaired only where the extracted layout misses it: its margin is taken before detailed
+# routing (flow/route_hold.tcl). A repair, once made, keeps a 5 ps margin.
 repair_design
-repair_timing -hold -hold_margin 5 -verbose
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_hold < 0} {
+    repair_timing -hold -hold_margin 5 -verbose
+} else {
+    puts [format "eco: worst hold slack %.1f ps, no hold repair" $worst_hold]
+}
 
 # Only new and resized cells move in legalisation: the routed cells are locked around it.
 set locked {}

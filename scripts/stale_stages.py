@@ -23,6 +23,7 @@ STAGES = [
     ("3_4_place_resized.odb", ["flow/place_repair.tcl"]),
     ("4_1_cts.odb", ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/clock_balance.tcl", "flow/scan_reorder.tcl"]),
     ("5_1_grt.odb", ["flow/global_route_repair.tcl"]),
+    ("5_2_route.odb", ["flow/route_hold.tcl"]),
 ]
 
 
