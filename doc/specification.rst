@@ -880,8 +880,13 @@ works to a margin of 5 ps on placement estimates. After global routing the
 constraints are read again on the global-route estimate of the tree, and slew,
 load and hold are repaired again, hold to a margin of 10 ps, so that the
 post-route ECO stage, whose every added cell costs a second detailed route of
-the whole layout, has little left to do. Setup on the routed layout is left to
-the flavour-swap stage, which needs no routing.
+the whole layout, has little left to do. The detailed-route stage first times
+hold again on the global-route database as it was written and repairs it to
+the same margin, because the global-route stage legalizes and updates its
+routes after its repair without timing again (run r11 record). The ECO stage
+repairs hold only where the extracted layout misses it, then to a margin of
+5 ps. Setup on the routed layout is left to the flavour-swap stage, which
+needs no routing.
 
 Column timing
 -------------

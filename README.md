@@ -48,7 +48,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew, load and hold repair on the extracted layout and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four and a half hours on this machine (global routing with its repair about one hour, detailed routing about three and a half hours on 14 threads and 43 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew and load repair on the extracted layout, hold repair only where it misses hold, and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four and a half hours on this machine (global routing with its repair about one hour, detailed routing about three and a half hours on 14 threads and 43 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
@@ -84,5 +84,5 @@ Open, with the run that showed it (rows in `signoff/pending`):
 * Clock tree on the routed layout: insertion 457.2 ps at SS and skew 109.4 ps against 350 and 80, and 125.1 ps of clock-pin slew against 60 (r09). Global routing of r08's tree kept leaf clock nets in the signal layer range, so leaves of 30 to 50 um run on M2 and M3. On the same tree, resistance-aware global routing (now the flow's setting) lowers the global-route estimate of insertion from 489.8 to 391.8 ps at SS, of skew from 135.5 to 66.5 ps and of clock-pin slew from 172.2 to 47.8 ps; insertion at SS stays over 350 ps, and the tree builder's levels below the clock gates and its delay buffers in front of the ungated registers are the next step (r09 and r11 records). r11 is the first layout routed from the resistance-aware global route.
 * The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
 * The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware. Run r11 (variant `base`) is the committed flow's own layout: its synthesis, floorplan, placement and clock tree equal `d13`'s byte for byte, and its global route adds the constraints read again on the tree, slew and load repair with 10% margins and hold repair to 10 ps (3,935 more hold buffers, 8,199 in all). Its ECO stage, flavour swap and sign-off have not run yet.
-* Hold at the pass-through inputs after r11's global route: an OpenROAD session that reads the layout as sign-off does finds 8 inputs at up to -6.5 ps at FF, while the flow's own repair ended at +8.5 ps; the difference was not found (r11 record). The ECO stage reads the constraints as sign-off does.
+* Hold at the pass-through inputs after r11's global route: the database that the stage wrote read -6.6 ps at FF on 8 inputs when loaded again, while the stage's own repair had ended at +8.5 ps; the stage legalizes and updates its routes after the repair without timing again. The detailed-route stage now times hold again on that database and repairs it to the 10 ps margin first (flow/route_hold.tcl, r12: 38 buffers, +7.1 ps after its own update). Why the global-route stage's update moved hold by 15 ps was not traced further.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
