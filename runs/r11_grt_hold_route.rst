@@ -94,8 +94,8 @@ gives -6.6 ps at ``u_l2_stage.q[219]``. So the database that the stage wrote
 misses where its repair reported none. The hook legalizes the new buffers and
 updates the global routes after the repair without timing the layout again,
 and the repair times its new nets on its own estimate; which of the two moved
-the figure was not found. The next change of the hook times the layout again
-after its last update and repeats the hold repair there. The ECO stage and
+the figure was not found. The detailed-route stage now times hold again on
+this database and repairs it before routing (r12 record). The ECO stage and
 sign-off read the constraints as these sessions do.
 
 The clock path of ``u_l2_stage.q[219]`` at FF (global-route estimate) shows the

@@ -132,7 +132,17 @@ fast corner.
      - router: 43,866, 8,802, 7,322, 586, 135 and 61 after iterations 0 to 5
      - 99,497 after global route (8,199 hold buffers)
      - die 148.4 x 222.6
+   * - r12 (hold timed again before detailed routing)
+     - 47d767a, variant base (r11's global route)
+     - detailed routing, iteration 7 when recorded (ECO, flavour swap and sign-off not run)
+     - -14.0 at global route (the detailed-route stage's own session, both corners)
+     - not read
+     - -6.6 on reading r11's global route, +7.1 after 38 buffers and the route update (both corners)
+     - 0
+     - router: 44,962, 8,453, 7,041, 588, 159, 83 and 68 after iterations 0 to 6
+     - r11's and 38 hold buffers
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst.

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r09 (`make picture`; r10 differs only in cell flavours): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst).
+**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst). Run r12 (commit 47d767a) routed r11's global route again after the detailed-route stage's new hold repair; its router was left with 68 violations in two small spots after seven iterations, one of them in a cluster of gated-tree clock buffers, and had not finished when recorded (runs/r12_route_hold.rst).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew and load repair on the extracted layout, hold repair only where it misses hold, and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four and a half hours on this machine (global routing with its repair about one hour, detailed routing about three and a half hours on 14 threads and 43 GB), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew and load repair on the extracted layout, hold repair only where it misses hold, and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers), the hand-off views (`make views`), their arcs against the routed timing (`make views-check`) and the four-high column timed with them (`make column-timing`). From synthesis to the routed database it takes about four and a half hours on this machine (global routing with its repair about one hour, detailed routing three and a half hours or more on 14 threads and up to 45 GB; in r11 and r12 its last iterations ran on one thread for over half an hour each), and the sign-off steps after the ECO stage about 70 minutes; an ECO stage that changes a cell adds another detailed routing of 3 to 3.5 hours. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make views` (Liberty at SS, TT and FF, each in a session of its own, with LEF, netlist, SDC, SPEF and GDS), `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
