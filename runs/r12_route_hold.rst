@@ -107,6 +107,86 @@ west edge, holds placement buffers of the pass-through and a scan-enable
 buffer. The cells were listed from the global-route database with an OpenDB
 script; the wires in the spots were not read.
 
+Clock-tree trials beside the router
+-----------------------------------
+
+While the router worked on one thread, the clock-tree stage was run twice more
+on r11's placement (``3_place.odb``, copied with its dates into variants of
+their own), with the flow of commit d9d06a1 and ``CTS_ARGS`` given on make's
+command line, on 8 threads. Both were judged with ``scripts/clock_tree_report.tcl``
+at SS on placement estimates, as was ``base``'s own ``4_cts.odb``.
+
+* ``ct1``: the gated trees' roots as BUFx12 instead of BUFx24, and no
+  non-default rule on the clock nets (``-root_buf BUFx12_ASAP7_75t_SL
+  -apply_ndr none``).
+* ``ct3``: as ``ct1``, and ``-no_insertion_delay``. A run with
+  ``-delay_buffer_derate 0`` in place of it gave figures equal to ``ct1``'s and
+  was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement estimate)
+     - ``base`` (r11's tree)
+     - ``ct1``
+   * - insertion
+     - 407.4 ps
+     - 412.1 ps
+   * - skew
+     - 69.2 ps
+     - 73.9 ps
+   * - register mean arrival
+     - 378.3 ps
+     - 375.1 ps
+   * - worst clock-pin slew
+     - 49.4 ps
+     - 50.4 ps
+   * - endpoints under the hold margin after the tree
+     - 3,216 (worst -56.8 ps)
+     - 2,811 (worst -46.0 ps)
+   * - hold buffers inserted after the tree
+     - 4,264
+     - 3,605
+   * - setup after the tree's bounded repair
+     - -16.7 ps
+     - -18.7 ps
+
+The smaller roots cost no insertion and save 659 hold buffers at this stage;
+whether they clear the router's first spot was not tried. The latest register
+of ``ct1`` (``u_pair0.u_face_even.u_combiner.g_line[4].fill[2]``) is reached
+through four of the tree builder's delay buffers (``delaybuf_75`` to ``_81``,
+about 95 ps at SS) above its clock gate, and through two buffers below the
+gate for its few registers:
+
+.. code-block:: text
+
+     2   13.9   59.9 1035.0 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     2   10.9   28.7 1063.7 ^ clkbuf_1_0_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     2    6.7   27.7 1091.4 ^ clkbuf_2_0_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     1    4.0   22.2 1113.6 ^ delaybuf_81_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     2    4.8   21.5 1135.1 ^ clkbuf_3_0_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     2    9.0   23.0 1158.0 ^ clkbuf_4_0__f_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     3   10.4   26.1 1184.1 ^ delaybuf_79_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     7   13.1   26.5 1210.6 ^ delaybuf_78_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     2    8.5   25.3 1235.8 ^ clkbuf_leaf_141_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     3    6.2   22.6 1258.4 ^ delaybuf_75_core_clk/Y (BUFx12_ASAP7_75t_SL)
+     1    1.1   15.6 1273.9 ^ u_pair0.u_face_even.u_combiner.g_line[4].u_cg_fill.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+     2    2.4   20.1 1294.0 ^ clkbuf_0_u_pair0.u_face_even.u_combiner.g_line[4].fill_clk/Y (BUFx12_ASAP7_75t_SL)
+     2    1.0   18.7 1312.7 ^ clkbuf_1_1__f_u_pair0.u_face_even.u_combiner.g_line[4].fill_clk/Y (BUFx12_ASAP7_75t_SL)
+
+The tree builder's latency balancing inserted 89 delay buffers on ``core_clk``
+in ``ct1`` and 70 in ``base`` (``CTS-0036``). In ``ct3`` it inserted none, and the project's leaf balancing
+(flow/clock_balance.tcl) then found the latest register at 402.1 ps and 593 leaf
+nets more than 60 ps below it; each of its four rounds raised the latest
+register by about 20 ps (to 464.4 ps, with 785 leaf nets still below), and
+the stage went on. Two weaknesses of that script show here: a leaf net that
+holds both an early register and the clock's latest one is delayed as a whole,
+so the latest register moves up with it, and the script ends after four rounds
+without failing when leaves are still outside the window. The trial was stopped
+during its hold repair. On r11's tree the script delayed 7 leaf nets in its first
+round and found none in its second (``ct1``: 36, then none), and the latest
+register stayed at 416.1 ps, so neither weakness acted on r11 or r12.
+
 Status
 ------
 

@@ -85,4 +85,6 @@ Open, with the run that showed it (rows in `signoff/pending`):
 * The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
 * The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware. Run r11 (variant `base`) is the committed flow's own layout: its synthesis, floorplan, placement and clock tree equal `d13`'s byte for byte, and its global route adds the constraints read again on the tree, slew and load repair with 10% margins and hold repair to 10 ps (3,935 more hold buffers, 8,199 in all). Its ECO stage, flavour swap and sign-off have not run yet.
 * Hold at the pass-through inputs after r11's global route: the database that the stage wrote read -6.6 ps at FF on 8 inputs when loaded again, while the stage's own repair had ended at +8.5 ps; the stage legalizes and updates its routes after the repair without timing again. The detailed-route stage now times hold again on that database and repairs it to the 10 ps margin first (flow/route_hold.tcl, r12: 38 buffers, +7.1 ps after its own update). Why the global-route stage's update moved hold by 15 ps was not traced further.
+* Detailed routing of r11's global route (r12) left 68 and then 66 violations after iterations 6 and 7, in two spots of about 4 x 4 um, and each iteration took over half an hour on one thread. One spot is a cluster of fifteen BUFx24 roots of gated clock trees with their double-spacing rule among a face's line clock gates (r12 record). A tree with BUFx12 roots and no non-default rule (r12 trial `ct1`) kept insertion and skew within 5 ps at placement and needed 659 fewer hold buffers; it was not routed.
+* flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one moves the latest register up, and it ends after four rounds without failing when leaves remain outside the window. Neither acted on r11's tree; both showed in r12's trial `ct3`, built without the tree builder's latency balancing.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
