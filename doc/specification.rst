@@ -853,8 +853,11 @@ Each clock enters through a BUFx24 placed at its port on the west edge, so the
 outside driver sees only the pin and a few microns of wire. Without it the
 port's BUFx2 drove the 140 um route to the root of the tree, which cost about
 120 ps at the slow corner. Below the entry buffer the tree builder makes an
-H-tree of SLVT BUFx12 buffers with a BUFx24 root, and balances the branches of
+H-tree of SLVT BUFx12 buffers, roots included, and balances the branches of
 the clock gates against the ungated registers with delay buffers. The clock
+nets take the default routing rule: BUFx24 roots with double spacing crowded
+the line clock gates of a face so that detailed routing could not clear the
+spot (run r12 record). The clock
 gates are SLVT as well, because every gated branch carries the gate's delay.
 Clock wires are estimated at the resistance of M5 rather than the platform's
 average. Global routing keeps the trunk nets on M4 to M7, but the leaf nets,

@@ -60,8 +60,12 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# The gated trees' roots are BUFx12 and the clock nets take the default rule: in r12 fifteen
+# BUFx24 roots with double spacing among one face's line clock gates were one of the two spots
+# that detailed routing could not clear, and the smaller roots kept insertion and skew within
+# 5 ps at placement and needed 659 fewer hold buffers (r12 trial ct1).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -repair_clock_nets
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets -apply_ndr none
 # repair waits until the constraints have been read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -81,6 +85,8 @@ export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # detailed route
+# Hold is timed and repaired again on the global-route database as written.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
 # The first iteration of r06 and r07 left 54,115 and 45,138 violations, and r07 stopped
 # after iterations 0 and 1 with 7,626. The router now runs its whole schedule, to no
 # violations or its last iteration, and so does the ECO's. On the routed layout the

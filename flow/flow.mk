@@ -42,11 +42,9 @@ grt: cts
 	$(ORFS) grt
 
 # detailed routing takes most of the run, and its memory did not grow with the thread count,
-# so it has the cores to itself. Hold is first timed and repaired again on the global-route
-# database as written (flow/route_hold.tcl); the hook is named here, since a change of
-# flow/config.mk redoes the flow from synthesis.
+# so it has the cores to itself
 route: grt
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_hold.tcl) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 finish: route
 	$(ORFS) finish

@@ -4,7 +4,7 @@
 
 # Port budgets count from the mean arrival of the tree, which global routing changes, so the
 # constraints are read again on its estimate before any repair. With the tree stage's
-# constraints the hold repair here left 19 pass-through inputs at up to -14.3 ps.
+# constraints the hold repair here passed over the pass-through inputs (r11 record).
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)

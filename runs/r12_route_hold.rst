@@ -83,6 +83,9 @@ buffers above.
    * - 6
      - not finished
      - 68 in 36 min
+   * - 7
+     -
+     - 66 in about 32 min
 
 Peak memory was 45.1 GB (iteration 1, with the swap file in use). From
 iteration 5 on the router works on one thread most of the time: in iteration
@@ -190,11 +193,14 @@ register stayed at 416.1 ps, so neither weakness acted on r11 or r12.
 Status
 ------
 
-When this record was written the router was in iteration 7 with 68
-violations, so the ECO stage, the flavour swap and the sign-off of this run had
-not run. The detailed-route stage writes no database before its last
-iteration, so a route that the session's end stops is lost and the next
-``make signoff`` routes again from r11's global route. The first spot points at
-the clock tree: the gated trees' BUFx24 roots and their non-default rule crowd
-the line gates of each combiner, the same tree whose insertion delay and skew
-stand open in ``signoff/pending``.
+The router finished iteration 7 with 66 violations and was stopped at half of
+iteration 8, with 66 violations still open, about 4 h 50 min after the stage
+began. It would not have left time for the ECO stage, the flavour swap and the
+sign-off (about 90 minutes) in the session, and the detailed-route stage
+writes no database before its last iteration, so the route is lost. The
+ECO stage, flavour swap and sign-off of this run did not run.
+
+The first spot points at the clock tree: the gated trees' BUFx24 roots and
+their non-default rule crowd the line gates of each combiner. The flow now
+builds the tree as in trial ``ct1`` (flow/config.mk), which redoes every stage
+from synthesis; the next run starts from there.

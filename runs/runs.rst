@@ -134,12 +134,12 @@ fast corner.
      - die 148.4 x 222.6
    * - r12 (hold timed again before detailed routing)
      - 47d767a, variant base (r11's global route)
-     - detailed routing, iteration 7 when recorded (ECO, flavour swap and sign-off not run)
+     - detailed routing, stopped in iteration 8 (ECO, flavour swap and sign-off not run)
      - -14.0 at global route (the detailed-route stage's own session, both corners)
      - not read
      - -6.6 on reading r11's global route, +7.1 after 38 buffers and the route update (both corners)
      - 0
-     - router: 44,962, 8,453, 7,041, 588, 159, 83 and 68 after iterations 0 to 6
+     - router: 44,962, 8,453, 7,041, 588, 159, 83, 68 and 66 after iterations 0 to 7
      - r11's and 38 hold buffers
      - die 148.4 x 222.6
 

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r09 (`make picture`; r10 differs only in cell flavours): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst). Run r12 (commit 47d767a) routed r11's global route again after the detailed-route stage's new hold repair; its router was left with 68 violations in two small spots after seven iterations, one of them in a cluster of gated-tree clock buffers, and had not finished when recorded (runs/r12_route_hold.rst).
+**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst). Run r12 (commit 47d767a) routed r11's global route again after the detailed-route stage's new hold repair; its router was left with 66 violations in two small spots after eight iterations, one of them in a cluster of gated-tree clock buffers, and was stopped in the ninth, since the ECO stage and sign-off would not have fitted in the session (runs/r12_route_hold.rst). The tree is now built with BUFx12 roots and no non-default rule, which redoes the flow from synthesis.
 
 ## Targets and results
 
@@ -85,6 +85,6 @@ Open, with the run that showed it (rows in `signoff/pending`):
 * The hand-off views' min clock-to-output arcs lie up to 409.3 ps above the routed timing, because the views keep one table per output (`make views-check`, r09 and r10).
 * The stage databases that `make signoff` reused for r09 and r10 (variant `d13`, through detailed routing) were built before global routing became resistance-aware. Run r11 (variant `base`) is the committed flow's own layout: its synthesis, floorplan, placement and clock tree equal `d13`'s byte for byte, and its global route adds the constraints read again on the tree, slew and load repair with 10% margins and hold repair to 10 ps (3,935 more hold buffers, 8,199 in all). Its ECO stage, flavour swap and sign-off have not run yet.
 * Hold at the pass-through inputs after r11's global route: the database that the stage wrote read -6.6 ps at FF on 8 inputs when loaded again, while the stage's own repair had ended at +8.5 ps; the stage legalizes and updates its routes after the repair without timing again. The detailed-route stage now times hold again on that database and repairs it to the 10 ps margin first (flow/route_hold.tcl, r12: 38 buffers, +7.1 ps after its own update). Why the global-route stage's update moved hold by 15 ps was not traced further.
-* Detailed routing of r11's global route (r12) left 68 and then 66 violations after iterations 6 and 7, in two spots of about 4 x 4 um, and each iteration took over half an hour on one thread. One spot is a cluster of fifteen BUFx24 roots of gated clock trees with their double-spacing rule among a face's line clock gates (r12 record). A tree with BUFx12 roots and no non-default rule (r12 trial `ct1`) kept insertion and skew within 5 ps at placement and needed 659 fewer hold buffers; it was not routed.
+* Detailed routing of r11's global route (r12) left 68 and then 66 violations after iterations 6 and 7, in two spots of about 4 x 4 um, and each iteration took over half an hour on one thread. One spot is a cluster of fifteen BUFx24 roots of gated clock trees with their double-spacing rule among a face's line clock gates (r12 record). A tree with BUFx12 roots and no non-default rule (r12 trial `ct1`) kept insertion and skew within 5 ps at placement and needed 659 fewer hold buffers; the flow now builds it, and it has not been routed yet. The second spot, at the east strip's west edge among pass-through placement buffers, is not explained.
 * flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one moves the latest register up, and it ends after four rounds without failing when leaves remain outside the window. Neither acted on r11's tree; both showed in r12's trial `ct3`, built without the tree builder's latency balancing.
 * The block is about 72% above its planned cell count, because the write combiners' line state as specified is about 14,000 flops.
