@@ -142,7 +142,17 @@ fast corner.
      - router: 44,962, 8,453, 7,041, 588, 159, 83, 68 and 66 after iterations 0 to 7
      - r11's and 38 hold buffers
      - die 148.4 x 222.6
+   * - r13 (BUFx12 tree roots, default routing rule)
+     - 15d45ef, variant base
+     - global routing, in its hold repair when recorded
+     - +0.2 at global route after the bounded setup repair (flow)
+     - 0 after the bounded setup repair (flow)
+     - -8.1 at global route before hold repair, 2,642 endpoints under the 10 ps margin (flow)
+     - 0
+     - not routed
+     - as r11 through placement; 3,605 hold buffers after the tree
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst.
