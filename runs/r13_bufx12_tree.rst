@@ -49,9 +49,39 @@ bounded setup repair ended above zero:
      - 3,916 (worst -8.6 ps)
      - 2,642 (worst -8.1 ps)
 
+The hold repair then inserted 2,523 buffers (r11: 3,935) and ended at the
+margin; the stage took 43 minutes (r11: 57):
+
+.. code-block:: text
+
+       final |       0 |    2523 |            0 |    +0.9% |  10.000 |   0.000 | u_pair0.u_face_even.u_combiner.g_line[14].segment[8]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 2523 hold buffers.
+   Took 1792 seconds: source .../flow/global_route_repair.tcl
+
+Hold before detailed routing
+----------------------------
+
+The detailed-route stage's hold hook read the written database at +0.6 ps of
+hold and +0.4 ps of setup, so this time the global-route stage's update moved
+hold by 9.4 ps from its repair's +10.0 (r11: 15.1 ps). It repaired 22
+endpoints with 22 buffers, and after legalization (at most 0.6 um) and the
+route update read +8.4 ps of hold and +0.4 ps of setup:
+
+.. code-block:: text
+
+   route hold: before repair
+   worst slack min 0.6
+   worst slack max 0.4
+   [INFO RSZ-0046] Found 22 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   route hold: round 2, worst hold slack 8.4 ps
+   worst slack max 0.4
+
 Status
 ------
 
-When this record was written the global-route stage was in its hold repair.
-Detailed routing, the ECO stage, the flavour swap and the sign-off of this run
-had not run.
+Detailed routing began at 00:28 and was still in its first iteration when this
+record was written; at r12's pace it needs four to five hours, more than was
+left in the session, so the ECO stage, the flavour swap and the sign-off of
+this run had not run. The stage databases through global routing stay in the
+kept ``build/`` folder for the next ``make signoff``.

@@ -144,13 +144,13 @@ fast corner.
      - die 148.4 x 222.6
    * - r13 (BUFx12 tree roots, default routing rule)
      - 15d45ef, variant base
-     - global routing, in its hold repair when recorded
-     - +0.2 at global route after the bounded setup repair (flow)
+     - detailed routing, first iteration when recorded
+     - +0.2 at global route after the bounded setup repair (flow), +0.4 before detailed routing (both corners)
      - 0 after the bounded setup repair (flow)
-     - -8.1 at global route before hold repair, 2,642 endpoints under the 10 ps margin (flow)
+     - +0.6 on reading the global route, +8.4 after 22 buffers and the route update (both corners)
      - 0
      - not routed
-     - as r11 through placement; 3,605 hold buffers after the tree
+     - as r11 through placement; 3,605 hold buffers after the tree, 2,523 more at global route
      - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r09 (`make picture`; r10 differs only in cell flavours): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst). Run r12 (commit 47d767a) routed r11's global route again after the detailed-route stage's new hold repair; its router was left with 66 violations in two small spots after eight iterations, one of them in a cluster of gated-tree clock buffers, and was stopped in the ninth, since the ECO stage and sign-off would not have fitted in the session (runs/r12_route_hold.rst). The tree is now built with BUFx12 roots and no non-default rule, which redoes the flow from synthesis; run r13 (commit 15d45ef) is that rebuild, with no overflow and setup met after its bounded repair at global route, and had not reached detailed routing when recorded (runs/r13_bufx12_tree.rst).
+**The block is not signed off.** Run r10 (variant `d13_vt`) is the layout of the latest whole sign-off run: r08's routed layout (`d13`) after the post-route ECO stage (r09, `d13_eco`: repair on the extracted layout, then detailed routing again to 0 violations) and the flavour-swap stage (r10: cells on the last failing paths take the SLVT flavour of the same layout). `make signoff` ran from a clean checkout of commit bf4ec0c on r09 and of commit 4531e96 on r10, reusing the kept stage databases. Hold is met at every corner, and routing, DRC, LVS, drop, grid, power, equivalence, gate simulation, crossings and the RTL groups pass. Setup misses by 9.5 ps at SS on 5 endpoints, 3 pins are up to 1.4 ps over the 320 ps slew limit, and the clock tree misses its insertion (457.2 ps at SS), skew (109.4 ps) and clock-pin slew (125.1 ps at TT) targets. Each miss stands in `signoff/pending` with its figure. Run r11 (variant `base`, commit 89215c1) is the first layout that the committed flow routes from synthesis, with hold and slew repaired at global route; it has not yet reached sign-off (runs/r11_grt_hold_route.rst). Run r12 (commit 47d767a) routed r11's global route again after the detailed-route stage's new hold repair; its router was left with 66 violations in two small spots after eight iterations, one of them in a cluster of gated-tree clock buffers, and was stopped in the ninth, since the ECO stage and sign-off would not have fitted in the session (runs/r12_route_hold.rst). The tree is now built with BUFx12 roots and no non-default rule, which redoes the flow from synthesis; run r13 (commit 15d45ef) is that rebuild, with no overflow at global route, setup at +0.4 ps and hold at +8.4 ps before detailed routing (2,523 hold buffers at global route against r11's 3,935); its detailed routing had just begun when recorded (runs/r13_bufx12_tree.rst).
 
 ## Targets and results
 
