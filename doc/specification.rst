@@ -878,9 +878,9 @@ estimate.
 
 The SRAM clock pins are left off the tree while it is built. Each SRAM then
 gets a buffer of its own beside its clock pin, fed from the ungated tree at a
-point that places the pin about 70 ps before the latest register, below the
-window of the registers. The SRAM inputs need about 50 ps of hold, which an
-early clock mostly covers. After
+point that places the pin 50 to 75 ps before the latest register, inside the
+80 ps skew limit. The SRAM inputs need about 50 ps of hold, which an early
+clock mostly covers. After
 that, every leaf net whose earliest register lies more than 60 ps below the
 latest register of its clock gets a delay buffer, and a leaf driver whose
 registers see a clock edge slower than 50 ps is sized up.
