@@ -142,9 +142,10 @@ views has not been run yet and is marked so.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
      - make placed-checks (unconnected supplies). Sign-off's grid check
-       passed on the layouts of runs r07 to r10. Its drop analysis failed on
-       r07 (5.76%) and passed on r08 with a finer mesh (2.34% and 2.49%) and
-       on r09 after the ECO (2.34% and 2.48%).
+       passed on the layouts of runs r07 to r10 and r14. Its drop analysis
+       failed on r07 (5.76%) and passed on r08 with a finer mesh (2.34% and
+       2.49%), on r09 after the ECO (2.34% and 2.48%) and on r14 (2.30% and
+       2.43%).
    * - DR-12
      - medium
      - A macro that just meets both port budgets of the pass-through leaves
@@ -154,7 +155,7 @@ views has not been run yet and is marked so.
        specification, section "Pass-through".
      - make column-timing with the views of run r09's layout (after the
        ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
-       hold at FF.
+       hold at FF; with those of r14's, 268.1 ps and 117.6 ps.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops

@@ -152,7 +152,17 @@ fast corner.
      - not routed
      - as r11 through placement; 3,605 hold buffers after the tree, 2,523 more at global route
      - die 148.4 x 222.6
+   * - r14 (whole flow from an empty build folder)
+     - 44bcc73, variants base, base_eco, base_vt
+     - GDS and whole sign-off run (make signoff)
+     - +0.2 at global route, -35.6 after the ECO's extraction, +0.1 at sign-off (SS)
+     - 0 at sign-off
+     - +1.3 at sign-off (FF), after 120 hold buffers in the ECO
+     - 0
+     - 0 after five router iterations, and again after the ECO's; sign-off routing, drc and lvs pass
+     - 86,138 synthesized, 97,586 in the final layout
+     - die 148.4 x 222.6, cells 15,877
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst.
