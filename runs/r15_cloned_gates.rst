@@ -35,6 +35,11 @@ latest register and not 50 to 75 ps as aimed. flow/clock_balance.tcl counts
 25 ps from the chosen tree net to the SRAM's clock pin, but the leaf nets that
 it chose here, 7 to 32 um away, took about 60 ps (253.5 ps at the net, 313.4
 ps at the pin of the first SRAM). The SRAM inputs then need more hold repair.
+A correction that moved each late SRAM to an ungated net earlier by its excess
+was tried on r15's placement (trial ``t_sram``). The earlier nets lie higher in
+the tree and farther away, their wires added 20 ps or more again, and in the
+second round one tail SRAM found no net early enough, so the stage stopped
+with an error. It was not committed.
 
 Global and detailed routing
 ---------------------------

@@ -162,7 +162,17 @@ fast corner.
      - 0 after five router iterations, and again after the ECO's; sign-off routing, drc and lvs pass
      - 86,138 synthesized, 97,586 in the final layout
      - die 148.4 x 222.6, cells 15,877
+   * - r15 (cloned clock gates, core clock at mid-height)
+     - 975da6f, variants base, base_eco, base_vt
+     - GDS; sign-off running when recorded
+     - -31.7 after the tree, -8.6 at global route, -24.0 after the ECO's extraction, -4.8 after the flavour swap (SS)
+     - -18.1 after the flavour swap
+     - -1.3 after the ECO (128 hold buffers)
+     - 0
+     - 0 after seven router iterations, and again after the ECO's
+     - 1,756 gate copies; 3,317 hold buffers after the tree, 1,852 at global route
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst.
