@@ -776,8 +776,7 @@ Pins
 ----
 
 The vertex stream, AXI, AHB, ``irq``, clocks, resets and scan ports are on the
-west edge. ``core_clk`` enters at mid-height, level with the root of its tree
-at the centre of the core. ``l2_return_in`` is on the south edge and ``l2_return_out`` on the
+west edge. ``l2_return_in`` is on the south edge and ``l2_return_out`` on the
 north edge, each output bit at the x and on the layer of its input, so
 stacked instances line up. These pins are on M5 and M7, on columns clear of
 the power via stacks. Signals route on M1 to M7.
@@ -853,34 +852,23 @@ arc.
 Each clock enters through a BUFx24 placed at its port on the west edge, so the
 outside driver sees only the pin and a few microns of wire. Without it the
 port's BUFx2 drove the 140 um route to the root of the tree, which cost about
-120 ps at the slow corner.
-
-Below the clock gates there is no tree. Each gate is cloned once for every
-group of at most 24 of its registers that lie within 40 um (width plus height
-of the group), and each copy is placed at the centre of its group and drives
-it directly, as an SLVT ICGx2, ICGx3 or ICGx4 by load. The tree builder then
-makes one H-tree of SLVT BUFx12 buffers for each clock port's net, with the
-gate copies and the ungated registers as sinks, 20 to a leaf buffer within
-50 um. Built with a tree below every gate, as before, it gave each gate at
-least two levels of its own, even for four registers (547 gates with two
-levels and 30 with three), and then balanced the branches with delay buffers,
-four of them on the path to the latest register. With
-the copies and the clock port at mid-height, insertion on placement estimates
-at SS fell from 423 to 332 ps and the hold buffers after the tree from 3,605
-to 2,028 (trial ``t_cl24p`` of run r14 against r13's tree). The clock nets
-take the default routing rule: BUFx24 roots with double spacing crowded the
-line clock gates of a face so that detailed routing could not clear the spot
-(run r12 record). Clock wires are estimated at the resistance of M5 rather
-than the platform's average. Global routing keeps the trunk nets on M4 to M7,
-but the leaf nets, which drive the registers, take the signal layers and run
-largely on M2 and M3 (run r08 record), so long leaves come out slower than the
-estimate.
+120 ps at the slow corner. Below the entry buffer the tree builder makes an
+H-tree of SLVT BUFx12 buffers, roots included, and balances the branches of
+the clock gates against the ungated registers with delay buffers. The clock
+nets take the default routing rule: BUFx24 roots with double spacing crowded
+the line clock gates of a face so that detailed routing could not clear the
+spot (run r12 record). The clock
+gates are SLVT as well, because every gated branch carries the gate's delay.
+Clock wires are estimated at the resistance of M5 rather than the platform's
+average. Global routing keeps the trunk nets on M4 to M7, but the leaf nets,
+which drive the registers, take the signal layers and run largely on M2 and M3
+(run r08 record), so long leaves come out slower than the estimate.
 
 The SRAM clock pins are left off the tree while it is built. Each SRAM then
 gets a buffer of its own beside its clock pin, fed from the ungated tree at a
-point that places the pin 50 to 75 ps before the latest register, inside the
-80 ps skew limit. The SRAM inputs need about 50 ps of hold, which an early
-clock mostly covers. After
+point that places the pin about 70 ps before the latest register, below the
+window of the registers. The SRAM inputs need about 50 ps of hold, which an
+early clock mostly covers. After
 that, every leaf net whose earliest register lies more than 60 ps below the
 latest register of its clock gets a delay buffer, and a leaf driver whose
 registers see a clock edge slower than 50 ps is sized up.

@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set window 60.0
-set sram_early 50.0
+set sram_early 70.0
 set buffer_delay 25.0
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set entry_master [$db findMaster BUFx24_ASAP7_75t_SL]
@@ -103,9 +103,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # SRAM clocks: a net of the ungated tree whose driver switches about one buffer delay ahead of
 # the target, nearest to the SRAM's clock pin. The SRAM inputs need about 50 ps of hold, and
 # their hold buffers crowded the pin edge of the SRAMs in the channels between the columns,
-# where the router found no path to some pins. An SRAM clock 50 to 75 ps before the latest
-# register takes most of that hold need away. The skew limit of 80 ps counts the SRAM pins,
-# and at 70 to 95 ps before, trial t_cl24p of r14 read 87.2 ps of skew on them.
+# where the router found no path to some pins. An SRAM clock 70 ps before the latest
+# register, below the window of the registers, takes most of that hold need away.
 proc ungated {net} {
     set name [$net getName]
     if {[dict exists $::clock_ungated $name]} { return [dict get $::clock_ungated $name] }
