@@ -82,7 +82,18 @@ with nothing under them:
    SIGNOFF FAIL ettringite_bin (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Setup at SS read +0.1 ps (func), hold at FF +1.3 ps, the drop 2.30% on VDD
-and 2.43% on VSS, and clock-pin slew 47.6 ps at TT. The rows are removed.
+and 2.43% on VSS, and clock-pin slew 47.6 ps at TT. The rows are removed
+(commit f15359b), and the command, run again on the same layout from the work
+checkout with ``--out build/signoff_r14b``, passed every group:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 972 s
+   PASS  clocks       16 of 16 items passed, 2352 s
+   PASS  rtl          6 of 6 items passed, 4663 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ettringite_bin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Of the project's own checks, the scan shift, four-state reset, floorplan
 check, SLVT share (11.22%) and column timing passed, and two failed:
 

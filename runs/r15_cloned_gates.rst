@@ -128,3 +128,28 @@ at every corner:
 The tree meets its insertion and skew limits, but the SRAM clock pins are now
 the latest sinks instead of arriving early, for the reason given under Clock
 tree, and the gates' enable paths bind setup.
+
+Sign-off
+--------
+
+The ``signoff`` command ran on the final layout with the pending list of
+commit 975da6f. When this record was written, size, placement, structure,
+design, grid, bench, macros, crossings, equiv, coverage, lvs, parasitics,
+corners, power, gatesim, ir, drc and mutants had passed, and slack and
+electrical had failed (electrical shows as open under r10's stale slew row);
+clocks, exceptions, constrained, sdc, routing, rtl and goals were still
+running:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001289 ns (at least 0), u_pair1.u_tails.writeback_word_q[39]$_DFF_P_/QN to u_pair1.u_tails.u_ram.u_macro/wd_in[39]; 7 of 44097 endpoints miss, by 0.004665 ns in all
+   fail setup/func/SS: -0.00476 ns (at least 0), u_pair1.u_face_odd.u_combiner.read_vector_q[0]$_SDFFE_PP0P_/QN to u_pair1.u_face_odd.u_combiner.u_cg_tail.u_icg/ENA; 6 of 44101 endpoints miss, by 0.01806 ns in all
+   fail slew/func/SS: 25 pins over; worst _124353_/B 0.3399 ns (at most 0.32), _124354_/B 0.3397 ns (at most 0.32)
+   fail slew/func/FF: 44 pins over; worst _124353_/B 0.3574 ns (at most 0.32), _124354_/B 0.3572 ns (at most 0.32)
+
+The hold misses sit at the data inputs of the tail SRAM whose clock arrives
+last. Since r14's layout passes every group of the command, the cloned tree
+is reverted (commit 44f2f39) and ``make signoff`` rebuilds r14 until these
+are closed: the SRAM clock offset measured after the SRAM buffers are placed,
+the enable paths of the gate copies, and an ECO stage that times again after
+its routing.

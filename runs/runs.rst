@@ -164,7 +164,7 @@ fast corner.
      - die 148.4 x 222.6, cells 15,877
    * - r15 (cloned clock gates, core clock at mid-height)
      - 975da6f, variants base, base_eco, base_vt
-     - GDS; sign-off running when recorded
+     - GDS and sign-off (signoff command fails slack and slew)
      - -31.7 after the tree, -8.6 at global route, -24.0 after the ECO's extraction, -4.8 after the flavour swap (SS)
      - -18.1 after the flavour swap
      - -1.3 after the ECO (128 hold buffers)

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r14 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is not signed off.** Run r14 is the first in which `make signoff` built the design from synthesis to GDS in one call, from a clean checkout of commit 44bcc73 with an empty build folder, and then ran every check: the flow took 2 hours 12 minutes and the sign-off steps about 90 minutes on this machine. Every check of the `signoff` command passes on its layout, setup at SS by +0.1 ps and hold at FF by +1.3 ps. The run's own verdict was SIGNOFF FAIL only because three rows of `signoff/pending` (setup, slew and clock-pin slew, all from r10) had nothing left to fail under them; those rows are removed. Two of the project's own checks miss, and stand in `signoff/pending`: clock insertion at SS (404.9 ps against 350 ps) and the hand-off views' min clock-to-output arcs. The committed flow (commit 975da6f) builds the next tree: clock gates cloned among their registers and the core clock at mid-height. Its first build, run r15, meets the insertion and skew limits on the routed layout (313.5 ps and 57.2 ps at SS), but misses setup at SS by 4.8 ps on six clock-gate enable pins and hold by 1.3 ps, and its SRAM clock pins arrive last instead of early (runs/r15_cloned_gates.rst). Until those are closed, r14's layout is the best routed database.
+**The block is not signed off.** Run r14 is the first in which `make signoff` built the design from synthesis to GDS in one call, from a clean checkout of commit 44bcc73 with an empty build folder, and then ran every check: the flow took 2 hours 12 minutes and the sign-off steps about 90 minutes on this machine. Every check of the `signoff` command passes on its layout, setup at SS by +0.1 ps and hold at FF by +1.3 ps. The run's own verdict was SIGNOFF FAIL only because three rows of `signoff/pending` (setup, slew and clock-pin slew, all from r10) had nothing left to fail under them; with those rows removed, the command run again on the same layout from the work checkout ended `SIGNOFF PASS ettringite_bin: 29 passed` (run r14, second sign-off). Two of the project's own checks miss, and stand in `signoff/pending`: clock insertion at SS (404.9 ps against 350 ps) and the hand-off views' min clock-to-output arcs. The flow files are those of 44bcc73 again, so `make signoff` rebuilds r14. A tree with the clock gates cloned among their registers and the core clock at mid-height (commits 6f1091f to 975da6f, reverted by 44f2f39) met insertion and skew at every corner in run r15 (313.5 and 57.2 ps at SS), but its layout missed setup by 4.8 ps, hold by 1.3 ps and slew on 25 pins (runs/r15_cloned_gates.rst).
 
 ## Targets and results
 
@@ -79,9 +79,10 @@ Closed: specification, interface and review documents; protocol models; referenc
 
 Open, with the run that showed it (rows in `signoff/pending`):
 
-* Clock insertion: 404.9 ps at SS against 350 ps on r14's routed layout (317.6 ps at TT and 269.8 ps at FF pass, and so does skew at every corner). The tree builder gave every gated net at least two levels of its own and balanced the branches with delay buffers, and the clock port beside the vertex stream drove 137 um of wire to the root. Cloning the clock gates among their registers and the core clock at mid-height took the estimate at placement from 412.1 to 321.8 ps in trials (runs/r14_clean_rebuild.rst). The flow now builds that tree (commits 6f1091f to 975da6f), and r15's routed layout meets insertion and skew at every corner (313.5 and 57.2 ps at SS).
-* r15's gate copies: setup at SS misses by 4.8 ps on six enable pins of clock gates and their copies, whose paths have no cell left to swap to SLVT; each enable net now reaches several copies. Hold misses by 1.3 ps after the ECO stage, which repairs once and does not time again after its routing.
-* r15's SRAM clock pins arrive last (292.7 to 313.5 ps at SS, insertion 313.5 ps at an SRAM's read clock) instead of 50 to 75 ps early: flow/clock_balance.tcl counts 25 ps from the chosen tree net to the SRAM pin, and on the cloned tree that took about 60 ps. The SRAM inputs then need more hold repair, whose crowding at the SRAM pin edges stopped routing in r04 (r04 record); r15 routed without trouble.
+* Clock insertion: 404.9 ps at SS against 350 ps on r14's routed layout (317.6 ps at TT and 269.8 ps at FF pass, and so does skew at every corner). The tree builder gives every gated net at least two levels of its own and balances the branches with delay buffers, and the clock port beside the vertex stream drives 137 um of wire to the root. Cloning the clock gates among their registers and the core clock at mid-height took the estimate at placement from 412.1 to 321.8 ps in trials (runs/r14_clean_rebuild.rst), and run r15 built that tree (commit 975da6f): 313.5 ps of insertion and 57.2 ps of skew at SS on the routed layout. It is reverted until its three misses are closed:
+  * setup at SS by 4.8 ps on six enable pins of clock gates and their copies, whose paths have no cell left to swap to SLVT; each enable net reaches several copies;
+  * hold at FF by 1.3 ps on 7 data inputs of a tail SRAM, after the ECO stage, which repairs once and does not time again after its routing. The SRAM clock pins arrived last (292.7 to 313.5 ps at SS) instead of 50 to 75 ps early, because flow/clock_balance.tcl counts 25 ps from the chosen tree net to the SRAM pin, and on the cloned tree that took about 60; a correction that moved late SRAMs to earlier nets (trial `t_sram`) failed;
+  * slew on 25 pins at SS over the 320 ps limit (worst 339.9 ps).
 * The hand-off views' min clock-to-output arcs lie up to 420.9 ps above the routed timing at SS, because the views keep one table per output, taken from the late path (`make views-check`, r14).
 * flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one moves the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r14's tree; it showed in r12's trial `ct3`, built without the tree builder's latency balancing.
 * Hold at FF is met by 1.3 ps on r14's layout after the ECO stage's 120 hold buffers; each change there costs a second detailed routing of the whole layout (20 minutes on this machine).
