@@ -226,9 +226,9 @@ post-tree steps of the flow, with the clock wires at M5's resistance),
 The worst setup paths of the cloned tree end at the enable pins of gate
 copies, whose enable nets now reach several copies. ``t_cl16p`` (16
 registers within 30 um, leaf clusters of 12) read 312.7 ps of insertion but
--39.3 ps of setup (TNS -5.8 ns) after the same repair, so the flow takes
-``t_cl24p``'s settings (flow/clock_gate_clone.tcl, CTS_ARGS in
-flow/config.mk, flow/pins.tcl).
-Insertion on the routed layout has come out between 7 ps below (r14) and 50
-ps above (r09) the placement estimate. Run r15 builds the new tree from
-synthesis.
+-39.3 ps of setup (TNS -5.8 ns) after the same repair, so commit 6f1091f took
+``t_cl24p``'s settings into the flow (flow/clock_gate_clone.tcl, CTS_ARGS in
+flow/config.mk, flow/pins.tcl). Insertion on the routed layout has come out
+between 7 ps below (r14) and 50 ps above (r09) the placement estimate. Run
+r15 built the new tree from synthesis; its layout missed setup, hold and slew,
+and the tree was reverted (runs/r15_cloned_gates.rst).
