@@ -133,13 +133,11 @@ Sign-off
 --------
 
 The ``signoff`` command ran on the final layout with the pending list of
-commit 975da6f. When this record was written, size, placement, structure,
-design, grid, bench, macros, crossings, equiv, coverage, lvs, parasitics,
-corners, power, gatesim, ir, drc, mutants, exceptions, constrained, sdc and
-routing had passed, clocks had failed only on r10's stale clock-pin slew row
-(its port skew and clock-pin slew items passed), and slack and electrical had
-failed (electrical shows as open under r10's stale slew row); rtl and goals
-were still running:
+commit 975da6f and ended ``SIGNOFF FAIL ettringite_bin (not signed off): 24
+passed; failed: slack, clocks; open: electrical``. Clocks failed only on
+r10's stale clock-pin slew row (its port skew and clock-pin slew items
+passed), and electrical shows as open under r10's stale slew row. The misses
+are those of slack and slew:
 
 .. code-block:: text
 
