@@ -85,3 +85,8 @@ max = 3.0
 [[goal]]
 figure = "bench_append_interval_cycles"
 max = 1.0
+
+# outline fixed at RTL freeze: 1.5:1 at 53% starting utilization, 148.392 x 222.588 um
+[[goal]]
+figure = "die_area_um2"
+max = 33031

@@ -127,8 +127,3 @@ reason = "Every write uses ID 0, and a response counts as an error only when bre
 what = "unread_input"
 names = ["vtx_data[121]", "vtx_data[122]", "vtx_data[123]", "vtx_data[124]", "vtx_data[125]", "vtx_data[126]", "vtx_data[127]"]
 reason = "The top seven bits of a vertex beat are reserved and ignored."
-
-# outline fixed at RTL freeze: 148.392 x 222.588 um
-[[goal]]
-figure = "die_area_um2"
-max = 33031
