@@ -17,11 +17,10 @@ instance from south to north with one register stage per instance.
 
 The parameter ``SKEW_DEPTH`` sets the number of records in each face's skew
 queue. Depths from 4 to 16 are supported, and the block is built at 4, the
-depth that brings the cell count nearest the planned 50,000 (synthesis at
-the planned depth of 8 gave 88,134 cells, most of them in the write
-combiners' line state). The ports, the registers
-and the behaviour seen at them are given in the Ettringite-BIN interface
-document.
+smallest. Synthesis gave 88,134 cells at the depth of 8 first assumed and
+86,138 at 4, most of them in the write combiners (see `Cell count`_). The
+ports, the registers and the behaviour seen at them are given in the
+Ettringite-BIN interface document.
 
 Function
 ========
@@ -710,32 +709,154 @@ Outline
 
 The outline is a rectangle 1.5 times as high as it is wide, sized for a
 starting utilization of 53%, counted as cells and macros over the core area.
+It was first sized from an estimate of the standard cells and then sized
+again from the synthesized area of run r02 at ``SKEW_DEPTH`` 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - area (um²)
-   * - standard cells, about 50,000 (planning figure)
-     - 9,500
+     - estimate (um²)
+     - synthesized, r02 (um²)
+   * - standard cells
+     - 9,500 (about 50,000 cells)
+     - 12,857 (86,147 cells)
    * - 6 × ``fakeregfile_128x64``, 8.36 × 33.6 um
+     - 1,685
      - 1,685
    * - 3 × ``fakeram_256x64``, 16.72 × 42.0 um
      - 2,107
+     - 2,107
    * - total
      - 13,292
+     - 16,649
    * - core at 53%
      - 25,080
+     - 31,413
 
-A width of √(25,080 / 1.5) = 129 um and a height of 194 um give an outline of
-roughly 130 × 195 um. The cell area is a planning figure, and the outline
-was derived again from the synthesized area with the same rule. At
-``SKEW_DEPTH`` 4 (run r02) synthesis gave 12,857 um² of standard cells, so the
-core is (12,857 + 3,792) / 0.53 = 31,431 um² and the die, with its 2.16 um
-margin and its width rounded up to two sites, is 148.392 × 222.588 um
-(33,030 um²). This outline was fixed at RTL freeze, and its die area is a goal
-of the sign-off configuration.
+The estimate gave a width of √(25,080 / 1.5) = 129 um and a height of
+194 um. Fitted to sites and rows, the core from the synthesized area is
+144.072 × 218.16 um (31,431 um², 52.97% utilization), and the die, with its
+2.16 um margin, is 148.392 × 222.588 um (33,030 um²). This outline was fixed
+at RTL freeze, and its die area is a goal of the sign-off configuration.
+
+Cell count
+----------
+
+The planning figure of about 50,000 cells was an estimate. As specified,
+each write combiner keeps the tag, segment address, fill count and state of
+each of its 32 lines in flops, beside its 256-bit staging register, and the
+six combiners hold 14,244 of the block's 20,342 flops. At ``SKEW_DEPTH`` 4
+the block synthesizes to 86,138 cells, and the final layout holds 97,586 once
+the clock tree and the hold, repair, port and scan buffers are added (run
+r14). The planning figure for the block is therefore about 86,000 cells after
+synthesis and about 98,000 in the layout, without the nine SRAM macros,
+fillers and taps. The outline was sized from the synthesized area and stands
+as it is.
+
+The table gives the cells of run r14 by unit, as counted by
+``scripts/cell_count.py`` on the synthesized netlist and on the final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - synthesized
+     - final layout
+     - flops
+   * - intake
+     - 919
+     - 860
+     - 436
+   * - setup
+     - 14,155
+     - 13,239
+     - 1,384
+   * - skew queues (6)
+     - 1,480
+     - 1,453
+     - 1,074
+   * - walkers (6)
+     - 2,802
+     - 2,636
+     - 300
+   * - write combiners (6)
+     - 55,922
+     - 51,372
+     - 14,244
+   * - tail units (3)
+     - 2,647
+     - 2,464
+     - 612
+   * - allocator
+     - 665
+     - 627
+     - 92
+   * - eviction and AXI
+     - 4,534
+     - 4,110
+     - 1,072
+   * - registers and synchronizers
+     - 1,593
+     - 1,530
+     - 619
+   * - pass-through
+     - 576
+     - 576
+     - 288
+   * - pass control and event counts
+     - 843
+     - 789
+     - 221
+   * - clock tree
+     -
+     - 4,516
+     -
+   * - hold buffers
+     -
+     - 6,270
+     -
+   * - repair buffers
+     -
+     - 4,814
+     -
+   * - port buffers
+     -
+     - 1,109
+     -
+   * - scan
+     -
+     - 1,186
+     -
+   * - ties
+     - 2
+     - 35
+     -
+   * - total
+     - 86,138
+     - 97,586
+     - 20,342
+   * - fillers, not in the total
+     -
+     - 110,684
+     -
+   * - taps and end caps, not in the total
+     -
+     - 5,603
+     -
+
+Synthesis flattens the design, and only the registers, clock gates and SRAMs
+keep their hierarchical names. Other logic is counted with the unit whose
+registers, SRAM pins or ports it reaches first through its fan-out, and the
+few cells with no such path by their fan-in. Pass control and event counts
+are the logic of the top level: the active configuration, pass completion
+and the core's event counts. The floorplan stage removes the 6,480 buffers
+that synthesis inserted, so the units hold 79,656 cells in the layout, and
+the buffers that the flow adds are counted by the step that adds them. The
+write combiners take 64.9% of the synthesized cells and 52.6% of the layout.
 
 RTL freeze
 ----------
