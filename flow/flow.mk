@@ -24,7 +24,7 @@ ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route finish eco eco-vt views floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish eco eco-vt views views-commit floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -100,16 +100,40 @@ $(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/eco_vt.tcl flow/final
 	$(ORFS_VT) do-6_final.sdc do-6_report do-gds
 	test -s $@
 
-# hand-off views of the final layout (the flavour-swap stage's): Liberty at SS, TT and FF, one
-# session a corner, with the abstract LEF, netlist, SDC, SPEF and GDS
+# hand-off views of the final layout (the flavour-swap stage's): late and early Liberty at SS,
+# TT and FF, with the abstract LEF, netlist, SDC, SPEF, GDS and pin table
+# The corners run side by side, each in a session of its own, because a session with several
+# corners loaded gave the fast view the slow delays.
 VIEWS_DIR ?= $(abspath build/views/$(VT_VARIANT))
+VIEWS_ODB ?= $(VT_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(VT_RESULTS)/6_final.spef
+VIEWS_GDS ?= $(VT_RESULTS)/6_final.gds
+VIEWS_FILES := ettringite_bin.lef ettringite_bin_SS.lib ettringite_bin_TT.lib ettringite_bin_FF.lib \
+	ettringite_bin_SS_min.lib ettringite_bin_TT_min.lib ettringite_bin_FF_min.lib ettringite_bin_pins.txt
 
 views:
-	@for corner in slow:SS typical:TT fast:FF; do \
-	  $(ORFS_VT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$${corner#*:} \
-	    CORNERS=$${corner%%:*} VIEW_CORNER=$${corner#*:} VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	done
-	ls -l $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/log; pids=; status=0; \
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_GDS=$(VIEWS_GDS) \
+	    nice openroad -no_init -exit -threads 3 flow/views.tcl > $(VIEWS_DIR)/log/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	for corner in SS TT FF; do \
+	  wait $$1; result=$$?; shift; \
+	  if [ $$result -ne 0 ]; then echo "FAIL views at $$corner, see $(VIEWS_DIR)/log/$$corner.log"; status=1; fi; \
+	done; \
+	VIEWS_ODB=$(VIEWS_ODB) PIN_TABLE=$(VIEWS_DIR)/ettringite_bin_pins.txt \
+	  openroad -no_init -exit -threads 1 flow/pin_table.tcl > $(VIEWS_DIR)/log/pins.log 2>&1 || \
+	  { echo "FAIL pin table, see $(VIEWS_DIR)/log/pins.log"; status=1; }; \
+	ls -l $(VIEWS_DIR); exit $$status
+
+# copies the built views that the repository keeps into views/, for a commit
+views-commit:
+	@for file in $(VIEWS_FILES); do test -s $(VIEWS_DIR)/$$file || { echo "FAIL $(VIEWS_DIR)/$$file is missing"; exit 1; }; done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) views/
 
 floorplan-check: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)

@@ -8,7 +8,8 @@ import sys
 CHECKS = {"SS": ("setup", "hold"), "TT": ("setup", "hold"), "FF": ("hold",)}
 GROUPS = ("chain", "port_in", "port_out")
 VIEWS = ("ettringite_bin_SS.lib", "ettringite_bin_TT.lib", "ettringite_bin_FF.lib",
-         "ettringite_bin.lef", "ettringite_bin.v", "ettringite_bin.sdc")
+         "ettringite_bin_SS_min.lib", "ettringite_bin_TT_min.lib", "ettringite_bin_FF_min.lib",
+         "ettringite_bin.lef")
 
 
 def session(folder, corner):
@@ -146,12 +147,13 @@ def derive(arguments):
     if target.exists():
         shutil.rmtree(target)
     target.mkdir(parents=True)
+    scaled_view = f"ettringite_bin_{arguments.corner}{'_min' if arguments.early else ''}.lib"
     for name in VIEWS:
         if name == arguments.omit:
             continue
         if not (views / name).exists():
             raise SystemExit(f"FAIL missing view {views / name}")
-        if arguments.scale and name == f"ettringite_bin_{arguments.corner}.lib":
+        if arguments.scale and name == scaled_view:
             tables = scale_liberty(views / name, target / name, arguments.scale)
             print(f"{target / name}: {tables} clock-to-output tables of l2_return_out scaled by {arguments.scale}")
         else:
@@ -179,6 +181,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--corner", choices=sorted(CHECKS), default="SS")
     command.add_argument("--scale", type=float)
+    command.add_argument("--early", action="store_true", help="scale the early view instead of the late one")
     command.add_argument("--omit", choices=VIEWS)
     command.set_defaults(run=derive)
 

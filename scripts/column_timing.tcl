@@ -1,5 +1,6 @@
 set corner $::env(COLUMN_CORNER)
 set views $::env(VIEWS_DIR)
+set constraints $::env(COLUMN_CONSTRAINTS)
 set work $::env(COLUMN_WORK)
 set report_path $::env(COLUMN_REPORT)
 set skew $::env(COLUMN_SKEW)
@@ -15,60 +16,61 @@ proc read_text {path} {
 }
 
 # views of this corner
-foreach view [list ettringite_bin_$corner.lib ettringite_bin.lef ettringite_bin.v ettringite_bin.sdc] {
+foreach view [list ettringite_bin_$corner.lib ettringite_bin_${corner}_min.lib ettringite_bin.lef] {
     if {![file readable $views/$view]} {
         error "column timing: missing view $views/$view"
     }
 }
 file mkdir $work
-set liberty_path $views/ettringite_bin_$corner.lib
-read_liberty $liberty_path
-set liberty_text [read_text $liberty_path]
+set late_path $views/ettringite_bin_$corner.lib
+set early_path $views/ettringite_bin_${corner}_min.lib
+read_liberty -max $late_path
+read_liberty -min $early_path
+set late_text [read_text $late_path]
+set early_text [read_text $early_path]
 
-# clock uncertainty of the macro
-set sdc_text [read_text $views/ettringite_bin.sdc]
+# clock uncertainty and pass-through load of the macro's constraints
+set sdc_text [read_text $constraints]
 foreach check {setup hold} {
-    set pattern [string map [list CHECK $check] {set_clock_uncertainty -CHECK ([0-9.]+) (\[get_clocks \{)?core_clk\M}]
-    if {![regexp $pattern $sdc_text -> value]} {
-        error "column timing: no $check uncertainty on core_clk in ettringite_bin.sdc"
+    if {![regexp "set_clock_uncertainty -$check (\[0-9.\]+) \\\[all_clocks\\\]" $sdc_text -> value]} {
+        error "column timing: no $check uncertainty on all clocks in $constraints"
     }
     set uncertainty($check) $value
 }
-
-# macro ports from the netlist view
-set ports {}
-set netlist [open $views/ettringite_bin.v r]
-while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(wire|endmodule)\M} $line]} break
-    if {[regexp {^\s*(input|output)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*;} $line -> direction range msb lsb name]} {
-        if {$range eq ""} {
-            set msb -1
-        }
-        lappend ports [list $name $direction $msb]
-    }
+if {![regexp {set_load ([0-9.]+) \[get_ports \{l2_return_out\[\*\]\}\]} $sdc_text -> port_load]} {
+    error "column timing: no load on l2_return_out in $constraints"
 }
-close $netlist
+
+# macro ports from the views
+# The supply pins carry no timing and stay unconnected.
+proc liberty_ports {text} {
+    set ports {}
+    foreach {-> name from to} [regexp -all -inline {type \("(\w+)"\) \{[^\}]*?bit_from : (\d+);\s*bit_to : (\d+);} $text] {
+        set msb_of($name) [expr {max($from, $to)}]
+    }
+    foreach {-> name type direction} [regexp -all -inline {bus\("(\w+)"\) \{\s*bus_type : (\w+);\s*direction : (\w+);} $text] {
+        if {![info exists msb_of($type)]} {
+            error "column timing: bus $name has no type $type"
+        }
+        lappend ports [list $name $direction $msb_of($type)]
+    }
+    foreach {-> name direction} [regexp -all -inline {pin\("(\w+)"\) \{\s*direction : (\w+);} $text] {
+        if {$name ni {VDD VSS}} {
+            lappend ports [list $name $direction -1]
+        }
+    }
+    return [lsort -index 0 $ports]
+}
+set ports [liberty_ports $late_text]
 if {![llength $ports]} {
-    error "column timing: no port declarations in ettringite_bin.v"
+    error "column timing: no ports in the $corner late view"
 }
-
-# ports must agree between the netlist and the Liberty views
-foreach port $ports {
-    lassign $port name direction msb
-    set bits [expr {$msb < 0 ? [list $name] : [list "$name\[0\]" "$name\[$msb\]"]}]
-    foreach bit $bits {
-        set lib_pin [get_lib_pins -quiet ettringite_bin/$bit]
-        if {$lib_pin eq ""} {
-            error "column timing: $bit of ettringite_bin.v is not in the $corner Liberty view"
-        }
-        if {[get_property $lib_pin direction] ne $direction} {
-            error "column timing: $bit is an $direction in ettringite_bin.v but not in the $corner Liberty view"
-        }
-    }
+if {[liberty_ports $early_text] ne $ports} {
+    error "column timing: the $corner early view has other ports than the late view"
 }
 foreach name {l2_return_in l2_return_out core_clk} {
     if {[lsearch -index 0 $ports $name] < 0} {
-        error "column timing: ettringite_bin.v has no port $name"
+        error "column timing: the views have no port $name"
     }
 }
 
@@ -200,17 +202,17 @@ for {set level 1} {$level < $stack} {incr level} {
 close $spef
 read_spef $spef_path
 
-# clock-tree paths of the macro
-set clock_pin_start [string first {pin("core_clk")} $liberty_text]
-if {$clock_pin_start < 0} {
-    error "column timing: no core_clk pin in the $corner Liberty view"
-}
-set clock_pin_end [string first "pin(" $liberty_text [expr {$clock_pin_start + 1}]]
-set clock_pin_text [string range $liberty_text $clock_pin_start $clock_pin_end]
-foreach bound {min max} {
+# clock-tree paths of the macro, earliest from the early view and latest from the late view
+foreach bound {min max} text [list $early_text $late_text] {
+    set clock_pin_start [string first {pin("core_clk")} $text]
+    if {$clock_pin_start < 0} {
+        error "column timing: no core_clk pin in the $corner views"
+    }
+    set clock_pin_end [string first "pin(" $text [expr {$clock_pin_start + 1}]]
+    set clock_pin_text [string range $text $clock_pin_start $clock_pin_end]
     set pattern [string map [list BOUND $bound] {timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}]
     if {![regexp $pattern $clock_pin_text -> tree($bound)]} {
-        error "column timing: no $bound clock-tree path on core_clk in the $corner Liberty view"
+        error "column timing: no $bound clock-tree path on core_clk in the $corner views"
     }
 }
 
@@ -249,15 +251,7 @@ set_output_delay -clock core_clk -max [expr {$budget - $reference}] [get_ports l
 set_output_delay -clock core_clk -min [expr {-$reference}] [get_ports l2_return_out*]
 
 # column outputs carry the macro's own port load
-foreach {-> load bit} [regexp -all -inline {set_load -pin_load ([0-9.]+) \[get_ports \{l2_return_out\[(\d+)\]\}\]} $sdc_text] {
-    set port_load($bit) $load
-}
-for {set bit 0} {$bit < $width} {incr bit} {
-    if {![info exists port_load($bit)]} {
-        error "column timing: no load on l2_return_out\[$bit\] in ettringite_bin.sdc"
-    }
-    set_load $port_load($bit) [get_ports "l2_return_out\[$bit\]"]
-}
+set_load $port_load [get_ports l2_return_out*]
 
 # slack of every pass-through endpoint
 set groups {chain port_in port_out}
@@ -313,7 +307,7 @@ for {set level 1} {$level < $stack} {incr level} {
 # report
 set report [open $report_path w]
 puts $report "column of $stack ettringite_bin, corner $corner"
-puts $report "views $views"
+puts $report "views $late_path and $early_path"
 puts $report [format "core_clk %.1f ps, uncertainty setup %.1f ps and hold %.1f ps, each plus %.1f ps for the capture side" \
     $period $uncertainty(setup) $uncertainty(hold) $capture_margin]
 puts $report [format "clock pins in a window of %.1f ps, derates 0.95 early and 1.05 late on cells and nets" $skew]
@@ -325,6 +319,7 @@ foreach name [lsort [array names layer_rc]] {
 }
 puts $report [format "column ports %.1f ps outside, referred to %.1f ps (clock-tree paths %.1f to %.1f ps)" \
     $budget $reference $tree(min) $tree(max)]
+puts $report [format "column outputs loaded with %.1f fF" $port_load]
 puts $report ""
 puts $report "worst slack by boundary (ps)"
 puts $report "                      setup       hold"

@@ -12,6 +12,9 @@ mkdir -p "$LOGS"
 source scripts/steps.sh
 
 step flow make --no-print-directory eco-vt FLOW_VARIANT="$VARIANT"
+# the views come before the signoff command, whose rebuilt group compares views/ with them
+step views make --no-print-directory views FLOW_VARIANT="$VARIANT"
+step views_check make --no-print-directory views-check FLOW_VARIANT="$VARIANT"
 # every group in both modes at SS, TT and FF; the figures renew runs/signoff.csv
 step signoff signoff_step signoff/ettringite_bin.toml -D variant="$FINAL" -j 8 --record --out build/signoff_final/"$FINAL"
 step scan_check make --no-print-directory scan-check FLOW_VARIANT="$FINAL" \
@@ -20,8 +23,6 @@ step four_state make --no-print-directory four-state
 step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$FINAL"
 step vt_share openroad -python -exit scripts/vt_share.py "$RESULTS/6_final.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py "$RESULTS/6_final.odb"
-step views make --no-print-directory views FLOW_VARIANT="$VARIANT"
-step views_check make --no-print-directory views-check FLOW_VARIANT="$VARIANT"
 step column_timing make --no-print-directory column-timing FLOW_VARIANT="$VARIANT"
 
 summary

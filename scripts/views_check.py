@@ -235,7 +235,7 @@ def pin_capacitance(pin):
         raise LibertyError(f"line {pin.line}: capacitance {pin.simple['capacitance']} is not a number")
 
 
-def compare(view_path, figures):
+def compare(view_path, figures, sides):
     pins, arcs = view_arcs(view_path)
     clock_of_port = {}
     for clock, ports in figures["clocks"].items():
@@ -266,7 +266,7 @@ def compare(view_path, figures):
                 unmatched.append(f"{arc_name(key, 'max')}: no external load for {port}")
                 continue
             load = figures["loads"][port] + pin_capacitance(pins[port])
-            for side in ("max", "min"):
+            for side in sides:
                 flat = (port, clock_of_port.get(clock_port), edge, transition, side)
                 if flat not in figures["output"]:
                     unmatched.append(f"{arc_name(key, side)}: no such path in the routed timing ({where})")
@@ -279,7 +279,7 @@ def compare(view_path, figures):
             load = figures["loads"].get(sink)
             if load is not None:
                 load += pin_capacitance(pins[sink])
-            for side in ("max", "min"):
+            for side in sides:
                 flat = (source, sink, transition, side)
                 if flat not in figures["combinational"] or load is None:
                     unmatched.append(f"{arc_name(key, side)}: no such path in the routed timing ({where})")
@@ -305,11 +305,11 @@ def compare(view_path, figures):
             unmatched.append(f"{name}: routed path with no arc in the view")
     for flat in figures["output"]:
         port, clock, edge, transition, side = flat
-        if ("output", flat) not in used and port not in feedthrough:
+        if ("output", flat) not in used and port not in feedthrough and side in sides:
             name = arc_name(("clock_to_output", port, port_of_clock.get(clock, clock), edge, transition), side)
             unmatched.append(f"{name}: routed path with no arc in the view")
     for flat in figures["combinational"]:
-        if ("combinational", flat) not in used:
+        if ("combinational", flat) not in used and flat[3] in sides:
             source, sink, transition, side = flat
             unmatched.append(f"{arc_name(('combinational', source, sink, transition), side)}: routed path with no arc in the view")
 
@@ -349,12 +349,14 @@ def signed(value):
     return f"{round(value, 2) + 0.0:+.2f}"
 
 
-def report(view_path, figures, results, unmatched, without_arcs, tolerance, listing=None, shown=10):
-    lines = [f"view {view_path}",
+def report(view_path, kind, sides, figures, results, unmatched, without_arcs, tolerance, listing, shown=10):
+    lines = [f"{kind} view {view_path}",
              f"routed timing {figures.get('database')} with {figures.get('parasitics')}, corner {figures.get('corner')}",
              f"{'arc type':22} {'compared':>8} {'over':>6} {'worst (ps)':>11}  arc"]
+    arc_types = [arc_type for arc_type in ARC_TYPES if not arc_type.endswith((", max", ", min"))
+                 or arc_type.startswith("clock tree") or arc_type.rsplit(" ", 1)[1] in sides]
     failures = [entry for entry in results if abs(entry[2]) > tolerance]
-    for arc_type in ARC_TYPES:
+    for arc_type in arc_types:
         entries = [entry for entry in results if entry[0] == arc_type]
         over = sum(1 for entry in failures if entry[0] == arc_type)
         if not entries:
@@ -383,23 +385,36 @@ def report(view_path, figures, results, unmatched, without_arcs, tolerance, list
         lines.append("FAIL no arc was compared")
         printed.append(lines[-1])
     failed = bool(failures or unmatched or not results)
-    verdict = (f"{'VIEW CHECK FAIL' if failed else 'VIEW CHECK PASS'} {figures.get('corner')}: {len(results)} compared, "
+    verdict = (f"{'VIEW CHECK FAIL' if failed else 'VIEW CHECK PASS'} {figures.get('corner')} {kind}: {len(results)} compared, "
                f"{len(failures)} over {tolerance:g} ps, {len(unmatched)} unmatched")
     lines.append(verdict)
     printed.append(verdict)
     if listing:
-        Path(listing).write_text("\n".join(lines) + "\n")
+        with open(listing, "a") as file:
+            file.write("\n".join(lines) + "\n\n")
         if len(printed) < len(lines):
             printed.insert(summary, f"every arc over the tolerance is listed in {listing}")
     print("\n".join(printed))
+    print()
     return failed, {name for _, name, _, _ in failures} | set(unmatched)
 
 
-def shifted_copy(view_path, copy_path, figures):
-    # the first setup arc, shifted away from the routed figure
-    clock_of_port = {port: clock for clock, ports in figures["clocks"].items() for port in ports}
+def check(view_path, kind, figures, tolerance, listing=None):
+    # the late view carries the latest clock-to-output, the early view the earliest
+    sides = ("max",) if kind == "late" else ("min",)
+    try:
+        results, unmatched, without_arcs = compare(view_path, figures, sides)
+    except LibertyError as error:
+        print(f"FAIL {error}")
+        print(f"VIEW CHECK FAIL {figures.get('corner')} {kind}: the view could not be read")
+        return True, {str(error)}
+    return report(view_path, kind, sides, figures, results, unmatched, without_arcs, tolerance, listing)
+
+
+def shifted_copy(view_path, copy_path, target, select):
+    # one table of the chosen kind, every value moved by the same amount
     lines = Path(view_path).read_text().splitlines(keepends=True)
-    pin = kind = related = None
+    pin = kind = related = table = None
     for number, line in enumerate(lines):
         if match := re.match(r'\s*pin\("(.+)"\)', line):
             pin = match[1]
@@ -407,63 +422,94 @@ def shifted_copy(view_path, copy_path, figures):
         elif match := re.match(r'\s*related_pin : "(\S+)";', line):
             related = match[1]
             kind = None
-        elif match := re.match(r"\s*timing_type : (setup_rising|setup_falling);", line):
+        elif match := re.match(r"\s*timing_type : (\w+);", line):
             kind = match[1]
-        elif kind and (match := re.match(r'(\s*values\(")(-?[0-9.]+)("\);.*)', line, re.S)):
-            transition = "rise" if "rise_constraint" in lines[number - 1] else "fall"
-            check, edge = CHECK_TYPES[kind]
-            clock = clock_of_port.get(related)
-            flat = figures["check"].get((pin, check, clock, edge, transition))
-            if flat is None:
-                kind = None
+        elif match := re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(", line):
+            table = match[1]
+        if kind and table and line.lstrip().startswith("values(") and (name := select(pin, kind, related, table)):
+            shift = target(name)
+            if shift is None:
                 continue
-            value = float(match[2])
-            shift = NEGATIVE_SHIFT_PS if value >= flat[0] else -NEGATIVE_SHIFT_PS
-            lines[number] = f"{match[1]}{value + shift:.5f}{match[3]}"
+            head, body = line.split("values(", 1)
+            body = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value[0]) + shift:.5f}", body)
+            lines[number] = f"{head}values({body}"
             Path(copy_path).write_text("".join(lines))
-            return arc_name(("check", pin, check, related, edge, transition)), shift
-    raise SystemExit(f"FAIL {view_path}: no setup arc to shift")
+            return name, shift
+    raise SystemExit(f"FAIL {view_path}: no table to shift")
+
+
+def setup_arc(pin, kind, related, table):
+    if kind in ("setup_rising", "setup_falling") and table in ("rise_constraint", "fall_constraint"):
+        check, edge = CHECK_TYPES[kind]
+        return arc_name(("check", pin, check, related, edge, table.split("_")[0]))
+    return None
+
+
+def early_output_arc(pin, kind, related, table):
+    if kind in EDGE_TYPES and table in ("cell_rise", "cell_fall"):
+        return arc_name(("clock_to_output", pin, related, EDGE_TYPES[kind], table.split("_")[1]), "min")
+    return None
+
+
+def negative(view, kind, figures, tolerance, copy, select, listing):
+    # The first arc of the chosen kind that lies within the tolerance is moved 15 ps further
+    # from the routed figure, and the copy must then fail on that arc alone.
+    sides = ("max",) if kind == "late" else ("min",)
+    results, unmatched, _ = compare(view, figures, sides)
+    differences = {name: difference for _, name, difference, _ in results}
+    named = {name for _, name, difference, _ in results if abs(difference) > tolerance} | set(unmatched)
+
+    def target(name):
+        if name not in differences or name in named:
+            return None
+        return NEGATIVE_SHIFT_PS if differences[name] >= 0 else -NEGATIVE_SHIFT_PS
+
+    name, shift = shifted_copy(view, copy, target, select)
+    print(f"{view}: {len(named)} arcs fail before the shift")
+    print(f"{name} shifted by {shift:+g} ps in {copy}")
+    altered_failed, altered_named = check(copy, kind, figures, tolerance, listing)
+    new = altered_named - named
+    if altered_failed and new == {name}:
+        print(f"VIEW CHECK NEGATIVE PASS {kind}: the altered view fails on {name} alone")
+        return True
+    print(f"VIEW CHECK NEGATIVE FAIL {kind}: expected a failure on {name} alone, new failures: {sorted(new) or 'none'}")
+    return False
 
 
 def main():
-    parser = argparse.ArgumentParser(description="compare a hand-off Liberty view with the routed timing")
-    parser.add_argument("--view", required=True)
+    parser = argparse.ArgumentParser(description="compare the late and early hand-off Liberty views with the routed timing")
+    parser.add_argument("--view", required=True, help="late view")
+    parser.add_argument("--early-view", required=True, help="early view, read with read_liberty -min")
     parser.add_argument("--figures", required=True)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--listing", help="file for the whole list of failures")
-    parser.add_argument("--negative", metavar="COPY", help="shift one setup arc in a copy of the view, which must then fail on that arc")
+    parser.add_argument("--negative", metavar="FOLDER",
+                        help="shift one setup arc of the late view and one clock-to-output arc of the early view "
+                             "in copies, each of which must then fail on that arc alone")
     args = parser.parse_args()
 
-    for path in (args.view, args.figures):
+    for path in (args.view, args.early_view, args.figures):
         if not Path(path).is_file():
             raise SystemExit(f"FAIL {path} does not exist")
     figures = read_figures(args.figures)
-    try:
-        results, unmatched, without_arcs = compare(args.view, figures)
-    except LibertyError as error:
-        raise SystemExit(f"FAIL {error}")
+    if args.listing:
+        Path(args.listing).write_text("")
+
     if not args.negative:
-        failed, named = report(args.view, figures, results, unmatched, without_arcs, args.tolerance, args.listing)
-        return 1 if failed else 0
+        late_failed, _ = check(args.view, "late", figures, args.tolerance, args.listing)
+        early_failed, _ = check(args.early_view, "early", figures, args.tolerance, args.listing)
+        return 1 if late_failed or early_failed else 0
 
-    failures = [entry for entry in results if abs(entry[2]) > args.tolerance]
-    named = {name for _, name, _, _ in failures} | set(unmatched)
-
-    name, shift = shifted_copy(args.view, args.negative, figures)
-    print(f"{args.view}: {len(named)} arcs fail before the shift")
-    print(f"{name} shifted by {shift:+g} ps in {args.negative}")
+    folder = Path(args.negative)
+    folder.mkdir(parents=True, exist_ok=True)
     try:
-        results, unmatched, without_arcs = compare(args.negative, figures)
+        passed = [negative(args.view, "late", figures, args.tolerance, folder / Path(args.view).name,
+                           setup_arc, args.listing),
+                  negative(args.early_view, "early", figures, args.tolerance, folder / Path(args.early_view).name,
+                           early_output_arc, args.listing)]
     except LibertyError as error:
         raise SystemExit(f"FAIL {error}")
-    altered_failed, altered_named = report(args.negative, figures, results, unmatched, without_arcs, args.tolerance,
-                                           args.listing)
-    new = altered_named - named
-    if altered_failed and new == {name}:
-        print(f"VIEW CHECK NEGATIVE PASS: the altered view fails on {name} alone")
-        return 0
-    print(f"VIEW CHECK NEGATIVE FAIL: expected a failure on {name} alone, new failures: {sorted(new) or 'none'}")
-    return 1
+    return 0 if all(passed) else 1
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # Routed timing of every port of one corner, figured the way write_timing_model defines the
-# arcs of the hand-off views. scripts/views_check.py compares it with the view.
+# arcs of the hand-off views. scripts/views_check.py compares it with the late and early views.
 set corner $::env(VIEW_CORNER)
 set figures_path $::env(VIEWS_FIGURES)
 

@@ -127,3 +127,36 @@ reason = "Every write uses ID 0, and a response counts as an error only when bre
 what = "unread_input"
 names = ["vtx_data[121]", "vtx_data[122]", "vtx_data[123]", "vtx_data[124]", "vtx_data[125]", "vtx_data[126]", "vtx_data[127]"]
 reason = "The top seven bits of a vertex beat are reserved and ignored."
+
+# hand-off views, committed in views/ by make views-commit
+[[rebuilt]]
+committed = "views/ettringite_bin.lef"
+built = "build/views/$variant/ettringite_bin.lef"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_SS.lib"
+built = "build/views/$variant/ettringite_bin_SS.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_TT.lib"
+built = "build/views/$variant/ettringite_bin_TT.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_FF.lib"
+built = "build/views/$variant/ettringite_bin_FF.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_SS_min.lib"
+built = "build/views/$variant/ettringite_bin_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_TT_min.lib"
+built = "build/views/$variant/ettringite_bin_TT_min.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_FF_min.lib"
+built = "build/views/$variant/ettringite_bin_FF_min.lib"
+
+[[rebuilt]]
+committed = "views/ettringite_bin_pins.txt"
+built = "build/views/$variant/ettringite_bin_pins.txt"
