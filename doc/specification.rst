@@ -1020,7 +1020,9 @@ the hand-off views alone (``make column-timing``). Instance *k* drives its
 ``l2_return_out`` into ``l2_return_in`` of instance *k* + 1, bit for bit. The
 bottom instance's ``l2_return_in`` and the top instance's ``l2_return_out`` are
 the column's ports, and every other input is tied to its inactive level. One
-OpenSTA session for each corner reads that corner's Liberty view. The check
+OpenSTA session for each corner reads that corner's committed views from
+``views/``, the late Liberty view with ``read_liberty -max`` and the early one
+with ``read_liberty -min``, and the abstract. The check
 passes when setup is met at SS and TT and hold at SS, TT and FF, at each of the
 864 endpoints between instances and at the column ports.
 
@@ -1041,8 +1043,9 @@ passes when setup is met at SS and TT and hold at SS, TT and FF, at each of the
    * - derates
      - 0.95 early and 1.05 late, on cells and nets
    * - channel
-     - 5 um (``COLUMN_CHANNEL``) of the pin's layer, M5 or M7, as one pi
-       section per bit
+     - 36.612 um (``COLUMN_CHANNEL``) of the pin's layer, M5 or M7, as one
+       pi section per bit, from the instance pitch of 259.2 um (integration
+       notes, section Outline and stacking)
    * - column ports
      - 472 ps outside, counted from the midpoint of the view's earliest and
        latest clock-tree paths, with the load of the macro's constraints
@@ -1058,9 +1061,9 @@ covers both signs of the skew between neighbours for both checks.
 
 The pins of each bit line up, so the channel is a straight vertical wire as
 long as the gap between two instances. With the platform's 19.3 ohm and
-0.172 fF per um on M5 and 12.5 ohm and 0.147 fF per um on M7, 5 um add at most
-97 ohm and 0.86 fF, about 3.5 ps on the heaviest input pin. Each output drives
-the next instance's input capacitance from the view.
+0.172 fF per um on M5 and 12.5 ohm and 0.147 fF per um on M7, 36.612 um add at
+most 707 ohm and 6.3 fF on M5. Each output drives the next instance's input
+capacitance from the view.
 
 The views are written without derates, so sign-off's derates are applied to
 the clock-to-output arcs and to the channel. A view's setup and hold values
@@ -1073,9 +1076,10 @@ their clock-tree paths stands in for it.
 The column is more pessimistic than the macro's own constraints in one
 respect. The pass-through inputs present 1.7 to 36 fF, because each is wired
 to its flop at mid-height without a buffer, while the macro's constraints load
-``l2_return_out`` with 10 fF. The views hold one clock-to-output table per bit,
-so hold uses the nominal arc with the early derate, and their setup and hold
-values do not depend on the slew at the pin (218 ps at SS on the heaviest bit).
+``l2_return_out`` with 10 fF. Hold uses the early view's clock-to-output arc,
+timed on the earliest path of the routed layout, with the early derate. The
+setup and hold values of the views do not depend on the slew at the pin (218 ps
+at SS on the heaviest bit).
 
 Threshold voltage
 -----------------
