@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(SCAN_BUILD)/placed.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
 
-.PHONY: scan-check scan-check-negative four-state four-state-negative clock-report
+.PHONY: place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative clock-report
 
 $(SCAN_NETLIST): $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
@@ -14,6 +14,33 @@ $(SCAN_NETLIST): $(SCAN_ODB)
 
 scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_BUILD)/shift
+
+# CI simulates the shift on the resized database while detailed placement runs, which leaves the
+# netlist as it is. The placed netlist and chain map are then compared with the ones simulated,
+# and only when either differs is the placed netlist simulated again.
+SCAN_RESIZED_ODB := $(FLOW_RESULTS)/3_4_place_resized.odb
+SCAN_RESIZED := $(SCAN_BUILD)/resized
+
+place-resized:
+	$(ORFS) 3_4_place_resized
+
+scan-check-resized: $(SCAN_RESIZED_ODB) $(SCAN_CHAINS)
+	rm -rf $(SCAN_RESIZED)
+	mkdir -p $(SCAN_RESIZED)
+	cp $(SCAN_CHAINS) $(SCAN_RESIZED)/scan_chains.txt
+	SCAN_ODB=$(SCAN_RESIZED_ODB) SCAN_NETLIST=$(SCAN_RESIZED)/netlist.v openroad -no_init -exit -threads 1 scripts/scan_shift_check.tcl
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_RESIZED)/netlist.v --chains $(SCAN_RESIZED)/scan_chains.txt \
+	  --work $(SCAN_RESIZED)/shift 2>&1 | tee $(SCAN_RESIZED)/shift.log; test $${PIPESTATUS[0]} -eq 0
+
+scan-check-placed: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@if cmp $(SCAN_NETLIST) $(SCAN_RESIZED)/netlist.v && cmp $(SCAN_CHAINS) $(SCAN_RESIZED)/scan_chains.txt; then \
+	  echo "scan shift: the placed netlist and chain map are those simulated after resizing"; \
+	  tail -n 1 $(SCAN_RESIZED)/shift.log; \
+	  tail -n 1 $(SCAN_RESIZED)/shift.log | grep -qx "scan shift: PASS" || { echo "FAIL the shift on the resized netlist did not pass"; exit 1; }; \
+	else \
+	  echo "scan shift: the placed netlist or chain map differs from the resized one, simulated again"; \
+	  $(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_BUILD)/shift_placed; \
+	fi
 
 # passes only when a copy with one SI of chain SCAN_CUT_CHAIN disconnected fails on that chain alone
 scan-check-negative: $(SCAN_NETLIST) $(SCAN_CHAINS)

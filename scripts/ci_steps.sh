@@ -19,23 +19,40 @@ timeout --kill-after=60 $function_limit "${function_command[@]}" </dev/null >"$L
 function_pid=$!
 trap '[ -n "$function_pid" ] && kill "$function_pid" 2>/dev/null' EXIT
 
-step model_tests python3 -B -m unittest model.test_binning
+# checks of the sources, beside the flow
+start_step model_tests python3 -B -m unittest model.test_binning
+start_step cases_check make --no-print-directory cases-check
+start_step four_state make --no-print-directory four-state
 
-step cases_check make --no-print-directory cases-check
+# The flow stops once after resizing, and the scan shift is simulated on that netlist while
+# detailed placement runs. scan_placed later holds the placed netlist to the one simulated.
+step flow_resize make --no-print-directory place-resized
+start_step scan_check make --no-print-directory scan-check-resized
+if failed_step flow_resize; then
+  skip_step flow_place "flow_resize failed"
+else
+  step flow_place make --no-print-directory place
+fi
+finish_step model_tests cases_check four_state
 
-step four_state make --no-print-directory four-state
-
-step flow_place make --no-print-directory place
-
-step placed_checks make --no-print-directory placed-checks
-
-step signoff_early signoff_step signoff/ettringite_bin.toml --early build/flow/results/asap7/ettringite_bin/base/3_place.odb
-
-step floorplan_check make --no-print-directory floorplan-check
-
-step vt_share make --no-print-directory vt-share
-
-step scan_check make --no-print-directory scan-check
+# checks of the placed database, side by side
+# The signoff command gets eight cores for the seven sessions that it runs at once. The placed
+# checks run four sessions on one thread each, and every other step runs on one thread.
+placed=build/flow/results/asap7/ettringite_bin/base/3_place.odb
+if failed_step flow_place; then
+  finish_step scan_check
+  for name in signoff_early placed_checks floorplan_check vt_share scan_placed; do
+    skip_step "$name" "flow_place failed"
+  done
+else
+  start_step signoff_early signoff_step signoff/ettringite_bin.toml --early "$placed" -j 8
+  start_step placed_checks make --no-print-directory placed-checks
+  start_step floorplan_check make --no-print-directory floorplan-check
+  start_step vt_share make --no-print-directory vt-share
+  finish_step scan_check
+  start_step scan_placed make --no-print-directory scan-check-placed
+  finish_step signoff_early placed_checks floorplan_check vt_share scan_placed
+fi
 
 # collect the function sign-off
 # The run time is taken from the last write of its log, because the run may have ended

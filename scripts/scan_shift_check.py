@@ -29,6 +29,7 @@ CLOCK_PORTS = ("core_clk", "fabric_clk")
 FABRIC_CHAIN = 7
 MARKER = [1, 1, 1, 0]
 PERIOD_NS = 10
+TIMING_GATES = re.compile(r"^\t// Additional timing gates\n.*?(?=^\tspecify\n)", re.M | re.S)
 
 
 def read_chains(path):
@@ -149,8 +150,12 @@ def trace_chains(chains, cells, aliases):
     return results
 
 
+# The sequential cells carry gates that feed only their timing checks, which Icarus skips
+# without -gspecify. They are left out of the copies, because they cost about a sixth of the
+# simulation and change no response.
 def cell_libraries(platform, work):
     text = "\n".join((platform / "verilog" / "stdcell" / name).read_text() for name in CELL_FILES)
+    text = TIMING_GATES.sub("", text)
     libraries = []
     for suffix in VT_SUFFIXES:
         target = work / f"cells_{suffix}.v"
@@ -227,8 +232,8 @@ def simulate(netlist, ports, chains, patterns, platform, work):
     sources += cell_libraries(platform, work)
     start = time.time()
     with open(work / "compile.log", "w") as log:
-        compiled = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(work / "scan_shift.vvp")]
-                                  + [str(source) for source in sources], stdout=log, stderr=subprocess.STDOUT)
+        command = ["iverilog", "-g2012", "-gno-specify", "-s", "scan_shift_tb", "-o", str(work / "scan_shift.vvp")]
+        compiled = subprocess.run(command + [str(source) for source in sources], stdout=log, stderr=subprocess.STDOUT)
     if compiled.returncode:
         raise SystemExit(f"FAIL iverilog stopped, see {work / 'compile.log'}")
     compiled_at = time.time()

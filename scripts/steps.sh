@@ -47,3 +47,54 @@ summary() {
   echo "$passed passed, $failed failed"
   [ $failed -eq 0 ]
 }
+
+# steps side by side
+# start_step runs a step in the background with its own log, and finish_step waits for it and
+# reports it as step does. The status file is written only once the command has ended, so a
+# step whose shell dies before that fails.
+declare -A step_pids step_starts step_commands
+
+start_step() {
+  local name=$1
+  shift
+  rm -f "$LOGS/$name.status"
+  step_starts[$name]=$SECONDS
+  step_commands[$name]="$*"
+  (
+    current=$name
+    start=$SECONDS
+    "$@" >"$LOGS/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" >"$LOGS/$name.status"
+  ) </dev/null &
+  step_pids[$name]=$!
+}
+
+finish_step() {
+  local name status seconds
+  for name in "$@"; do
+    if [ -z "${step_pids[$name]:-}" ]; then
+      skip_step "$name" "never started"
+      continue
+    fi
+    wait "${step_pids[$name]}"
+    echo "== $name: ${step_commands[$name]}"
+    if ! read -r status seconds 2>/dev/null <"$LOGS/$name.status"; then
+      status=1
+      seconds=$((SECONDS - step_starts[$name]))
+      echo "the step ended without an exit status" >>"$LOGS/$name.log"
+    fi
+    report "$name" "$status" "$seconds"
+  done
+}
+
+# a step that can't run because an earlier one failed counts as failed
+skip_step() {
+  local name=$1 cause=$2
+  echo "== $name: not run"
+  echo "not run: $cause" >"$LOGS/$name.log"
+  report "$name" 1 0
+}
+
+failed_step() {
+  [[ " ${failed_steps[*]} " == *" $1 "* ]]
+}

@@ -43,7 +43,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background and meanwhile runs the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus, the flow through detailed placement, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share and a scan shift through every chain. It ends with a line `N passed, N failed`. A dry run of `.ci/run` from a clean clone of commit 44f2f39, with an empty HOME, ended `10 passed, 0 failed` in 1,513 s (25 minutes 13 seconds) beside a sign-off run; later commits change records and documents only.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow runs through resizing (step `flow_resize`) and then through detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating the placed netlist again only when either differs. On the placed database, `signoff run --early`, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side. The early sign-off is given 8 cores and the function sign-off 6, the placed checks run four sessions of one thread, and every other step runs on one thread. Each step keeps its own log in `build/ci` and passes or fails on its own, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. Two dry runs of `.ci/run` with these steps, from a clean clone of commit d7e8543 with an empty HOME and beside other jobs on the machine, ended `12 passed, 0 failed` in 1,221 s (load average 3.9 at the start, 10.8 at the end) and 1,118 s (10.1 and 5.3), and their placed databases were identical to that of commit 44f2f39. The flow and `signoff run --early` after it make up the whole time. The flow took 1,090 and 1,005 s, and the early sign-off 131 and 113 s. On an idle machine the run is expected to take 1,120 to 1,200 s, with the flow's 1,048 s and the early sign-off's 149 s of the earlier sequential run as the upper end.
 
 The whole sign-off is
 
