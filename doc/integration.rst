@@ -44,13 +44,10 @@ analysis covers the column. The smallest such pitch above the die height is
 259.2 um, which leaves a channel of 36.612 um between instances. The channel
 carries the 288 pass-through wires of the boundary.
 
-The column timing of run r14 modelled a 5 um channel, and the 36.6 um channel
-has not been timed. With the wire figures of the specification, section
-"Column timing", 36.6 um of M5, the more resistive pin layer, into the
-heaviest input pin (36 fF) gives about 28 ps of wire delay. This is an
-estimate, against 268.1 ps of setup slack between instances at SS, and the
-longer wire only adds to hold slack. The column must be timed again with the
-real channel (``make column-timing COLUMN_CHANNEL=36.612``).
+The column timing (``make column-timing``) models this channel as one
+straight wire per bit on the bit's pin layer. With the late and early views of
+r14's layout it closes the chain between instances with 244.8 ps of setup
+slack at SS and 121.0 ps of hold slack at FF.
 
 Pins
 ====
@@ -120,20 +117,35 @@ Hand-off views
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each as
        a late library and an early library
 
-The committed views are in ``views/`` of the repository. Each corner has two
-Liberty files, at SS ``ettringite_bin_SS.lib`` and
-``ettringite_bin_SS_min.lib``. The late one holds the max arcs and is read
-with ``read_liberty -max``, and the early one holds the min arcs and is read
-with ``read_liberty -min`` beside it. A tool that reads only one library per
-corner sees only the late figures and must not be used for hold.
+The committed views are in ``views/`` of the repository, and the sign-off
+holds each of them equal to the one built from the final layout. Each corner
+has two Liberty files. ``ettringite_bin_<corner>.lib`` is the late view,
+written by OpenROAD's ``write_timing_model``, and its clock-to-output tables
+follow the latest path to each output. ``ettringite_bin_<corner>_min.lib`` is
+the early view. It is the same cell with the same pins and the same setup,
+hold and clock-tree arcs, but its clock-to-output delay and transition tables
+were timed on the earliest paths of the routed, extracted layout, at external
+loads from 0 to 92.16 fF, each table on a load axis of its own that starts at
+the pin's own capacitance. Both files must be read, the late view for the late
+analysis and the early view for the early analysis (in OpenSTA,
+``read_liberty -max`` and ``read_liberty -min``). A single library cannot hold
+both, because an output such as ``ahb_hrdata`` has paths of very different
+length behind its read multiplexer, and a timer that reads only the late view
+uses a clock-to-output for hold that is up to 421 ps too late at SS. Neither
+view includes derates, so the chip's OCV settings apply to them.
 
-The late arcs of r14's views agree with the routed timing of the layout. The
-setup, hold and clock-tree arcs match it, and the clock-to-output max arcs lie
-within 3.0 ps at each corner (views check, r14). r14's views kept a single
-table per output, taken from the late path, so their min clock-to-output arcs
-lay up to 420.9 ps above the routed timing at SS. The early libraries replace
-those arcs, and no check of them against the routed timing has been recorded
-yet.
+``make views-check`` compares every arc of both views with the routed timing
+at its corner. On r14's layout the setup, hold and clock-tree arcs agree
+exactly, the late clock-to-output arcs within 4.7 ps and the early ones within
+0.13 ps, at SS, TT and FF, against a limit of 10 ps. Each clock-to-output arc
+is compared at the load of the block's constraints, and the transition tables
+are not compared.
+
+The abstract ``ettringite_bin.lef`` places every pin on its layer and covers
+M1 to M8 with obstructions, M8 because the supply mesh runs there. The supply
+pins VDD and VSS are the M9 straps. ``ettringite_bin_pins.txt`` lists every
+pin shape with its edge, layer, centre and size in um, and for each
+pass-through bit it names the partner pin, whose x and layer are the same.
 
 SRAM views
 ----------
@@ -210,22 +222,21 @@ All four instances have the same layout and so the same internal tree. The
 spine balances the four ``core_clk`` pins to one another, and each instance's
 insertion is the same delay added behind each pin. A clock-tree tool that
 reads the views' clock-tree paths balances the macro as a sink with that
-insertion against any other sink of ``core_clk``. The column timing of r14
-lets each ``core_clk`` pin arrive anywhere in a window of 20 ps, and a spine
+insertion against any other sink of ``core_clk``. The column timing lets
+each ``core_clk`` pin arrive anywhere in a window of 20 ps, and a spine
 that cannot hold its four pins within 20 ps must be timed again with its
 actual window (``COLUMN_SKEW``).
 
 Between two instances the pass-through path starts at the clock pin of the
 lower instance and ends at a register of the upper one, so the spine skew
 between the two pins adds to it directly. At SS the worst path
-(``l2_return_out[192]``) takes 747.3 ps from the lower clock pin to its output
-pin, through its internal tree, and 3.1 ps more across a 5 um channel. The
-upper instance's setup is -142.3 ps against its clock pin, because the capture
-waits for its internal tree. With the 20 ps window and 47 ps of uncertainty
-this closes with 268.1 ps of setup slack at SS. Hold closes with 117.6 ps at
-FF (column timing, r14). That figure rests on the min clock-to-output arcs of
-r14's views, which agreed with the routed timing within 10 ps on
-``l2_return_out`` at FF.
+(``l2_return_out[192]``) takes 749.4 ps from the lower clock pin to its output
+pin, through its internal tree, and 24.3 ps more across the 36.612 um channel.
+The upper instance's setup is -142.3 ps against its clock pin, because the
+capture waits for its internal tree. With the 20 ps window and 47 ps of
+uncertainty this closes with 244.8 ps of setup slack at SS. Hold closes with
+121.0 ps at FF, on the early view's clock-to-output arcs (column timing on
+r14's layout).
 
 Resets
 ======
@@ -481,8 +492,7 @@ An instance that drives the next one uses its output half, at most 372.0 ps
 from its mean clock arrival, and r14 meets it by 0.8 ps at SS. The channel,
 the skew between the two clock pins and OCV share the 171.3 ps that remain. At
 the column's ports the neighbour is the L2 fabric, which may use the
-specification's 472 ps. The r14 column timing closes there with 38.6 ps of
-setup slack at SS and 5.6 ps of hold slack at FF, and between instances with
-268.1 ps of setup slack at SS and 117.6 ps of hold slack at FF. Both hold
-figures rest on the early arcs of r14's views and must be read again once the
-column is timed with the early libraries.
+specification's 472 ps. With r14's late and early views the column closes
+there with 12.8 ps of setup slack at SS and 5.6 ps of hold slack at FF, and
+between instances with 244.8 ps of setup slack at SS and 121.0 ps of hold
+slack at FF.
