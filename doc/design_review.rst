@@ -155,7 +155,9 @@ views has not been run yet and is marked so.
        specification, section "Pass-through".
      - make column-timing with the views of run r09's layout (after the
        ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
-       hold at FF; with those of r14's, 268.1 ps and 117.6 ps.
+       hold at FF; with those of r14's, 268.1 ps and 117.6 ps. With the
+       committed late and early views of r14's layout over the 36.612 um
+       channel of the integration notes, 244.8 ps and 121.0 ps.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
