@@ -80,6 +80,14 @@ Pins
      - ``VDD``, ``VSS``, 20 straps each
      - whole height
 
+The pins follow the data flow of the floorplan, and ``flow/pins.tcl`` places
+them by query from the port names. The vertex stream enters at the south end
+of the west edge, beside intake and face setup in the south-west of the west
+strip. The AXI write master's pins lie at mid-height beside the master, and
+the AHB slave's pins, ``fabric_clk`` and ``irq`` at the north end beside the
+registers and synchronizers. The pass-through crosses the east strip from the
+south edge to the north edge, with its flops at mid-height between its pins.
+
 West pins are 0.24 um deep and one M4 track wide, at a step of 0.336 um.
 Pass-through pins are 0.24 um deep, 0.024 um wide on M5 and 0.032 um on M7, on
 columns clear of the M5 power straps. Bit *i* of ``l2_return_out`` lies at the
