@@ -172,7 +172,27 @@ fast corner.
      - 0 after seven router iterations, and again after the ECO's
      - 1,756 gate copies; 3,317 hold buffers after the tree, 1,852 at global route
      - die 148.4 x 222.6
+   * - r16 (release 1.0)
+     - 98985ac, variants base, base_eco, base_vt
+     - GDS and whole sign-off run (make signoff), layout byte-equal to r14's
+     - +0.2 at global route, -35.6 after the ECO's extraction, +0.1 at sign-off (SS)
+     - 0 at sign-off
+     - +1.3 at sign-off (FF), after 120 hold buffers in the ECO
+     - 0
+     - 0 after five router iterations, and again after the ECO's
+     - 86,138 synthesized, 97,586 in the final layout
+     - die 148.4 x 222.6, cells 15,877
+   * - r17 (cloned tree, enables buffered, SRAM clocks measured, ECO timed again)
+     - r15's flow with the changes of its record (not on main), variants base, base_eco
+     - ECO stage, stopped after its second routing (97 pins over the slew limit that its repair cannot change)
+     - -25.6 after the tree, -0.6 at global route, -40.9 after the ECO's extraction (SS)
+     - -2.4 ns after the ECO's extraction
+     - -8.2 after the ECO's extraction, +2.5 after its second routing
+     - 0 after one extra iteration
+     - 0 after seven router iterations, and after each of the ECO's two
+     - 1,642 gate copies, 268 enable buffers; 2,236 hold buffers after the tree, 1,844 at global route
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst.
