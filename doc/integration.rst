@@ -9,7 +9,8 @@ one ``core_clk`` edge later, and the column forms a chain of four register
 stages. The other signal ports are on the west edge, and the supplies enter
 only on M9. The ports and their behaviour are given in the Ettringite-BIN
 interface document. Measured figures in this document come from run r14, the
-final layout of variant ``base_vt``.
+final layout of variant ``base_vt``, which run r16 (release 1.0) rebuilt byte
+for byte from a clean checkout.
 
 Outline and stacking
 ====================
