@@ -152,12 +152,15 @@ pins over the 320 ps slew limit are scan-enable pins of gate copies, up to
    u_pair0.u_face_even.u_combiner.g_line[21].u_cg_line.u_icg_clone8/SE  320.0  410.1  -90.1 (VIOLATED)
    load_slew13959/A                      320.0  408.1  -88.1 (VIOLATED)
 
-Cloning adds 1,756 gate copies, each with its own scan-enable pin on the one
-``scan_en`` net, and the enable buffers now sit among the copies, but the
-scan enable still reaches every copy from the gate's first place. This is the
-cause of r15's 25 slew misses too (339.9 ps). The fix is to give the copies'
-scan enable the same treatment as their enable: a buffer among spread copies.
-The remaining nine pins are a few data nets after the ECO's own buffers.
+Cloning adds over 1,600 gate copies, each with its own scan-enable pin on the
+one ``scan_en`` net, and the enable buffers now sit among the copies, but the
+scan enable still reaches every copy as before. The ECO stage times in the
+flow's own mode, in which ``scan_en`` is free; the sign-off's two modes hold
+it constant and do not judge these pins, and r15's 25 sign-off slew misses
+were on data pins instead (worst ``_124353_/B``, 339.9 ps at SS). The fix is
+to give the copies' scan enable the same treatment as their enable, a buffer
+among spread copies, which also keeps the edge sharp in the shift mode. The
+remaining nine pins are data nets after the ECO's own buffers.
 
 Results and what follows
 ------------------------
