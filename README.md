@@ -76,7 +76,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow runs through resizing (step `flow_resize`) and then through detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database, `signoff run --early`, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. Dry runs of `.ci/run` from clean clones with an empty HOME ended `12 passed, 0 failed` in 1,042 s (commit 30069c1, beside two flow runs) and in 1,131 s (commit 1aedcc0, with the machine otherwise idle); the flow through placement takes 920 to 1,000 s of it, and the early sign-off after it about 130 s. Later commits change documents, records and the committed views only.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow runs through resizing (step `flow_resize`) and then through detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database, `signoff run --early`, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. Dry runs of `.ci/run` from clean clones with an empty HOME ended `12 passed, 0 failed` in 1,042 s (commit 30069c1, beside two flow runs) and in 1,131 s (commit 1aedcc0, with the machine otherwise idle); the flow through placement takes 920 to 1,000 s of it, and the early sign-off after it about 130 s. Later commits change documents and records only.
 
 The whole sign-off is
 
