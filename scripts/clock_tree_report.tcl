@@ -59,6 +59,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# stages of a sink's clock path from the port: each cell with the arrival at its output
+proc clock_stages {sink origin} {
+    set stages {}
+    set pin $sink
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        lappend stages [format "%s (%s) %.1f" [get_full_name $cell] [get_property $cell ref_name] \
+            [expr {[get_property $driver arrival_max_rise] - $origin}]]
+        set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+        if {$pin eq ""} { set pin [get_pins -quiet "[get_full_name $cell]/A"] }
+        if {$pin eq ""} { error "clock report: no clock input on [get_full_name $cell]" }
+    }
+    return [lreverse $stages]
+}
+
 set out [open $report_path w]
 puts $out "corner $corner"
 puts $out "database $odb"
@@ -108,6 +125,11 @@ foreach clock [lsort [dict keys $sinks]] {
         puts $out [format "  SRAM clock pins %.1f to %.1f ps" $macro_earliest $macro_latest]
     }
     puts $out [format "  worst clock-pin slew %.1f ps at %s" $slew_worst $slew_pin]
+    puts $out "  latest path, arrival at each stage's output in ps:"
+    foreach stage [clock_stages [get_pins $latest_pin] $origin] {
+        puts $out "    $stage"
+    }
+    puts $out [format "    %s %.1f" $latest_pin $latest]
     if {$latest > $insertion_limit} {
         puts $out "  FAIL insertion over $insertion_limit ps"
         incr failures
