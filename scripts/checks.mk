@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(SCAN_BUILD)/placed.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
 
-.PHONY: place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative clock-report
+.PHONY: place-global place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative clock-report
 
 $(SCAN_NETLIST): $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
@@ -20,6 +20,9 @@ scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # and only when either differs is the placed netlist simulated again.
 SCAN_RESIZED_ODB := $(FLOW_RESULTS)/3_4_place_resized.odb
 SCAN_RESIZED := $(SCAN_BUILD)/resized
+
+place-global:
+	$(ORFS) 3_3_place_gp
 
 place-resized:
 	$(ORFS) 3_4_place_resized

@@ -24,35 +24,44 @@ start_step model_tests python3 -B -m unittest model.test_binning
 start_step cases_check make --no-print-directory cases-check
 start_step four_state make --no-print-directory four-state
 
-# The flow stops once after resizing, and the scan shift is simulated on that netlist while
+# The flow stops after global placement, where the chains are stitched, and the signoff
+# command's early run works on that database while resizing and detailed placement go on. The
+# flow stops again after resizing, and the scan shift is simulated on that netlist while
 # detailed placement runs. scan_placed later holds the placed netlist to the one simulated.
-step flow_resize make --no-print-directory place-resized
-start_step scan_check make --no-print-directory scan-check-resized
+# The signoff command gets eight cores for the seven sessions that it runs at once.
+global=build/flow/results/asap7/ettringite_bin/base/3_3_place_gp.odb
+step flow_global make --no-print-directory place-global
+if failed_step flow_global; then
+  skip_step flow_resize "flow_global failed"
+else
+  start_step signoff_early signoff_step signoff/ettringite_bin.toml --early "$global" -j 8
+  step flow_resize make --no-print-directory place-resized
+fi
 if failed_step flow_resize; then
   skip_step flow_place "flow_resize failed"
 else
+  start_step scan_check make --no-print-directory scan-check-resized
   step flow_place make --no-print-directory place
 fi
 finish_step model_tests cases_check four_state
 
 # checks of the placed database, side by side
-# The signoff command gets eight cores for the seven sessions that it runs at once. The placed
-# checks run four sessions on one thread each, and every other step runs on one thread.
-placed=build/flow/results/asap7/ettringite_bin/base/3_place.odb
+# The placed checks run four sessions on one thread each, and every other step runs on one
+# thread.
 if failed_step flow_place; then
   finish_step scan_check
-  for name in signoff_early placed_checks floorplan_check vt_share scan_placed; do
+  for name in placed_checks floorplan_check vt_share scan_placed; do
     skip_step "$name" "flow_place failed"
   done
 else
-  start_step signoff_early signoff_step signoff/ettringite_bin.toml --early "$placed" -j 8
   start_step placed_checks make --no-print-directory placed-checks
   start_step floorplan_check make --no-print-directory floorplan-check
   start_step vt_share make --no-print-directory vt-share
   finish_step scan_check
   start_step scan_placed make --no-print-directory scan-check-placed
-  finish_step signoff_early placed_checks floorplan_check vt_share scan_placed
+  finish_step placed_checks floorplan_check vt_share scan_placed
 fi
+finish_step signoff_early
 
 # collect the function sign-off
 # The run time is taken from the last write of its log, because the run may have ended
