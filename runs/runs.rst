@@ -192,7 +192,17 @@ fast corner.
      - 0 after seven router iterations, and after each of the ECO's two
      - 1,642 gate copies, 268 enable buffers; 2,236 hold buffers after the tree, 1,844 at global route
      - die 148.4 x 222.6
+   * - r18 (cloned tree, scan enables buffered, ECO repeated; clean checkout)
+     - 076d1b4 of a development line not on main; flavour swap again from its 72081ba
+     - sign-off, SIGNOFF FAIL (rebuilt, clocks, routing, lvs, drc)
+     - -31.4 after the tree, -5.6 at global route, -44.3 after the ECO's extraction, +2.0 after the swaps (flow mode, SS)
+     - -3.2 ns after the ECO's extraction, 0 after the swaps
+     - -5.0 after the ECO's extraction, +1.0 after its second routing
+     - 0
+     - 0 from the router after each routing; the sign-off's routing check found thousands of spacing markers in the final database
+     - 93,626; 1,642 gate copies, 536 enable and scan-enable buffers
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst.

@@ -26,8 +26,8 @@ Figures come from run r16 (variant `base_vt`, commit 98985ac), release 1.0, the 
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
-| clock insertion | at most 350 ps | 404.9 ps SS (missed), 317.6 TT, 269.8 FF (routed, extracted); r15's tree 313.5, 243.5, 208.3 | `make clock-report` |
-| clock skew, SRAM pins included | at most 80 ps | 76.7 ps SS, 60.4 TT, 52.2 FF; r15's tree 57.2, 46.1, 42.6 | `make clock-report` |
+| clock insertion | at most 350 ps | 404.9 ps SS (missed), 317.6 TT, 269.8 FF (routed, extracted); the cloned tree of r18, not on main, 327.5, 254.4, 216.4 | `make clock-report` |
+| clock skew, SRAM pins included | at most 80 ps | 76.7 ps SS, 60.4 TT, 52.2 FF; the cloned tree of r18 82.2 (missed), 64.1, 57.3 | `make clock-report` |
 | clock-pin slew | at most 60 ps at TT | 47.6 ps at TT, 0 of 20,342 pins over | sign-off `clocks` |
 | port budgets | 377, 424, 472, 1,250 ps | constrained as specified and met; port registers within 25.3 ps of the mean arrival at SS | sign-off `sdc`, `slack`, `clocks` |
 | static IR drop | at most 3% per rail | 2.30% VDD, 2.43% VSS, worst at the pass-through input buffers in the east strip | sign-off `ir` |
@@ -39,7 +39,7 @@ Figures come from run r16 (variant `base_vt`, commit 98985ac), release 1.0, the 
 
 ## Release 1.0
 
-Release 1.0 is commit 98985ac, built and checked by run r16: one `make signoff` from a clean checkout with an empty build folder, on this machine, synthesis to GDS, every group of the `signoff` command in both modes at SS, TT and FF, and every project check (runs/r16_release.rst). Later commits on main change documents, records, the CI steps and the scan simulation's copies of the cell models (same response, faster); the flow, constraints, RTL and committed views are those of 98985ac.
+Release 1.0 is commit 98985ac, built and checked by run r16: one `make signoff` from a clean checkout with an empty build folder, on this machine, synthesis to GDS, every group of the `signoff` command in both modes at SS, TT and FF, and every project check (runs/r16_release.rst). Later commits on main change documents, records, the CI steps, the clock report's listing of the latest path and the scan simulation's copies of the cell models (same response, faster); the flow, constraints, RTL and committed views are those of 98985ac.
 
 Hand-off views, built by `make views` from the final layout (variant `base_vt`):
 
@@ -56,7 +56,7 @@ Signed off by the `signoff` command in r16: function (bench, coverage, mutants, 
 
 Open, and listed in `signoff/pending`:
 
-* Clock insertion at SS is 404.9 ps against the specification's 350 ps (317.6 ps at TT and 269.8 ps at FF pass, and skew passes at every corner). The tree builder gives every gated net at least two levels of its own and balances the branches with delay buffers. Two other trees are being worked on: r15's, with the clock gates cloned among their registers and `core_clk` at mid-height, met insertion and skew (313.5 and 57.2 ps at SS) but missed setup, hold and slew (runs/r15_cloned_gates.rst), and r17 takes those three misses at their causes (runs/r17_cloned_tree.rst). In r17 buffered enables among the gate copies brought setup at global routing to -0.6 ps, the SRAM clocks measured at their pins came out 63 to 73 ps ahead of the latest register, and the ECO stage, which now times its own routing again, met hold and then stopped on 97 pins over the slew limit, most of them the scan-enable pins of the gate copies; r17 did not reach the flavour swap or the sign-off, and its scripts are not on main.
+* Clock insertion at SS is 404.9 ps against the specification's 350 ps (317.6 ps at TT and 269.8 ps at FF pass, and skew passes at every corner). The tree builder gives every gated net levels of its own below the gate and balances the branches with delay buffers, 12 stages on the latest path. A second tree clones each clock gate among its registers and puts `core_clk` at mid-height. Its run r18, one `make signoff` from a clean checkout of a development line, met insertion at every corner (327.5 ps at SS, 254.4 ps at TT, 216.4 ps at FF) and setup and hold after the flavour swap, but missed skew at SS by 2.2 ps (SRAM clocks 82.2 ps ahead of the latest register), clock-pin slew at TT (66.9 ps against 60 ps, from slow edges at the gate copies' clock pins) and the sign-off's routing, LVS and DRC, whose markers appeared after its ECO stage routed the whole layout twice in one session (runs/r18_cloned_tree_signoff.rst). Its scripts are not on main, whose flow remains release 1.0's.
 
 ## Status
 
@@ -64,8 +64,8 @@ The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze)
 
 Weaknesses known on main, besides the open item above:
 
-* flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one would move the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r16's tree. r17's version guards against both and measures each SRAM clock at its pin (runs/r17_cloned_tree.rst).
-* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. r17's version times again after each routing and stops with an error while hold, slew or load still miss.
+* flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one would move the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r16's tree. The development line guards against both and measures each SRAM clock at its pin (runs r17 and r18).
+* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but routing twice in one session left a final database that the sign-off's routing, LVS and DRC groups reject (r18).
 * `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
 * The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; r14's and r16's routers converged without it.
@@ -76,7 +76,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow runs through resizing (step `flow_resize`) and then through detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database, `signoff run --early`, the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. Dry runs of `.ci/run` from clean clones with an empty HOME ended `12 passed, 0 failed` in 1,042 s (commit 30069c1, beside two flow runs) and in 1,131 s (commit 1aedcc0, with the machine otherwise idle); the flow through placement takes 920 to 1,000 s of it, and the early sign-off after it about 130 s. Later commits change documents and records only.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. The dry run of `.ci/run` from a clean clone of commit 1a2cb4c with an empty HOME ended `13 passed, 0 failed` in 857 s, beside a sign-off run and a flow run; the flow through global placement took 650 s of it.
 
 The whole sign-off is
 
