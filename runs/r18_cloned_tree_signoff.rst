@@ -150,10 +150,16 @@ exceptions, constrained and sdc. It failed:
   21,860 markers of ``V1.M2.EN.2`` and 1,834 of ``M3.S.6`` in its 69 windows.
 
 Release 1.0's ECO routed once in its session and passed all four. r18's ECO
-routed twice in one session, and the markers appear only after the second
-routing. The cause is not yet found. The next ECO keeps one detailed route to
-a session, with the database written and read between rounds, and the
-routing group is run on the ECO's database before the flavour swap.
+routed twice in one session. The router's own check (``drt::check_drc``) on
+one box of 16 by 22 um (8 to 24 um, 28 to 50 um) finds 6 markers in the
+detailed-route stage's database and 32,828 in the ECO's, among them signal
+wires shorted to the VSS rail on M2, non-rectangular M2 shapes and minimum
+area, although the ECO's second routing reported 0 violations. r16's ECO, with
+one routing in its session, left a clean database. Whether the second routing
+or the repair between the two leaves these shapes has not been separated. The
+next ECO keeps one detailed route to a session, with the database written
+and read between rounds, and runs the router's check on the ECO's database
+before the flavour swap.
 
 .. list-table::
    :header-rows: 1
