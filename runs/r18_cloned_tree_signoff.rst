@@ -132,10 +132,11 @@ Sign-off
 --------
 
 The ``signoff`` command (``--record`` in the clone; that file is not
-committed) ended ``SIGNOFF FAIL``. It passed placement, size, structure,
+committed) ended ``SIGNOFF FAIL ettringite_bin (not signed off): 23 passed;
+failed: routing, drc, lvs, clocks, rebuilt``. It passed placement, size, structure,
 grid, design, bench, crossings, equivalence, coverage, macros, electrical,
 parasitics, slack (36 of 36), corners, power, gate simulation, IR, mutants,
-exceptions, constrained and sdc. It failed:
+exceptions, constrained, sdc, rtl and goals (23 groups). It failed:
 
 * ``rebuilt``: the committed views are release 1.0's, so the views of this
   layout differ, as expected.
@@ -154,12 +155,20 @@ routed twice in one session. The router's own check (``drt::check_drc``) on
 one box of 16 by 22 um (8 to 24 um, 28 to 50 um) finds 6 markers in the
 detailed-route stage's database and 32,828 in the ECO's, among them signal
 wires shorted to the VSS rail on M2, non-rectangular M2 shapes and minimum
-area, although the ECO's second routing reported 0 violations. r16's ECO, with
-one routing in its session, left a clean database. Whether the second routing
-or the repair between the two leaves these shapes has not been separated. The
-next ECO keeps one detailed route to a session, with the database written
-and read between rounds, and runs the router's check on the ECO's database
-before the flavour swap.
+area, although the ECO's second routing reported 0 violations. The
+``routing`` group points at the cause:
+
+.. code-block:: text
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The loop extracts the routed layout to time it, and in the round that found
+hold, slew and load met it then placed the fillers and wrote the database
+from the same session, after the extraction had dropped the router's patches.
+r16's ECO extracted only before its routing. The development line now runs
+each round as a session of its own that writes its database right after its
+routing, and the round that finds the layout met takes the previous round's
+database as the stage's result.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +198,13 @@ before the flavour swap.
      - SIGNOFF PASS
      - SIGNOFF FAIL (rebuilt, clocks, routing, lvs, drc)
 
-Not judged: the project's own checks after the signoff command ran in the
-clone as part of ``make signoff`` and are in its log, but the column timing
-there read the committed views of release 1.0, not this layout's. Main keeps
-release 1.0's flow, because r18's layout fails the sign-off where r16's
-passes.
+The project's own checks of ``make signoff``: scan shift through every chain
+on the final netlist, the four-state reset simulation, the SLVT share (10.07%)
+and the floorplan check passed. The clock report failed on skew at SS, as
+above. The column timing passed, but it reads the committed views, which are
+release 1.0's, so it did not judge this layout. The first call of ``make
+signoff`` ended in the flavour-swap stage after 2 hours 42 minutes; the second
+ended ``8 passed, 2 failed`` (signoff, clock_tree) after 77 minutes more.
+
+Main keeps release 1.0's flow, because r18's layout fails the sign-off where
+r16's passes.

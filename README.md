@@ -56,7 +56,7 @@ Signed off by the `signoff` command in r16: function (bench, coverage, mutants, 
 
 Open, and listed in `signoff/pending`:
 
-* Clock insertion at SS is 404.9 ps against the specification's 350 ps (317.6 ps at TT and 269.8 ps at FF pass, and skew passes at every corner). The tree builder gives every gated net levels of its own below the gate and balances the branches with delay buffers, 12 stages on the latest path. A second tree clones each clock gate among its registers and puts `core_clk` at mid-height. Its run r18, one `make signoff` from a clean checkout of a development line, met insertion at every corner (327.5 ps at SS, 254.4 ps at TT, 216.4 ps at FF) and setup and hold after the flavour swap, but missed skew at SS by 2.2 ps (SRAM clocks 82.2 ps ahead of the latest register), clock-pin slew at TT (66.9 ps against 60 ps, from slow edges at the gate copies' clock pins) and the sign-off's routing, LVS and DRC, whose markers appeared after its ECO stage routed the whole layout twice in one session (runs/r18_cloned_tree_signoff.rst). Its scripts are not on main, whose flow remains release 1.0's.
+* Clock insertion at SS is 404.9 ps against the specification's 350 ps (317.6 ps at TT and 269.8 ps at FF pass, and skew passes at every corner). The tree builder gives every gated net levels of its own below the gate and balances the branches with delay buffers, 12 stages on the latest path. A second tree clones each clock gate among its registers and puts `core_clk` at mid-height. Its run r18, one `make signoff` from a clean checkout of a development line, met insertion at every corner (327.5 ps at SS, 254.4 ps at TT, 216.4 ps at FF) and setup and hold after the flavour swap, but missed skew at SS by 2.2 ps (SRAM clocks 82.2 ps ahead of the latest register), clock-pin slew at TT (66.9 ps against 60 ps, from slow edges at the gate copies' clock pins) and the sign-off's routing, LVS and DRC, because its ECO stage wrote the final database after extracting it, which drops the router's patches (runs/r18_cloned_tree_signoff.rst). Its scripts are not on main, whose flow remains release 1.0's.
 
 ## Status
 
@@ -65,7 +65,7 @@ The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze)
 Weaknesses known on main, besides the open item above:
 
 * flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one would move the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r16's tree. The development line guards against both and measures each SRAM clock at its pin (runs r17 and r18).
-* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but routing twice in one session left a final database that the sign-off's routing, LVS and DRC groups reject (r18).
+* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but in r18 it wrote its final database after an extraction, which drops the router's patches, and the sign-off's routing, LVS and DRC groups rejected it.
 * `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
 * The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; r14's and r16's routers converged without it.
