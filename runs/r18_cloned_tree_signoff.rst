@@ -198,6 +198,55 @@ database as the stage's result.
      - SIGNOFF PASS
      - SIGNOFF FAIL (rebuilt, clocks, routing, lvs, drc)
 
+Trial r19: sizing by the gate copies' clock pins
+-------------------------------------------------
+
+Run r19 tried the first fix for the clock-pin slew and the SRAM skew, from the
+tree stage on the same placement, in the build folder of r15 and r17
+(development commit 8a3f737). The balancing step measured the edge at the
+clock pins of the gate copies as well as the registers, sized their drivers
+before the leaves were balanced (BUFx12 to BUFx24, then a sibling for the far
+half), gave each delay buffer its driver's strength, and placed the SRAM
+clocks 40 to 65 ps ahead of the latest register instead of 50 to 75 ps.
+
+The step found 532 clock nets over 50 ps and still 399 after its three
+rounds, and the tree stage ended at -21.3 ps after its bounded repair (r18
+-31.4 ps) with 3,673 hold buffers (r18 2,232). On the routed layout before the
+ECO (extracted, ``make clock-report`` on the detailed-route stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - insertion
+     - 345.2
+     - 277.0
+     - 242.4
+   * - skew
+     - 85.4
+     - 77.8
+     - 76.2
+   * - SRAM clock pins
+     - 259.8 to 291.7
+     - 199.1 to 230.3
+     - 166.2 to 198.5
+   * - worst register clock-pin slew
+     - 98.0
+     - 69.2
+     - 55.6
+
+Every figure is worse than r18's. The latest path at SS now runs through a
+leaf driver sized to BUFx24, which took 104.5 ps (181.9 to 286.4 ps) behind
+a trunk buffer with 15 buffer loads: the larger input loads the trunk net,
+whose edge was already slow, and the slow edge reaches the leaf. The worst
+register pin is the same as r18's, behind a copy of a late-enable line gate
+whose group may span up to 60 um. The trial shows that the edges are set by the
+tree builder's trunk fanout and by the span of the late-enable groups, not by
+the leaf drivers alone. It was stopped in its ECO stage.
+
 The project's own checks of ``make signoff``: scan shift through every chain
 on the final netlist, the four-state reset simulation, the SLVT share (10.07%)
 and the floorplan check passed. The clock report failed on skew at SS, as

@@ -202,6 +202,16 @@ fast corner.
      - 0 from the router after each routing; the sign-off's routing check found thousands of spacing markers in the final database
      - 93,626; 1,642 gate copies, 536 enable and scan-enable buffers
      - die 148.4 x 222.6
+   * - r19 (trial: drivers sized by the gate copies' clock pins, SRAM clocks 40 to 65 ps ahead)
+     - 8a3f737 of the development line, from the tree stage on r15's placement
+     - ECO stage, stopped
+     - -21.3 after the tree, -8.0 at global route (SS)
+     - -1.3 ns after the tree
+     - not timed after routing
+     - 0
+     - 0 from the router
+     - 3,673 hold buffers after the tree, 3,031 at global route
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
