@@ -198,6 +198,21 @@ database as the stage's result.
      - SIGNOFF PASS
      - SIGNOFF FAIL (rebuilt, clocks, routing, lvs, drc)
 
+Trial e18b: ECO rounds in sessions of their own
+----------------------------------------------
+
+Trial e18b ran the reworked ECO stage (development commit 50fb702) on r18's
+routed layout: each round an openroad session of its own that writes its
+database right after its routing and before any extraction, and the round
+that finds the layout met taking the previous round's database. Round 0
+repeated r18's first pass exactly (263 cells, setup -4.8 ps and hold -1.0 ps
+on the routed layout); round 1 added 25 hold buffers and routed again; round 2
+read setup -6.1 ps, hold +3.2 ps and no slew or load miss, and ended the
+stage. The router's check (``drt::check_drc``) reads 0 markers in the box
+where r18's ECO database had 32,828, and 0 in two more boxes over the
+sign-off's markers (68 to 84 um by 140 to 156 um, and 124 to 142 um by 0 to
+26 um). The full sign-off of that database was not run.
+
 Trial r19: sizing by the gate copies' clock pins
 -------------------------------------------------
 

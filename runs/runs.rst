@@ -202,6 +202,16 @@ fast corner.
      - 0 from the router after each routing; the sign-off's routing check found thousands of spacing markers in the final database
      - 93,626; 1,642 gate copies, 536 enable and scan-enable buffers
      - die 148.4 x 222.6
+   * - e18b (trial: ECO rounds in sessions of their own, on r18's routed layout)
+     - 50fb702 of the development line, ECO stage only
+     - ECO stage, met after one routed repair
+     - -4.8 after round 0's routing, -6.1 after round 1's (flow mode, SS)
+     - not read
+     - -1.0 after round 0's routing, +3.2 after round 1's
+     - 0
+     - 0 from the router; 0 markers of the router's check in three boxes
+     - as r18, with 25 more hold buffers
+     - die 148.4 x 222.6
    * - r19 (trial: drivers sized by the gate copies' clock pins, SRAM clocks 40 to 65 ps ahead)
      - 8a3f737 of the development line, from the tree stage on r15's placement
      - ECO stage, stopped

@@ -65,7 +65,7 @@ The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze)
 Weaknesses known on main, besides the open item above:
 
 * flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one would move the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r16's tree. The development line guards against both and measures each SRAM clock at its pin (runs r17 and r18).
-* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but in r18 it wrote its final database after an extraction, which drops the router's patches, and the sign-off's routing, LVS and DRC groups rejected it.
+* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but in r18 it wrote its final database after an extraction, which drops the router's patches, and the sign-off's routing, LVS and DRC groups rejected it. With each round in a session of its own that writes before any extraction (trial e18b on r18's layout), the router's check reads 0 markers where r18's ECO database had 32,828.
 * `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
 * The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; r14's and r16's routers converged without it.
