@@ -199,7 +199,7 @@ database as the stage's result.
      - SIGNOFF FAIL (rebuilt, clocks, routing, lvs, drc)
 
 Trial e18b: ECO rounds in sessions of their own
-----------------------------------------------
+-----------------------------------------------
 
 Trial e18b ran the reworked ECO stage (development commit 50fb702) on r18's
 routed layout: each round an openroad session of its own that writes its
