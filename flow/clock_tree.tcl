@@ -2,15 +2,6 @@
 # average of 51 mohm/um; M5 has 19.
 set_wire_rc -clock -layer M5
 
-# The clock gates take the tree buffers' SLVT, which shortens the insertion delay that every
-# gated branch carries.
-set db [ord::get_db]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(ICGx\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
-        if {![$inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]]} { error "clock tree: [$inst getName] keeps its LVT cell" }
-    }
-}
-
 # The tree builder would cluster the SRAM clock pins with the clock gates and balance them to
 # the flops. They are taken off here and joined early in the window after the tree is built,
 # because the SRAM inputs need hold margin that a late clock would take away.
@@ -26,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# clock gates: SLVT copies among their registers
+source [file join [file dirname [info script]] clock_gate_clone.tcl]

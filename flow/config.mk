@@ -60,12 +60,16 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-# The gated trees' roots are BUFx12 and the clock nets take the default rule: in r12 fifteen
-# BUFx24 roots with double spacing among one face's line clock gates were one of the two spots
-# that detailed routing could not clear, and the smaller roots kept insertion and skew within
-# 5 ps at placement and needed 659 fewer hold buffers (r12 trial ct1).
+# Trees are built on the clock ports' nets alone. Below each clock gate there is no tree: the
+# gates are cloned among their registers first (flow/clock_gate_clone.tcl), and the tree
+# builder clusters the gate copies, which it treats as macros, 20 to a leaf like the
+# registers. The gated trees' BUFx24 roots with double
+# spacing had been one of the two spots that r12's detailed routing could not clear, so the
+# trees keep BUFx12 and the default routing rule.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets -apply_ndr none
+	-macro_clustering_size 20 -macro_clustering_max_diameter 50 \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -repair_clock_nets -apply_ndr none \
+	-clk_nets {core_clk fabric_clk}
 # repair waits until the constraints have been read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

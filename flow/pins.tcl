@@ -41,13 +41,17 @@ proc layer_width {tech name} {
     return [ord::dbu_to_microns [[$tech findLayer $name] getWidth]]
 }
 
-# west edge, south to north: vertex stream, core clock and test, AXI, fabric clock, AHB
+# west edge, south to north: vertex stream, core reset and test, AXI, fabric clock, AHB
 set west [pin_names $block {
     vtx_data* vtx_valid vtx_ready
-    core_clk core_rst_n test_mode scan_en scan_in* scan_out*
+    core_rst_n test_mode scan_en scan_in* scan_out*
     axi_aw* axi_w* axi_b*
     fabric_clk fabric_rst_n ahb_* irq
 }]
+
+# The core clock enters at mid-height, level with the tree's root at the centre of the core.
+# From the old place beside the vertex stream the wire to the root took 67 ps at SS (r13).
+set west [linsert $west [expr {[llength $west] / 2}] core_clk]
 set m4_pitch 0.048
 set m4_offset 0.012
 set first_track [expr {int(ceil(($core_bottom + 1.0 - $m4_offset) / $m4_pitch))}]

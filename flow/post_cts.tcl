@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 log_cmd source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Each enable net now drives every copy of its clock gate, across up to 100 um. Unbuffered,
+# they left setup at -102.2 ps after the bounded repair (r15's first tree stage).
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # shift order by clock arrival on the built tree, ahead of hold repair
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_reorder.tcl]
 estimate_parasitics -placement
