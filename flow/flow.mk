@@ -58,7 +58,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(OR
 
 # The stage is redone when the routed database or one of the stage's own inputs is newer than
 # its GDS.
-ECO_INPUTS := flow/eco.tcl flow/final_report.tcl flow/config.mk flow/global_route_setup.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS := flow/eco.tcl flow/eco_round.tcl flow/final_report.tcl flow/config.mk flow/global_route_setup.tcl $(wildcard constraints/*.sdc)
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds FLOW_VARIANT=$(FLOW_VARIANT)
