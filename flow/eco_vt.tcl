@@ -63,7 +63,55 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
     }
 }
 puts "eco vt: [dict size $swapped] cells to SLVT in all, $restored taken back for hold"
+
+# A path that still misses has only SLVT cells left. Its capture clock is then made later: the
+# clock driver of its endpoint takes the LVT flavour of the same cell, which needs no routing
+# either. The swap stays only when the worst setup slack improves and hold stays met. In r18
+# the flavour swaps left one enable of a combiner's tail gate copy at -0.1 ps, on a path of
+# 16 SLVT cells.
+proc lvt_twin {master} {
+    if {![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} { return NULL }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { return NULL }
+    return $twin
+}
+# endpoints by name, because a path object does not outlive the next timing update
+set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+}]
+set delayed 0
+foreach endpoint $endpoints {
+    set cell [get_cells -of_objects [get_pins $endpoint]]
+    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {$clock_pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set original [$inst getMaster]
+    set twin [lvt_twin $original]
+    if {$twin eq "NULL"} continue
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    $inst swapMaster $twin
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup_after > $setup_before && $hold_after >= 0} {
+        incr delayed
+        puts [format "eco vt: %s to %s for %s, setup %.1f to %.1f ps, hold %.1f ps" [$inst getName] [$twin getName] \
+            $endpoint $setup_before $setup_after $hold_after]
+    } else {
+        $inst swapMaster $original
+    }
+}
+puts "eco vt: $delayed capture clock drivers to LVT"
 vt_report end
 report_checks -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -format end
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The stage stops the flow when a path still misses, after the database is written for a look.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < 0 || $hold < 0} {
+    error [format "eco vt: setup %.1f ps and hold %.1f ps after the swaps, with no cell left to swap on the failing paths or their capture clocks" $setup $hold]
+}
+puts [format "eco vt: setup %.1f ps and hold %.1f ps met" $setup $hold]
