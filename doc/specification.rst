@@ -897,7 +897,9 @@ Pins
 ----
 
 The vertex stream, AXI, AHB, ``irq``, clocks, resets and scan ports are on the
-west edge. ``l2_return_in`` is on the south edge and ``l2_return_out`` on the
+west edge. ``core_clk`` enters at mid-height, level with the root of its tree
+at the centre of the core. ``l2_return_in`` is on the south edge and
+``l2_return_out`` on the
 north edge, each output bit at the x and on the layer of its input, so
 stacked instances line up. These pins are on M5 and M7, on columns clear of
 the power via stacks. Signals route on M1 to M7.
@@ -973,26 +975,70 @@ arc.
 Each clock enters through a BUFx24 placed at its port on the west edge, so the
 outside driver sees only the pin and a few microns of wire. Without it the
 port's BUFx2 drove the 140 um route to the root of the tree, which cost about
-120 ps at the slow corner. Below the entry buffer the tree builder makes an
-H-tree of SLVT BUFx12 buffers, roots included, and balances the branches of
-the clock gates against the ungated registers with delay buffers. The clock
-nets take the default routing rule: BUFx24 roots with double spacing crowded
-the line clock gates of a face so that detailed routing could not clear the
-spot (run r12 record). The clock
-gates are SLVT as well, because every gated branch carries the gate's delay.
-Clock wires are estimated at the resistance of M5 rather than the platform's
-average. Global routing keeps the trunk nets on M4 to M7, but the leaf nets,
-which drive the registers, take the signal layers and run largely on M2 and M3
-(run r08 record), so long leaves come out slower than the estimate.
+120 ps at the slow corner.
+
+Below the clock gates there is no tree. Each gate is cloned once for every
+group of at most 24 of its registers that lie within 40 um (width plus height
+of the group), and each copy is placed at the centre of its group and drives
+it directly, as an SLVT ICGx2, ICGx3, ICGx4 or ICGx5 by load. A gate whose
+enable has less than 100 ps of slack on ideal clocks is cloned in groups of at
+most 48 within 60 um instead, so that fewer copies load that enable. These are
+the write combiners' skid, stage-1, tail and line gates, whose enables come out
+of the one-cycle tag-compare and allocation loop (``tail_load`` is
+``victim_take | read_issue | hit_go & s1_terminate_q``). Where the copies of
+one gate lie more than 20 um apart, their enable and their scan enable each
+pass through a BUFx4f placed among them. Without it the enable driver of a
+combiner's tail gate loaded four copies with 16 fF, its edge took 132 ps and
+the gates missed setup by 4.8 ps (run r15), and the scan-enable leaf of one
+combiner reached 82 pins with edges of 410 ps (run r17).
+
+The tree builder then makes one H-tree of SLVT BUFx12 buffers for each clock
+port's net, with the gate copies and the ungated registers as sinks, 20 to a
+leaf buffer within 50 um. Built with a tree below every gate, as before, it
+gave each gate at least two levels of its own, even for four registers (547
+gates with two levels and 30 with three), and then balanced the branches with
+delay buffers, four of them on the path to the latest register. With the
+copies and the clock port at mid-height, insertion on placement estimates at
+SS fell from 423 to 332 ps and the hold buffers after the tree from 3,605 to
+2,028 (trial ``t_cl24p`` of run r14 against r13's tree). The clock nets take
+the default routing rule: BUFx24 roots with double spacing crowded the line
+clock gates of a face so that detailed routing could not clear the spot (run
+r12 record). Clock wires are estimated at the resistance of M5 rather than the
+platform's average. Global routing keeps the trunk nets on M4 to M7, but the
+leaf nets, which drive the registers, take the signal layers and run largely
+on M2 and M3 (run r08 record), so long leaves come out slower than the
+estimate.
+
+Once the tree is built, every register net whose clock-pin slew exceeds 50 ps
+at SS on placement estimates gets a stronger driver, one size a round: a gate
+copy goes up from ICGx2 through ICGx3 and ICGx4 to ICGx5, and a leaf buffer
+goes to BUFx24. A net that is still slow with the largest driver is split, and
+a sibling of the same cell takes the half of the registers farthest from it.
+These gate sizes have the same clock pin, so the leaf buffers above them keep
+their load. ICGx8DC is not used: its enable needs 20 to 40 ps more setup time
+at SS than ICGx5's, and with it the enable of a combiner's skid gate missed
+setup by 0.5 ps after the flavour swaps (run r20). Left at the size chosen by load, 421 copy nets
+were over 50 ps, and 104 registers behind copies of 3 to 41 registers spread
+over 40 to 60 um came out over the 60 ps limit at TT on the routed layout (run
+r18). The clock pins of the gate copies are not part of this rule. Sizing
+their leaf buffers to BUFx24 loaded the trunk and made every arrival later
+(run r19).
+
+Every leaf net whose earliest register then lies more than 60 ps below the
+latest register of its clock gets a delay buffer as strong as its driver,
+unless the net holds the latest register itself. A leaf that stays below the
+window after the last round stops the flow.
 
 The SRAM clock pins are left off the tree while it is built. Each SRAM then
-gets a buffer of its own beside its clock pin, fed from the ungated tree at a
-point that places the pin about 70 ps before the latest register, below the
-window of the registers. The SRAM inputs need about 50 ps of hold, which an
-early clock mostly covers. After
-that, every leaf net whose earliest register lies more than 60 ps below the
-latest register of its clock gets a delay buffer, and a leaf driver whose
-registers see a clock edge slower than 50 ps is sized up.
+gets a BUFx12 beside its clock pin, fed from a leaf net of the ungated tree
+within 60 um. The arrival is measured at the SRAM pin once the buffer is
+placed, and the tap is tried again, up to ten times and with a delay buffer if
+needed, until the pin lies 40 to 70 ps before the latest register. The flow
+stops with an error when a pin stays outside that window. The SRAM inputs need
+about 50 ps of hold, which an early clock mostly covers. Routing moves the SRAM
+clocks about 10 ps further ahead of the latest register (run r18: 73 ps on
+placement estimates, 82 ps routed), so the window ends 10 ps short of the skew
+limit.
 
 A shift path has no logic to absorb skew, and the derates of the constraints
 widen the uncommon part of the clock paths of any two leaves. The chains are
@@ -1008,9 +1054,24 @@ the whole layout, has little left to do. The detailed-route stage first times
 hold again on the global-route database as it was written and repairs it to
 the same margin, because the global-route stage legalizes and updates its
 routes after its repair without timing again (run r11 record). The ECO stage
-repairs hold only where the extracted layout misses it, then to a margin of
-5 ps. Setup on the routed layout is left to the flavour-swap stage, which
-needs no routing.
+works on the extracted layout, in rounds that each run in a session of their
+own. A round reads the previous round's database, extracts and times it, and
+repairs the nets that break the slew or load limit, each to a margin taken from
+its own excess, since the estimates that repair uses read 3 such pins where the
+extraction of r17's routed layout read 82. A net that repair leaves as it was
+gets a BUFx4f at its driver. Hold is repaired where the extracted layout misses
+it, to a margin of 5 ps, and a setup repair of at most 100 moves goes with the
+routing that these cells need anyway. The round then routes the changed nets
+and writes its database before any extraction, because extraction drops the
+detailed router's patches (run r18 record). The round that finds hold, slew and
+load met takes the previous round's database as the stage's result. The stage
+stops with an error when a round changes no cell or the third round still
+misses. The remaining setup misses are left to the flavour-swap stage,
+which needs no routing. It gives the cells of each failing path their SLVT
+flavour, and a path left with SLVT cells only gets a later capture clock, the
+LVT flavour of its endpoint's clock driver, kept only when the worst setup
+slack improves and hold stays met. The stage stops with an error if setup or
+hold still misses.
 
 Column timing
 -------------
