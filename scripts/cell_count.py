@@ -24,9 +24,9 @@ UNASSIGNED = "not attributed"
 
 # cells that the flow adds, by the names that its steps give them
 ADDED = [
-    ("clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_\w+|clock_(delay|split|sram)_\d+|\w+_clk_entry"),
+    ("clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_(delay|split|sram|sram_delay)_\d+|\w+_clk_entry"),
     ("hold buffers", r"hold\d+"),
-    ("repair buffers", r"(place|wire|load_slew|rebuffer|split|max_cap|max_length|fanout)\d+"),
+    ("repair buffers", r"(place|wire|load_slew|rebuffer|split|max_cap|max_length|fanout)\d+|eco_slew_buffer_\d+"),
     ("port buffers", r"(input|output)\d+"),
     ("scan", r"scan_(enable_buffer|in_buffer|out_buffer|tie)_\w+"),
 ]
