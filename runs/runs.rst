@@ -222,7 +222,37 @@ fast corner.
      - 0 from the router
      - 3,673 hold buffers after the tree, 3,031 at global route
      - die 148.4 x 222.6
+   * - r20 (gate copies sized by their registers' clock-pin slew, up to ICGx8DC; SRAM clocks 40 to 70 ps ahead)
+     - a development line, from the tree stage on r15's placement
+     - flavour-swap stage, stopped with its error at -0.5 ps
+     - -30.0 after the tree, -8.7 at global route, -28.4 after the ECO's extraction, -0.5 after the swaps (flow mode, SS)
+     - -3.1 ns after the tree
+     - -8.6 after the ECO's extraction, +0.7 after the swaps
+     - 0
+     - 0 from the router
+     - 2,384 hold buffers after the tree, 2,161 at global route; 55 gate copies at ICGx8DC
+     - die 148.4 x 222.6
+   * - r21 (gate copies sized up to ICGx5, then split)
+     - the flow of 65c0d83, from the tree stage on r15's placement
+     - detailed routing, stopped once r22 had reproduced its tree stage
+     - -25.9 after the tree, +0.3 at global route (SS)
+     - -2.3 ns after the tree
+     - +10.0 before detailed routing
+     - 0
+     - not routed to the end
+     - 2,233 hold buffers after the tree, 2,250 at global route
+     - die 148.4 x 222.6
+   * - r22 (the same flow from a clean checkout)
+     - 65c0d83, variants base, base_eco, base_vt; sign-off by make signoff of e7b95e6 on its build folder
+     - GDS, views and views check; then SIGNOFF PASS (28 passed) and 10 of 10 project checks by make signoff of e7b95e6 on its build folder
+     - -25.9 after the tree, +0.3 at global route, -30.1 after the ECO's extraction, -8.3 after its second routing, +1.0 after the swaps (flow mode, SS)
+     - -0.70 ns after the ECO's extraction, 0 after the swaps
+     - -3.5 after the ECO's extraction, +2.0 after its second routing
+     - 0
+     - 0 from the router after each routing
+     - 93,787; 1,694 gate copies, 352 clock-tree cells, 4,611 hold buffers
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22).
