@@ -8,9 +8,9 @@ return bus enters each instance on the south edge and leaves on the north edge
 one ``core_clk`` edge later, and the column forms a chain of four register
 stages. The other signal ports are on the west edge, and the supplies enter
 only on M9. The ports and their behaviour are given in the Ettringite-BIN
-interface document. Measured figures in this document come from run r14, the
-final layout of variant ``base_vt``, which run r16 (release 1.0) rebuilt byte
-for byte from a clean checkout.
+interface document. Measured figures in this document come from run r22, the
+final layout of variant ``base_vt``, which the committed views were written
+from, and from the sign-off of that layout.
 
 Outline and stacking
 ====================
@@ -47,8 +47,8 @@ carries the 288 pass-through wires of the boundary.
 
 The column timing (``make column-timing``) models this channel as one
 straight wire per bit on the bit's pin layer. With the late and early views of
-r14's layout it closes the chain between instances with 244.8 ps of setup
-slack at SS and 121.0 ps of hold slack at FF.
+r22's layout it closes the chain between instances with 254.5 ps of setup
+slack at SS and 118.3 ps of hold slack at FF.
 
 Pins
 ====
@@ -93,7 +93,7 @@ West pins are 0.24 um deep and one M4 track wide, at a step of 0.336 um.
 Pass-through pins are 0.24 um deep, 0.024 um wide on M5 and 0.032 um on M7, on
 columns clear of the M5 power straps. Bit *i* of ``l2_return_out`` lies at the
 x and on the layer of bit *i* of ``l2_return_in``, which holds for all 288
-bits in r14's layout. Each bit therefore crosses the channel as a straight
+bits in r22's layout. Each bit therefore crosses the channel as a straight
 vertical wire on its layer, from the north pin of one instance to the south
 pin of the next.
 
@@ -144,9 +144,9 @@ uses a clock-to-output for hold that is up to 421 ps too late at SS. Neither
 view includes derates, so the chip's OCV settings apply to them.
 
 ``make views-check`` compares every arc of both views with the routed timing
-at its corner. On r14's layout the setup, hold and clock-tree arcs agree
-exactly, the late clock-to-output arcs within 4.7 ps and the early ones within
-0.13 ps, at SS, TT and FF, against a limit of 10 ps. Each clock-to-output arc
+at its corner. On r22's layout the setup, hold and clock-tree arcs agree
+exactly, the late clock-to-output arcs within 4.6 ps and the early ones within
+0.16 ps, at SS, TT and FF, against a limit of 10 ps. Each clock-to-output arc
 is compared at the load of the block's constraints, and the transition tables
 are not compared.
 
@@ -172,7 +172,7 @@ Clock
 Both clocks enter through a BUFx24 placed at the port. The spine therefore
 sees the pin, a few microns of wire and the buffer's input (2.5 fF at SS, 3.0
 fF at FF). ``core_clk`` and ``fabric_clk`` are asynchronous to each other. The
-figures below come from r14's clock report on the routed and extracted layout.
+figures below come from r22's clock report on the routed and extracted layout.
 Insertion counts from the input of the entry buffer and leaves out the delay
 of the driver outside.
 
@@ -180,52 +180,52 @@ of the driver outside.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``core_clk``, run r14
+   * - ``core_clk``, run r22
      - SS
      - TT
      - FF
    * - insertion, latest register
-     - 404.9 ps
-     - 317.6 ps
-     - 269.8 ps
-   * - earliest clock pin (an SRAM)
-     - 328.2 ps
-     - 257.2 ps
-     - 217.6 ps
+     - 321.3 ps
+     - 255.0 ps
+     - 220.8 ps
+   * - earliest clock pin
+     - 241.6 ps (an SRAM)
+     - 186.4 ps (a register)
+     - 154.8 ps (a register)
    * - skew, SRAM clock pins included
-     - 76.7 ps
-     - 60.4 ps
-     - 52.2 ps
+     - 79.7 ps
+     - 68.6 ps
+     - 66.0 ps
    * - mean register arrival (sign-off)
-     - 352.6 ps
-     - 276.1 ps
-     - 233.7 ps
+     - 273.2 ps
+     - 211.4 ps
+     - 178.5 ps
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``fabric_clk``, run r14
+   * - ``fabric_clk``, run r22
      - SS
      - TT
      - FF
    * - insertion, latest register
-     - 179.0 ps
-     - 139.4 ps
-     - 117.5 ps
+     - 163.5 ps
+     - 125.2 ps
+     - 105.0 ps
    * - skew
-     - 15.7 ps
-     - 14.1 ps
-     - 13.4 ps
+     - 37.0 ps
+     - 28.7 ps
+     - 25.1 ps
    * - mean register arrival (sign-off)
-     - 169.6 ps
-     - 130.2 ps
-     - 108.4 ps
+     - 144.7 ps
+     - 110.7 ps
+     - 92.2 ps
 
-The specification limits insertion to 350 ps, which r14 misses at SS. The
-Liberty views carry the tree as min and max clock-tree paths from the pin, for
-``core_clk`` 300.4 and 380.0 ps at SS, 237.5 and 299.2 ps at TT and 202.1 and
-255.0 ps at FF (rising edge, r14).
+The specification limits insertion to 350 ps and skew to 80 ps, and r22 meets
+both at every corner. The Liberty views carry the tree as min and max
+clock-tree paths from the pin, for ``core_clk`` 217.3 and 300.3 ps at SS,
+167.4 and 239.5 ps at TT and 140.2 and 208.3 ps at FF (rising edge, r22).
 
 All four instances have the same layout and so the same internal tree. The
 spine balances the four ``core_clk`` pins to one another, and each instance's
@@ -239,13 +239,13 @@ actual window (``COLUMN_SKEW``).
 Between two instances the pass-through path starts at the clock pin of the
 lower instance and ends at a register of the upper one, so the spine skew
 between the two pins adds to it directly. At SS the worst path
-(``l2_return_out[192]``) takes 749.4 ps from the lower clock pin to its output
-pin, through its internal tree, and 24.3 ps more across the 36.612 um channel.
-The upper instance's setup is -142.3 ps against its clock pin, because the
-capture waits for its internal tree. With the 20 ps window and 47 ps of
-uncertainty this closes with 244.8 ps of setup slack at SS. Hold closes with
-121.0 ps at FF, on the early view's clock-to-output arcs (column timing on
-r14's layout).
+(``l2_return_out[236]``) takes 669.3 ps from the lower clock pin to its output
+pin, through its internal tree, and 23.2 ps more across the 36.612 um channel.
+The upper instance's setup is -66.7 ps against its clock pin, because the
+capture waits for its internal tree. With the 20 ps window and 43 ps of
+uncertainty this closes with 254.5 ps of setup slack at SS. Hold closes with
+118.3 ps at FF, on the early view's clock-to-output arcs (column timing on
+r22's views).
 
 Resets
 ======
@@ -349,10 +349,10 @@ layer.
      - a multiple of 86.4 um, 259.2 um at the smallest
    * - feed points
      - one at the centre of every 4 um of strap under a pad, five for a
-       full pad, 144 for VDD and 142 for VSS (r14)
+       full pad, 144 for VDD and 142 for VSS (r22)
 
-Sign-off's static drop analysis at TT (0.70 V), on the bench workload's 93.8
-mW, gave these results for r14:
+Sign-off's static drop analysis at TT (0.70 V), on the bench workload's 95.1
+mW, gave these results for r22:
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +363,21 @@ mW, gave these results for r14:
      - at 0.70 V
      - worst point
    * - VDD
-     - 2.30%
-     - 16.1 mV
-     - pass-through input buffer at x 128.0 um, y 109.9 um
+     - 2.39%
+     - 16.7 mV
+     - placement repair buffer at x 127.7 um, y 107.2 um
    * - VSS
-     - 2.43%
-     - 17.0 mV
-     - pass-through input buffer at x 128.0 um, y 112.9 um
+     - 2.53%
+     - 17.7 mV
+     - placement repair buffer at x 140.6 um, y 111.8 um
 
 The specification's limit of 3% per rail covers the bump path and the chip as
 well as the macro, and the budget gives the macro 2.5% and the chip 0.5%. The
-measured drop leaves 0.70% (4.9 mV) on VDD and 0.57% (4.0 mV) on VSS to the
-levels above. A bump path of about 20 mOhm at the 16.3 mA of one bump takes
-0.3 mV of that, and the rest is left to the spread of bump voltages along the
-column. The package and the regulator's tolerance are outside this budget.
+measured drop leaves 0.61% (4.3 mV) on VDD and 0.47% (3.3 mV) on VSS to the
+levels above. On VSS the macro takes 0.2 mV more than its share of 17.5 mV,
+which leaves the chip 3.3 mV instead of 3.5 mV. A bump path of about 20 mOhm
+at the 16.3 mA of one bump takes 0.3 mV of that, and the rest is left to the
+spread of bump voltages along the column. The package and the regulator's tolerance are outside this budget.
 
 Scan
 ====
@@ -393,7 +394,7 @@ final netlist (``scan_chains.txt``).
 
    * - chain
      - clock
-     - flops (r14)
+     - flops (r22)
      - ports
    * - 0
      - ``core_clk``
@@ -426,7 +427,7 @@ final netlist (``scan_chains.txt``).
      - both at 10 ns
 
 ``scan_en`` drives the test enable of each clock gate. The constraints define
-the functional and the shift mode only. In r14 a shift through all chains of
+the functional and the shift mode only. In r22 a shift through all chains of
 the final netlist passed in simulation.
 
 Port budgets
@@ -470,9 +471,9 @@ driven by a BUFx2, and outputs carry the load in the table.
      - 5 fF
 
 The scan ports have 30% of their clock's period, and in the shift mode each
-port has 3,000 ps. In r14 the port registers lie within 25.3 ps of the mean
+port has 3,000 ps. In r22 the port registers lie within 20.3 ps of the mean
 arrival of ``core_clk`` at SS, and all ports meet their budgets at each
-corner, the closest being ``l2_return_out[93]`` at SS with 0.8 ps.
+corner, the closest being ``l2_return_out[233]`` at SS with 16.8 ps.
 
 Pass-through budget
 -------------------
@@ -498,10 +499,10 @@ against each other.
      - 171.3
 
 An instance that drives the next one uses its output half, at most 372.0 ps
-from its mean clock arrival, and r14 meets it by 0.8 ps at SS. The channel,
+from its mean clock arrival, and r22 meets it by 16.8 ps at SS. The channel,
 the skew between the two clock pins and OCV share the 171.3 ps that remain. At
 the column's ports the neighbour is the L2 fabric, which may use the
-specification's 472 ps. With r14's late and early views the column closes
-there with 12.8 ps of setup slack at SS and 5.6 ps of hold slack at FF, and
-between instances with 244.8 ps of setup slack at SS and 121.0 ps of hold
+specification's 472 ps. With r22's late and early views the column closes
+there with 33.0 ps of setup slack at SS and 13.6 ps of hold slack at FF, and
+between instances with 254.5 ps of setup slack at SS and 118.3 ps of hold
 slack at FF.

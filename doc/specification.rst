@@ -748,16 +748,16 @@ The planning figure of about 50,000 cells was an estimate. As specified,
 each write combiner keeps the tag, segment address, fill count and state of
 each of its 32 lines in flops, beside its 256-bit staging register, and the
 six combiners hold 14,244 of the block's 20,342 flops. At ``SKEW_DEPTH`` 4
-the block synthesizes to 86,138 cells, and the final layout holds 97,586 once
-the clock tree and the hold, repair, port and scan buffers are added (run
-r14). The planning figure for the block is therefore about 86,000 cells after
-synthesis and about 98,000 in the layout, without the nine SRAM macros,
-fillers and taps. The outline was sized from the synthesized area and stands
+the block synthesizes to 86,138 cells, and the final layout holds 93,787 once
+the clock gate copies, the clock tree and the hold, repair, port and scan
+buffers are added (run r22). The planning figure for the block is therefore
+about 86,000 cells after synthesis and about 94,000 in the layout, without the
+nine SRAM macros, fillers and taps. The outline was sized from the synthesized area and stands
 as it is.
 
-The table gives the cells of run r14 by unit, as counted by
-``scripts/cell_count.py`` on the synthesized netlist and on the final
-database.
+The table gives the cells by unit, as counted by ``scripts/cell_count.py``
+on the synthesized netlist of run r14 (the RTL and synthesis are unchanged
+since) and on the final database of run r22.
 
 .. list-table::
    :header-rows: 1
@@ -769,39 +769,39 @@ database.
      - flops
    * - intake
      - 919
-     - 860
+     - 884
      - 436
    * - setup
      - 14,155
-     - 13,239
+     - 13,336
      - 1,384
    * - skew queues (6)
      - 1,480
-     - 1,453
+     - 1,477
      - 1,074
    * - walkers (6)
      - 2,802
-     - 2,636
+     - 2,639
      - 300
    * - write combiners (6)
      - 55,922
-     - 51,372
+     - 53,292
      - 14,244
    * - tail units (3)
      - 2,647
-     - 2,464
+     - 2,518
      - 612
    * - allocator
      - 665
-     - 627
+     - 631
      - 92
    * - eviction and AXI
      - 4,534
-     - 4,110
+     - 4,168
      - 1,072
    * - registers and synchronizers
      - 1,593
-     - 1,530
+     - 1,572
      - 619
    * - pass-through
      - 576
@@ -809,19 +809,19 @@ database.
      - 288
    * - pass control and event counts
      - 843
-     - 789
+     - 793
      - 221
    * - clock tree
      -
-     - 4,516
+     - 352
      -
    * - hold buffers
      -
-     - 6,270
+     - 4,611
      -
    * - repair buffers
      -
-     - 4,814
+     - 4,608
      -
    * - port buffers
      -
@@ -837,11 +837,11 @@ database.
      -
    * - total
      - 86,138
-     - 97,586
+     - 93,787
      - 20,342
    * - fillers, not in the total
      -
-     - 110,684
+     - 112,052
      -
    * - taps and end caps, not in the total
      -
@@ -854,9 +854,10 @@ registers, SRAM pins or ports it reaches first through its fan-out, and the
 few cells with no such path by their fan-in. Pass control and event counts
 are the logic of the top level: the active configuration, pass completion
 and the core's event counts. The floorplan stage removes the 6,480 buffers
-that synthesis inserted, so the units hold 79,656 cells in the layout, and
-the buffers that the flow adds are counted by the step that adds them. The
-write combiners take 64.9% of the synthesized cells and 52.6% of the layout.
+that synthesis inserted. The units hold 81,886 cells in the layout, the
+1,694 clock gate copies and their enable buffers among them, and the other
+buffers that the flow adds are counted by the step that adds them. The write
+combiners take 64.9% of the synthesized cells and 56.8% of the layout.
 
 RTL freeze
 ----------
@@ -1039,6 +1040,65 @@ about 50 ps of hold, which an early clock mostly covers. Routing moves the SRAM
 clocks about 10 ps further ahead of the latest register (run r18: 73 ps on
 placement estimates, 82 ps routed), so the window ends 10 ps short of the skew
 limit.
+
+The latest ``core_clk`` path of the final layout has eight stages. The table
+gives the arrival at each stage's output (``make clock-report``, routed and
+extracted, run r22). The latest register is a line segment register of the
+pair-0 even face at SS and of the pair-2 odd face at TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk`` pin
+     - 9.8
+     - 6.9
+     - 5.2
+   * - entry buffer (BUFx24)
+     - 26.6
+     - 19.7
+     - 16.1
+   * - H-tree root (BUFx12)
+     - 64.6
+     - 50.1
+     - 42.4
+   * - H-tree level 1
+     - 96.6
+     - 76.0
+     - 64.1
+   * - H-tree level 2
+     - 130.0
+     - 103.3
+     - 87.5
+   * - H-tree level 3
+     - 168.5
+     - 131.2
+     - 110.3
+   * - leaf buffer (BUFx12)
+     - 258.1
+     - 209.6
+     - 181.3
+   * - line gate copy (ICGx3 at SS, ICGx4 at TT and FF)
+     - 319.0
+     - 251.4
+     - 217.1
+   * - register clock pin (insertion)
+     - 321.3
+     - 255.0
+     - 220.8
+   * - skew, SRAM clock pins included
+     - 79.7
+     - 68.6
+     - 66.0
+
+Every stage serves fanout. The leaf buffer is the longest stage, because it
+drives up to 20 gate copies and takes its edge from a trunk buffer with 12 to
+21 buffer loads, and the gate copy is the second. The SRAM clock pins lie at
+241.6 to 268.0 ps at SS, and the earliest of them sets the skew there.
 
 A shift path has no logic to absorb skew, and the derates of the constraints
 widen the uncommon part of the clock paths of any two leaves. The chains are

@@ -2,46 +2,44 @@
 
 Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a geometry slice in a tile-based mobile GPU. It takes shadow-map triangles on a 128-bit vertex stream, finds the 32-pixel tiles that each triangle covers on each of the six cube faces, and appends its primitive index to one list per face and tile. The 1,536 lists are built in memory through write-combining lines and leave on a 256-bit AXI4 write master. An AHB-Lite slave on the fabric clock holds the configuration and status. The block is one ASAP7 macro, arrayed four high along the geometry spine, with the L2 fabric's 288-bit return bus passing through it with one register stage.
 
-<img src="runs/layout_small.png" width="200" alt="routed layout of run r16">
+<img src="runs/layout_small.png" width="200" alt="routed layout of run r22">
 
-Routed layout of run r16, release 1.0 (`make picture`, byte-equal to r14's picture): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
+Routed layout of run r22 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**Release 1.0 is not signed off as a whole.** Its run r16, one `make signoff` from a clean checkout of commit 98985ac with an empty build folder, ended the `signoff` command with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable), and every project check passed except the clock report, whose insertion at SS misses the specification's 350 ps (404.9 ps). That miss stands in `signoff/pending`, and `make signoff` ended `9 passed, 1 failed` after 4 hours 11 minutes. Its layout is byte-equal to that of run r14.
+**The block is signed off at its targets.** Run r22 built commit 65c0d83 from a clean checkout with an empty build folder, from synthesis through the GDS, the hand-off views and the views check, in 2 hours 11 minutes. Its views were then committed (e7b95e6), and `make signoff` of e7b95e6 on r22's build folder, whose stages it found up to date, ended the `signoff` command with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them, in 63 minutes. Commits 65c0d83 and e7b95e6 differ only in `views/`. One `make signoff` of a single commit from a clean checkout, with the committed views already those of its layout, has not been run with this flow yet.
 
 ## Targets and results
 
-Figures come from run r16 (variant `base_vt`, commit 98985ac), release 1.0, the whole `make signoff` from a clean checkout, unless another run is named; the record is runs/r16_release.rst. Its layout is byte-equal to run r14's. The RTL is unchanged since e7b7827.
+Figures come from run r22 (variant `base_vt`) and the sign-off of its layout by `make signoff` of commit e7b95e6, unless another run is named; the record is runs/r20_gate_sizing.rst. The RTL is unchanged since e7b7827.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 943.3 ps at SS, 0.63 V, 100 C | met: WNS +0.1 ps at SS (func), +180.2 ps at TT, +208.1 ps at FF | sign-off `slack` |
+| core clock | 943.3 ps at SS, 0.63 V, 100 C | met: WNS +1.0 ps at SS (func), +124.4 ps at TT, +189.1 ps at FF | sign-off `slack` |
 | fabric clock | 2.5 ns, asynchronous | met | sign-off `slack` |
-| hold | no negative slack | met in both modes at every corner, worst +1.3 ps at FF | sign-off `slack` |
+| hold | no negative slack | met in both modes at every corner, worst +2.0 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| size | about 50,000 placed cells (estimate); corrected to about 86,000 synthesized and 98,000 placed | 86,138 synthesized, 55,922 of them in the six write combiners; 97,586 in the final layout with 4,516 clock-tree, 6,270 hold, 4,814 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
-| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um); 63.10% at placement | floorplan check |
+| size | about 50,000 placed cells (estimate); corrected to about 86,000 synthesized and 94,000 placed | 86,138 synthesized, 55,922 of them in the six write combiners; 93,787 in the final layout with 1,694 clock gate copies in the units, 352 clock-tree, 4,611 hold, 4,608 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
+| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um); 61.85% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
-| SLVT share | at most 25% of cells | 11.22% after the flavour swap of 235 cells | `vt_share` |
+| SLVT share | at most 25% of cells | 9.89% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
-| clock insertion | at most 350 ps | 404.9 ps SS (missed), 317.6 TT, 269.8 FF (routed, extracted); the cloned tree of r18, not on main, 327.5, 254.4, 216.4 | `make clock-report` |
-| clock skew, SRAM pins included | at most 80 ps | 76.7 ps SS, 60.4 TT, 52.2 FF; the cloned tree of r18 82.2 (missed), 64.1, 57.3 | `make clock-report` |
-| clock-pin slew | at most 60 ps at TT | 47.6 ps at TT, 0 of 20,342 pins over | sign-off `clocks` |
-| port budgets | 377, 424, 472, 1,250 ps | constrained as specified and met; port registers within 25.3 ps of the mean arrival at SS | sign-off `sdc`, `slack`, `clocks` |
-| static IR drop | at most 3% per rail | 2.30% VDD, 2.43% VSS, worst at the pass-through input buffers in the east strip | sign-off `ir` |
-| DRC, LVS | clean | detailed routing and the ECO's routing converged to 0 violations; `routing`, `drc` (69 of 345 windows, drawn by the tool) and `lvs` pass | sign-off |
+| clock insertion | at most 350 ps | 321.3 ps SS, 255.0 TT, 220.8 FF (routed, extracted); release 1.0 had 404.9 ps at SS | `make clock-report` |
+| clock skew, SRAM pins included | at most 80 ps | 79.7 ps SS, 68.6 TT, 66.0 FF | `make clock-report` |
+| clock-pin slew | at most 60 ps at TT | 44.8 ps at TT, 0 of 20,342 pins over | sign-off `clocks` |
+| port budgets | 377, 424, 472, 1,250 ps | constrained as specified and met; port registers within 20.3 ps of the mean arrival at SS | sign-off `sdc`, `slack`, `clocks` |
+| static IR drop | at most 3% per rail | 2.39% VDD, 2.53% VSS, worst at placement repair buffers in the east strip | sign-off `ir` |
+| DRC, LVS | clean | every routing of the flow and the ECO converged to 0 violations; `routing`, `drc` (69 of 345 windows, drawn by the tool) and `lvs` pass | sign-off |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | sign-off |
-| hand-off views within 10 ps | SS, TT, FF | met: setup, hold and clock-tree arcs agree exactly, late clock-to-output within 4.7 ps, early clock-to-output (early views) within 0.13 ps | `make views-check` |
-| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 244.8 ps of setup at SS and 121.0 ps of hold at FF between instances, 12.8 ps and 5.6 ps at the column ports | `make column-timing` |
-| power | (for information) | 93.8 mW at TT on the bench workload | sign-off `power` |
+| hand-off views within 10 ps | SS, TT, FF | met: setup, hold and clock-tree arcs agree exactly, late clock-to-output within 4.6 ps, early clock-to-output (early views) within 0.16 ps | `make views-check` |
+| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 254.5 ps of setup at SS and 118.3 ps of hold at FF between instances, 33.0 ps and 13.6 ps at the column ports | `make column-timing` |
+| power | (for information) | 95.1 mW at TT on the bench workload | sign-off `power` |
 
-## Release 1.0
+## Hand-off
 
-Release 1.0 is commit 98985ac, built and checked by run r16: one `make signoff` from a clean checkout with an empty build folder, on this machine, synthesis to GDS, every group of the `signoff` command in both modes at SS, TT and FF, and every project check (runs/r16_release.rst). Later commits on main change documents, records, the CI steps, the clock report's listing of the latest path and the scan simulation's copies of the cell models (same response, faster); the flow, constraints, RTL and committed views are those of 98985ac.
-
-Hand-off views, built by `make views` from the final layout (variant `base_vt`):
+The committed views are those of run r22's layout, written by `make views` and committed by `make views-commit` (commit e7b95e6):
 
 | view | where |
 | --- | --- |
@@ -50,25 +48,26 @@ Hand-off views, built by `make views` from the final layout (variant `base_vt`):
 | pin table, every port with edge, layer, position and size | `views/ettringite_bin_pins.txt` (committed) |
 | GDS, netlist, SPEF, the block's SDC | `build/views/base_vt/` (built, not committed) |
 
-The sign-off's `rebuilt` group holds the committed files equal to the built ones. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column.
+The sign-off's `rebuilt` group holds the committed files equal to the built ones, and `make views` wrote them again byte for byte from r22's layout in the sign-off run. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with r22's figures.
 
-Signed off by the `signoff` command in r16: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
+Signed off by the `signoff` command on r22's layout: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
 
-Open, and listed in `signoff/pending`:
+Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff` from a clean checkout (runs/r16_release.rst). It passed the `signoff` command, but its clock insertion at SS was 404.9 ps, because the tree builder gave every gated net levels of its own below its gate (12 stages on the latest path). The present tree clones each clock gate among its registers, so the latest path has 8 stages (runs r15 to r22).
 
-* Clock insertion at SS is 404.9 ps against the specification's 350 ps (317.6 ps at TT and 269.8 ps at FF pass, and skew passes at every corner). The tree builder gives every gated net levels of its own below the gate and balances the branches with delay buffers, 12 stages on the latest path. A second tree clones each clock gate among its registers and puts `core_clk` at mid-height. Its run r18, one `make signoff` from a clean checkout of a development line, met insertion at every corner (327.5 ps at SS, 254.4 ps at TT, 216.4 ps at FF) and setup and hold after the flavour swap, but missed skew at SS by 2.2 ps (SRAM clocks 82.2 ps ahead of the latest register), clock-pin slew at TT (66.9 ps against 60 ps, from slow edges at the gate copies' clock pins) and the sign-off's routing, LVS and DRC, because its ECO stage wrote the final database after extracting it, which drops the router's patches (runs/r18_cloned_tree_signoff.rst). Its scripts are not on main, whose flow remains release 1.0's.
+Nothing is open in `signoff/pending`.
 
 ## Status
 
 The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits.
 
-Weaknesses known on main, besides the open item above:
+Weaknesses known on main:
 
-* flow/clock_balance.tcl delays a leaf net as a whole, so a leaf that holds both an early register and the clock's latest one would move the latest register up, and it ends after four rounds without failing when leaves remain outside the window. It did not act on r16's tree. The development line guards against both and measures each SRAM clock at its pin (runs r17 and r18).
-* The ECO stage repairs once and does not time the layout again after its routing; on r16 the sign-off found hold met by 1.3 ps at FF. The development line times again after each routing and stops with an error while hold, slew or load still miss, but in r18 it wrote its final database after an extraction, which drops the router's patches, and the sign-off's routing, LVS and DRC groups rejected it. With each round in a session of its own that writes before any extraction (trial e18b on r18's layout), the router's check reads 0 markers where r18's ECO database had 32,828.
+* Skew at SS meets the limit by 0.3 ps (79.7 ps). The first tail SRAM's clock sits 79.7 ps ahead of the latest register, because no tap within 60 um gave its pin an arrival between 255.7 and 285.9 ps on placement estimates, and routing moved it 14 ps further ahead. Setup at SS (+1.0 ps, at the enable of a tail gate copy) and hold at FF (+2.0 ps) are as close.
+* Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's), so the flavour-swap stage has to close what routing leaves.
+* On VSS the drop (17.7 mV) exceeds the macro's 17.5 mV share of the power feed's budget by 0.2 mV, although it meets the specification's 3% per rail.
 * `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
-* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; r14's and r16's routers converged without it.
+* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16 and r22 converged without it.
 
 ## Using the repository
 
@@ -82,7 +81,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: slew and load repair on the extracted layout, hold repair only where it misses hold, and, only when that changes a cell, detailed routing of the whole layout again from the global routes) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r16 the flow took 2 hours 39 minutes on this machine beside other runs (r14, alone: synthesis to the clock tree 31 minutes, global routing with its repair 36, detailed routing 27 on 14 threads with a peak of 22 GB, the ECO stage with a second detailed routing 33, the flavour swap and its GDS 8, 2 hours 12 minutes in all), the views 9 minutes and their check 2, the `signoff` command 73 minutes, whose `rtl` comparison ends last, and the other checks 6 minutes. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r22 the flow took 2 hours 4 minutes on this machine from an empty build folder (synthesis to the clock tree 20 minutes, global routing with its repair 23, detailed routing 22 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2, and in the sign-off of its layout the `signoff` command took 52 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
