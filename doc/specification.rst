@@ -1018,10 +1018,10 @@ a sibling of the same cell takes the half of the registers farthest from it.
 These gate sizes have the same clock pin, so the leaf buffers above them keep
 their load. ICGx8DC is not used: its enable needs 20 to 40 ps more setup time
 at SS than ICGx5's, and with it the enable of a combiner's skid gate missed
-setup by 0.5 ps after the flavour swaps (run r20). Left at the size chosen by load, 421 copy nets
-were over 50 ps, and 104 registers behind copies of 3 to 41 registers spread
-over 40 to 60 um came out over the 60 ps limit at TT on the routed layout (run
-r18). The clock pins of the gate copies are not part of this rule. Sizing
+setup by 0.5 ps after the flavour swaps (run r20). Left at the size chosen
+by load, 421 copy nets were over 50 ps, and 104 registers behind copies of 3
+to 41 registers spread over 40 to 60 um came out over the 60 ps limit at TT on
+the routed layout (run r18). The clock pins of the gate copies are not part of this rule. Sizing
 their leaf buffers to BUFx24 loaded the trunk and made every arrival later
 (run r19).
 
@@ -1037,9 +1037,9 @@ placed, and the tap is tried again, up to ten times and with a delay buffer if
 needed, until the pin lies 40 to 70 ps before the latest register. The flow
 stops with an error when a pin stays outside that window. The SRAM inputs need
 about 50 ps of hold, which an early clock mostly covers. Routing moves the SRAM
-clocks about 10 ps further ahead of the latest register (run r18: 73 ps on
-placement estimates, 82 ps routed), so the window ends 10 ps short of the skew
-limit.
+clocks 10 to 15 ps further ahead of the latest register (73 ps on placement
+estimates and 82 ps routed in run r18, 66.5 and 79.7 ps in run r22), so the
+window ends 10 ps short of the skew limit.
 
 The latest ``core_clk`` path of the final layout has eight stages. The table
 gives the arrival at each stage's output (``make clock-report``, routed and
