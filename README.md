@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r22 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is signed off at its targets.** Run r22 built commit 65c0d83 from a clean checkout with an empty build folder, from synthesis through the GDS, the hand-off views and the views check, in 2 hours 11 minutes. Its views were then committed (e7b95e6), and `make signoff` of e7b95e6 on r22's build folder, whose stages it found up to date, ended the `signoff` command with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them, in 63 minutes. Commits 65c0d83 and e7b95e6 differ only in `views/`. One `make signoff` of a single commit from a clean checkout, with the committed views already those of its layout, has not been run with this flow yet.
+**The block is signed off at its targets.** Run r22 built commit 65c0d83 from a clean checkout with an empty build folder, from synthesis through the GDS, the hand-off views and the views check, in 2 hours 11 minutes. Its views were then committed (e7b95e6), and `make signoff` of e7b95e6 on r22's build folder, whose stages it found up to date, ended the `signoff` command with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them, in 63 minutes. Commits 65c0d83 and e7b95e6 differ only in `views/`. One `make signoff` of a single commit from a clean checkout, with the committed views already those of its layout, has not been run with this flow yet. Run r23, the flow of commit ac6b94e from a clean checkout with an empty build folder, repeated r22's figures at every stage through the flavour swap (setup +1.0 ps, hold +2.0 ps) and wrote views byte-equal to the committed ones, on which `signoff run --only rebuilt` passed; its full sign-off was not run. Its tree-stage database differed from r22's in 17 bytes (two objects in swapped order) with the same instances, placements and connections.
 
 ## Targets and results
 
