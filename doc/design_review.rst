@@ -16,8 +16,8 @@ rollover, exhaust, core_reset, fabric_reset, resets_together, status,
 bus_errors and line_pressure. The project's own checks are the make targets
 four-state, scan-check, floorplan-check, placed-checks and vt-share, and make
 model runs the message model and the tail pipeline model, the Murphi models of
-the list protocol. A check that needs the clock tree, routing or the hand-off
-views has not been run yet and is marked so.
+the list protocol. Figures on the layout come from run r24, one ``make
+signoff`` from a clean checkout, whose sign-off passed.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,8 @@ views has not been run yet and is marked so.
        an old address.
      - The clock gate enable includes the domain's reset, so each gated bank
        takes its synchronous reset.
-     - make four-state, core_reset (mid-pass, traffic checked after). The
-       netlist simulation has not been run yet.
+     - make four-state, core_reset (mid-pass, traffic checked after), and
+       the sign-off's simulation of the final netlist (r24)
    * - DR-5
      - high
      - One shared line reader needs four cycles per line, so the block evicts
@@ -142,10 +142,10 @@ views has not been run yet and is marked so.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
      - make placed-checks (unconnected supplies). Sign-off's grid check
-       passed on the layouts of runs r07 to r10 and r14. Its drop analysis
-       failed on r07 (5.76%) and passed on r08 with a finer mesh (2.34% and
-       2.49%), on r09 after the ECO (2.34% and 2.48%) and on r14 (2.30% and
-       2.43%).
+       passed on the layouts of runs r07 to r10, r14 and r24. Its drop
+       analysis failed on r07 (5.76%) and passed on r08 with a finer mesh
+       (2.34% and 2.49%), on r09 after the ECO (2.34% and 2.48%), on r14
+       (2.30% and 2.43%) and on r24 (2.39% and 2.53%).
    * - DR-12
      - medium
      - A macro that just meets both port budgets of the pass-through leaves
@@ -156,8 +156,9 @@ views has not been run yet and is marked so.
      - make column-timing with the views of run r09's layout (after the
        ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
        hold at FF; with those of r14's, 268.1 ps and 117.6 ps. With the
-       committed late and early views of r14's layout over the 36.612 um
-       channel of the integration notes, 244.8 ps and 121.0 ps.
+       committed late and early views (r22's layout, which r24 rebuilt byte
+       for byte) over the 36.612 um channel of the integration notes,
+       254.5 ps and 118.3 ps.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
@@ -194,8 +195,9 @@ views has not been run yet and is marked so.
      - SRAM clock pins early in the window, port registers within 30 ps of
        the mean arrival, views written from an SDC without a driving cell on
        the clock.
-     - Not run yet (port-register skew after the clock tree, column timing,
-       views).
+     - r24: SRAM clock pins 53.3 to 79.7 ps ahead of the latest register at
+       SS, port registers within 20.3 ps of the mean arrival (sign-off
+       ``clocks``), make views-check and make column-timing
    * - R2-1
      - high
      - Each configuration register crosses on its own. Software writes

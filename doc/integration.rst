@@ -10,7 +10,9 @@ stages. The other signal ports are on the west edge, and the supplies enter
 only on M9. The ports and their behaviour are given in the Ettringite-BIN
 interface document. Measured figures in this document come from run r22, the
 final layout of variant ``base_vt``, which the committed views were written
-from, and from the sign-off of that layout.
+from, and from the sign-off of that layout. Run r24, one ``make signoff`` from
+a clean checkout, rebuilt the same views byte for byte and repeated the
+clock, timing, drop and column figures.
 
 Outline and stacking
 ====================

@@ -288,3 +288,4 @@ committed views are already those of its layout. r22 and the sign-off of
 e7b95e6 make up that run in two calls, on one build folder whose flow stages
 came from a clean checkout of 65c0d83, and the two commits differ only in
 ``views/``.
+Run r24 later made that run in one call (record of runs r23 and r24).

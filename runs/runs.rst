@@ -252,7 +252,27 @@ fast corner.
      - 0 from the router after each routing
      - 93,787; 1,694 gate copies, 352 clock-tree cells, 4,611 hold buffers
      - die 148.4 x 222.6
+   * - r23 (the flow again from a clean checkout)
+     - ac6b94e, variants base, base_eco, base_vt
+     - GDS and views, byte-equal to the committed views; only the rebuilt group of the sign-off run
+     - as r22: -25.9 after the tree, +0.3 at global route, -30.1 after the ECO's extraction, -8.3 after its second routing, +1.0 after the swaps
+     - as r22
+     - as r22, +2.0 after the ECO's second routing
+     - 0
+     - 0 from the router after each routing
+     - 93,787
+     - die 148.4 x 222.6
+   * - r24 (one make signoff from a clean checkout)
+     - a00c1ee, variants base, base_eco, base_vt
+     - SIGNOFF PASS (28 passed) and 10 of 10 project checks in one call of 11,419 s
+     - as r22: +1.0 after the swaps (sign-off, SS)
+     - 0 after the swaps
+     - +2.0 (sign-off, FF)
+     - 0
+     - 0 from the router after each routing
+     - 93,787; 1,694 gate copies, 352 clock-tree cells, 4,611 hold buffers
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22).
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24).

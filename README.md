@@ -4,13 +4,13 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 <img src="runs/layout_small.png" width="200" alt="routed layout of run r22">
 
-Routed layout of run r22 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
+Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is signed off at its targets.** Run r22 built commit 65c0d83 from a clean checkout with an empty build folder, from synthesis through the GDS, the hand-off views and the views check, in 2 hours 11 minutes. Its views were then committed (e7b95e6), and `make signoff` of e7b95e6 on r22's build folder, whose stages it found up to date, ended the `signoff` command with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them, in 63 minutes. Commits 65c0d83 and e7b95e6 differ only in `views/`. One `make signoff` of a single commit from a clean checkout, with the committed views already those of its layout, has not been run with this flow yet. Run r23, the flow of commit ac6b94e from a clean checkout with an empty build folder, repeated r22's figures at every stage through the flavour swap (setup +1.0 ps, hold +2.0 ps) and wrote views byte-equal to the committed ones, on which `signoff run --only rebuilt` passed; its full sign-off was not run. Its tree-stage database differed from r22's in 17 bytes (two objects in swapped order) with the same instances, placements and connections.
+**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built are byte-equal to the committed ones, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst.
 
 ## Targets and results
 
-Figures come from run r22 (variant `base_vt`) and the sign-off of its layout by `make signoff` of commit e7b95e6, unless another run is named; the record is runs/r20_gate_sizing.rst. The RTL is unchanged since e7b7827.
+Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c1ee, unless another run is named. They equal those of run r22 and the sign-off of its layout (runs/r20_gate_sizing.rst). The RTL is unchanged since e7b7827.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -48,9 +48,9 @@ The committed views are those of run r22's layout, written by `make views` and c
 | pin table, every port with edge, layer, position and size | `views/ettringite_bin_pins.txt` (committed) |
 | GDS, netlist, SPEF, the block's SDC | `build/views/base_vt/` (built, not committed) |
 
-The sign-off's `rebuilt` group holds the committed files equal to the built ones, and `make views` wrote them again byte for byte from r22's layout in the sign-off run. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with r22's figures.
+The sign-off's `rebuilt` group holds the committed files equal to the built ones, and `make views` wrote them again byte for byte in runs r23 and r24 from clean checkouts. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with r22's figures.
 
-Signed off by the `signoff` command on r22's layout: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
+Signed off by the `signoff` command in run r24: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
 
 Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff` from a clean checkout (runs/r16_release.rst). It passed the `signoff` command, but its clock insertion at SS was 404.9 ps, because the tree builder gave every gated net levels of its own below its gate (12 stages on the latest path). The present tree clones each clock gate among its registers, so the latest path has 8 stages (runs r15 to r22).
 
@@ -67,7 +67,7 @@ Weaknesses known on main:
 * On VSS the drop (17.7 mV) exceeds the macro's 17.5 mV share of the power feed's budget by 0.2 mV, although it meets the specification's 3% per rail.
 * `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
-* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16 and r22 converged without it.
+* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16, r22 and r24 converged without it.
 
 ## Using the repository
 
@@ -81,7 +81,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r22 the flow took 2 hours 4 minutes on this machine from an empty build folder (synthesis to the clock tree 20 minutes, global routing with its repair 23, detailed routing 22 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2, and in the sign-off of its layout the `signoff` command took 52 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2, the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
