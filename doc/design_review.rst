@@ -156,9 +156,9 @@ signoff`` from a clean checkout, whose sign-off passed.
      - make column-timing with the views of run r09's layout (after the
        ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
        hold at FF; with those of r14's, 268.1 ps and 117.6 ps. With the
-       committed late and early views (r22's layout, which r24 rebuilt byte
-       for byte) over the 36.612 um channel of the integration notes,
-       254.5 ps and 118.3 ps.
+       committed late and early views of r24's layout, whose late tables
+       are timed at each load, over the 36.612 um channel of the integration
+       notes, 251.2 ps and 118.3 ps.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops

@@ -9,10 +9,11 @@ one ``core_clk`` edge later, and the column forms a chain of four register
 stages. The other signal ports are on the west edge, and the supplies enter
 only on M9. The ports and their behaviour are given in the Ettringite-BIN
 interface document. Measured figures in this document come from run r22, the
-final layout of variant ``base_vt``, which the committed views were written
-from, and from the sign-off of that layout. Run r24, one ``make signoff`` from
-a clean checkout, rebuilt the same views byte for byte and repeated the
-clock, timing, drop and column figures.
+final layout of variant ``base_vt``, and from the sign-off of that layout. Run
+r24, one ``make signoff`` from a clean checkout, repeated the layout and its
+clock, timing and drop figures. The committed views were written from r24's
+layout, with late tables timed at each load, and the figures of the views and
+of the column come from them.
 
 Outline and stacking
 ====================
@@ -48,8 +49,8 @@ analysis covers the column. The smallest such pitch above the die height is
 carries the 288 pass-through wires of the boundary.
 
 The column timing (``make column-timing``) models this channel as one
-straight wire per bit on the bit's pin layer. With the late and early views of
-r22's layout it closes the chain between instances with 254.5 ps of setup
+straight wire per bit on the bit's pin layer. With the committed late and
+early views it closes the chain between instances with 251.2 ps of setup
 slack at SS and 118.3 ps of hold slack at FF.
 
 Pins
@@ -130,14 +131,16 @@ Hand-off views
 
 The committed views are in ``views/`` of the repository, and the sign-off
 holds each of them equal to the one built from the final layout. Each corner
-has two Liberty files. ``ettringite_bin_<corner>.lib`` is the late view,
-written by OpenROAD's ``write_timing_model``, and its clock-to-output tables
-follow the latest path to each output. ``ettringite_bin_<corner>_min.lib`` is
-the early view. It is the same cell with the same pins and the same setup,
-hold and clock-tree arcs, but its clock-to-output delay and transition tables
-were timed on the earliest paths of the routed, extracted layout, at external
-loads from 0 to 92.16 fF, each table on a load axis of its own that starts at
-the pin's own capacitance. Both files must be read, the late view for the late
+has two Liberty files, the late view ``ettringite_bin_<corner>.lib`` and the
+early view ``ettringite_bin_<corner>_min.lib``. Both are the same cell with
+the same pins and the same setup, hold and clock-tree arcs, written by
+OpenROAD's ``write_timing_model``. Their clock-to-output delay and transition
+tables were timed on the routed, extracted layout, on the latest paths for the
+late view and the earliest for the early view, at external loads from 0 to
+92.16 fF, each table on a load axis of its own that starts at the pin's own
+capacitance. The tables of ``write_timing_model`` leave out the wire between
+an output's driver and its port, and fell up to 42 ps short of the routed
+timing at 59 fF, so they are not used. Both files must be read, the late view for the late
 analysis and the early view for the early analysis (in OpenSTA,
 ``read_liberty -max`` and ``read_liberty -min``). A single library cannot hold
 both, because an output such as ``ahb_hrdata`` has paths of very different
@@ -146,11 +149,11 @@ uses a clock-to-output for hold that is up to 421 ps too late at SS. Neither
 view includes derates, so the chip's OCV settings apply to them.
 
 ``make views-check`` compares every arc of both views with the routed timing
-at its corner. On r22's layout the setup, hold and clock-tree arcs agree
-exactly, the late clock-to-output arcs within 4.6 ps and the early ones within
-0.16 ps, at SS, TT and FF, against a limit of 10 ps. Each clock-to-output arc
-is compared at the load of the block's constraints, and the transition tables
-are not compared.
+at its corner, each clock-to-output and transition table at the eight loads of
+its axis and at the load of the block's constraints. On r24's layout the
+setup, hold and clock-tree arcs agree exactly, the clock-to-output arcs of
+both views within 0.16 ps and their transitions within 0.01 ps, at SS, TT and
+FF, against a limit of 10 ps.
 
 The abstract ``ettringite_bin.lef`` places every pin on its layer and covers
 M1 to M8 with obstructions, M8 because the supply mesh runs there. The supply
@@ -241,13 +244,13 @@ actual window (``COLUMN_SKEW``).
 Between two instances the pass-through path starts at the clock pin of the
 lower instance and ends at a register of the upper one, so the spine skew
 between the two pins adds to it directly. At SS the worst path
-(``l2_return_out[236]``) takes 669.3 ps from the lower clock pin to its output
-pin, through its internal tree, and 23.2 ps more across the 36.612 um channel.
+(``l2_return_out[236]``) takes 672.5 ps from the lower clock pin to its output
+pin, through its internal tree, and 23.3 ps more across the 36.612 um channel.
 The upper instance's setup is -66.7 ps against its clock pin, because the
 capture waits for its internal tree. With the 20 ps window and 43 ps of
-uncertainty this closes with 254.5 ps of setup slack at SS. Hold closes with
+uncertainty this closes with 251.2 ps of setup slack at SS. Hold closes with
 118.3 ps at FF, on the early view's clock-to-output arcs (column timing on
-r22's views).
+the views of r24's layout).
 
 Resets
 ======
@@ -504,7 +507,7 @@ An instance that drives the next one uses its output half, at most 372.0 ps
 from its mean clock arrival, and r22 meets it by 16.8 ps at SS. The channel,
 the skew between the two clock pins and OCV share the 171.3 ps that remain. At
 the column's ports the neighbour is the L2 fabric, which may use the
-specification's 472 ps. With r22's late and early views the column closes
-there with 33.0 ps of setup slack at SS and 13.6 ps of hold slack at FF, and
-between instances with 254.5 ps of setup slack at SS and 118.3 ps of hold
+specification's 472 ps. With the committed late and early views the column
+closes there with 32.4 ps of setup slack at SS and 13.6 ps of hold slack at FF,
+and between instances with 251.2 ps of setup slack at SS and 118.3 ps of hold
 slack at FF.

@@ -1199,7 +1199,7 @@ respect. The pass-through inputs present 1.7 to 36 fF, because each is wired
 to its flop at mid-height without a buffer, while the macro's constraints load
 ``l2_return_out`` with 10 fF. Hold uses the early view's clock-to-output arc,
 timed on the earliest path of the routed layout, with the early derate. The
-setup and hold values of the views do not depend on the slew at the pin (218 ps
+setup and hold values of the views do not depend on the slew at the pin (245 ps
 at SS on the heaviest bit).
 
 Threshold voltage

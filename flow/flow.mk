@@ -24,7 +24,7 @@ ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route finish eco eco-vt views views-commit floorplan-check placed-checks vt-share flow-clean
+.PHONY: synth floorplan place cts grt route finish eco eco-vt views views-commit pin-table-negative floorplan-check placed-checks vt-share flow-clean
 
 synth:
 	$(ORFS) synth
@@ -128,6 +128,24 @@ views:
 	  openroad -no_init -exit -threads 1 flow/pin_table.tcl > $(VIEWS_DIR)/log/pins.log 2>&1 || \
 	  { echo "FAIL pin table, see $(VIEWS_DIR)/log/pins.log"; status=1; }; \
 	ls -l $(VIEWS_DIR); exit $$status
+
+# Passes only when the pin table refuses a copy of the layout with one pass-through output
+# moved off its input's x.
+PIN_TABLE_NEGATIVE := build/pin_table_negative
+pin-table-negative:
+	@mkdir -p $(PIN_TABLE_NEGATIVE)
+	@VIEWS_ODB=$(VIEWS_ODB) MOVED_ODB=$(PIN_TABLE_NEGATIVE)/moved.odb \
+	  openroad -no_init -exit -threads 1 scripts/pin_table_moved.tcl > $(PIN_TABLE_NEGATIVE)/moved.log 2>&1 || \
+	  { echo "FAIL the moved copy was not written, see $(PIN_TABLE_NEGATIVE)/moved.log"; exit 1; }
+	@if VIEWS_ODB=$(PIN_TABLE_NEGATIVE)/moved.odb PIN_TABLE=$(PIN_TABLE_NEGATIVE)/pins.txt \
+	  openroad -no_init -exit -threads 1 flow/pin_table.tcl > $(PIN_TABLE_NEGATIVE)/pins.log 2>&1; then \
+	  echo "PIN TABLE NEGATIVE FAIL: the table was written with l2_return_out[0] moved"; exit 1; \
+	elif grep -q 'pin table: l2_return_in\[0\] at .*, l2_return_out\[0\] at' $(PIN_TABLE_NEGATIVE)/pins.log; then \
+	  grep 'pin table: l2_return_in\[0\]' $(PIN_TABLE_NEGATIVE)/pins.log; \
+	  echo "PIN TABLE NEGATIVE PASS: the moved pin stops the pin table"; \
+	else \
+	  echo "PIN TABLE NEGATIVE FAIL: the pin table stopped for another reason, see $(PIN_TABLE_NEGATIVE)/pins.log"; exit 1; \
+	fi
 
 # copies the built views that the repository keeps into views/, for a commit
 views-commit:

@@ -134,3 +134,78 @@ Figures
 
 Nothing failed in r24. The thin margins of r22 stand as they were: skew at SS
 meets 80 ps by 0.3 ps, setup at SS by 1.0 ps and hold at FF by 2.0 ps.
+
+Views of r24's layout timed at each load
+----------------------------------------
+
+``make views-check`` had compared each clock-to-output table only at the load
+of the block's constraints (5 fF, 10 fF on ``l2_return_out``) and no
+transition table. It now also times every output at the eight external loads
+of the early view's axis (0 to 92.16 fF) and compares both views' clock-to-output
+and transition tables at each of them. Run on r24's layout with release 1.1's
+views, the late views failed:
+
+.. code-block:: text
+
+   clock to output, max      11700    508      -47.04  core_clk rise to axi_awvalid fall (max) at 105.52 fF
+   output transition, max    10400   3086     -350.65  core_clk rise to axi_awvalid fall transition (max) at 105.52 fF
+   VIEW CHECK FAIL SS late: 23996 compared, 3594 over 10 ps, 0 unmatched
+   ...
+   VIEW CHECK FAIL TT late: 23996 compared, 3484 over 10 ps, 0 unmatched
+   ...
+   VIEW CHECK FAIL FF late: 23996 compared, 3377 over 10 ps, 0 unmatched
+
+The early views passed at every load, since their tables were already timed
+on the routed layout. The late tables come from ``write_timing_model``, which
+builds each output's table from its driver's cell table and leaves out the
+wire between the driver and the port. The error grows with the load behind
+that wire's resistance. ``axi_awvalid`` has 13.4 fF of its own wire and pin capacitance, and within
+the tables' range its late clock-to-output was 24.8, 34.3 and 42.0 ps short at
+59.4 fF at SS, TT and FF. The first misses over 10 ps start at 24.9 to 30.1 fF.
+Past the last table point, at 105.5 fF, the tables are extrapolated and were
+up to 84.0 ps short.
+
+``flow/views.tcl`` now times the late tables the same way as the early ones,
+on the latest path at each load, on a load axis of each pin's own that starts
+at its capacitance. ``make views`` on r24's build folder (5.5 minutes) wrote
+new late views; the early views, the LEF and the pin table came out byte-equal
+to release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on r24's layout
+     - release 1.1's views
+     - new views
+   * - ``make views-check``, late, worst clock-to-output
+     - -84.0 ps (FF, 105.5 fF); 3,377 to 3,594 table points over 10 ps a corner, transitions included
+     - 0.15 ps, none over
+   * - ``make views-check``, early, worst clock-to-output
+     - 0.16 ps
+     - 0.16 ps
+   * - ``make views-check``, worst output transition
+     - -401.2 ps late (FF, 105.5 fF), 0.00 early
+     - 0.00 ps in both
+   * - ``make column-timing``, setup at SS between instances and at the ports
+     - 254.5 ps, 33.0 ps
+     - 251.2 ps, 32.4 ps
+   * - ``make column-timing``, hold at FF between instances and at the ports
+     - 118.3 ps, 13.6 ps
+     - 118.3 ps, 13.6 ps
+
+``make views-check-negative`` now also shifts one output transition table of
+the late view, and the altered copy failed on that table alone. ``signoff run
+--only rebuilt`` passed (8 of 8 items) with the new views committed, and
+``make column-timing-negative`` passed. The views check now takes about
+7.5 minutes instead of 1.5, with the three corners side by side. A whole ``make signoff`` with the new
+views has not been run.
+
+The pin table's own check, which stops ``make views`` when a pass-through
+output does not share its input's x and layer, had been seen to fail only by
+hand. ``make pin-table-negative`` moves ``l2_return_out[0]`` one M5 track
+(0.048 um) east in a copy of r24's layout and passed:
+
+.. code-block:: text
+
+   Error: pin_table.tcl, 78 pin table: l2_return_in[0] at 127.260 on M5, l2_return_out[0] at 127.308 on M5
+   PIN TABLE NEGATIVE PASS: the moved pin stops the pin table

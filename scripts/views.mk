@@ -24,9 +24,9 @@ views-check:
 	    --figures $(VIEWS_CHECK_BUILD)/$$corner.figures --listing $(VIEWS_CHECK_BUILD)/$$corner.txt || status=1; \
 	done; exit $$status
 
-# Passes only when copies of the views with one setup arc of the late view and one
-# clock-to-output arc of the early view shifted by 15 ps each fail on that arc alone, and
-# when the check fails without an early view.
+# Passes only when copies of the views with one setup arc and one output transition of the
+# late view and one clock-to-output arc of the early view shifted by 15 ps each fail on that
+# arc alone, and when the check fails without an early view.
 views-check-negative:
 	mkdir -p $(VIEWS_CHECK_BUILD)/negative
 	@corner=$(VIEWS_NEGATIVE_CORNER); rm -f $(VIEWS_CHECK_BUILD)/$$corner.figures; \

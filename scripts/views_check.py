@@ -29,6 +29,8 @@ ARC_TYPES = [
     "clock to output, min",
     "combinational, max",
     "combinational, min",
+    "output transition, max",
+    "output transition, min",
     "clock tree, min",
     "clock tree, max",
 ]
@@ -166,6 +168,9 @@ def view_arcs(path):
                         if f"cell_{transition}" in tables:
                             key = ("clock_to_output", name, clock_port, EDGE_TYPES[kind], transition)
                             arcs[key] = (tables[f"cell_{transition}"], where)
+                        if f"{transition}_transition" in tables:
+                            key = ("output_transition", name, clock_port, EDGE_TYPES[kind], transition)
+                            arcs[key] = (tables[f"{transition}_transition"], where)
             elif kind == "combinational":
                 for input_pin in related:
                     for transition in ("rise", "fall"):
@@ -181,7 +186,8 @@ def view_arcs(path):
 
 
 def read_figures(path):
-    figures = {"ports": {}, "loads": {}, "clocks": {}, "tree": {}, "output": {}, "check": {}, "combinational": {}}
+    figures = {"ports": {}, "loads": {}, "clocks": {}, "tree": {}, "output": {}, "check": {}, "combinational": {},
+               "output_at": {}, "transition_at": {}}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise SystemExit(f"FAIL {path} is incomplete; the timing session did not finish")
@@ -201,6 +207,12 @@ def read_figures(path):
         elif kind == "clock_to_output":
             port, clock, edge, transition, side = fields[1:6]
             figures["output"][(port, clock, edge, transition, side)] = float(fields[6])
+        elif kind == "clock_to_output_at":
+            port, clock, edge, transition, side = fields[1:6]
+            figures["output_at"].setdefault((port, clock, edge, transition, side), {})[float(fields[6])] = float(fields[7])
+        elif kind == "transition_at":
+            port, transition, side = fields[1:4]
+            figures["transition_at"].setdefault((port, transition, side), {})[float(fields[4])] = float(fields[5])
         elif kind == "check":
             port, check, clock, edge, transition = fields[1:6]
             figures["check"][(port, check, clock, edge, transition)] = (float(fields[6]), fields[7])
@@ -220,6 +232,9 @@ def arc_name(key, side=None):
     if kind == "clock_to_output":
         _, port, clock_port, edge, transition = key
         return f"{clock_port} {edge} to {port} {transition} ({side})"
+    if kind == "output_transition":
+        _, port, clock_port, edge, transition = key
+        return f"{clock_port} {edge} to {port} {transition} transition ({side})"
     if kind == "combinational":
         _, source, sink, transition = key
         return f"{source} to {sink} {transition} ({side})"
@@ -274,6 +289,26 @@ def compare(view_path, figures, sides):
                 used.add(("output", flat))
                 difference = lookup(table, load) - figures["output"][flat]
                 results.append((f"clock to output, {side}", arc_name(key, side), difference, f"at {load:.2f} fF"))
+                if flat not in figures["output_at"]:
+                    unmatched.append(f"{arc_name(key, side)}: not timed across the load axis ({where})")
+                    continue
+                for external, delay in sorted(figures["output_at"][flat].items()):
+                    total = external + pin_capacitance(pins[port])
+                    difference = lookup(table, total) - delay
+                    results.append((f"clock to output, {side}", arc_name(key, side), difference, f"at {total:.2f} fF"))
+        elif kind == "output_transition":
+            _, port, clock_port, edge, transition = key
+            if port in feedthrough:
+                continue
+            for side in sides:
+                flat = (port, transition, side)
+                if flat not in figures["transition_at"]:
+                    unmatched.append(f"{arc_name(key, side)}: no transition timed across the load axis ({where})")
+                    continue
+                for external, slew in sorted(figures["transition_at"][flat].items()):
+                    total = external + pin_capacitance(pins[port])
+                    difference = lookup(table, total) - slew
+                    results.append((f"output transition, {side}", arc_name(key, side), difference, f"at {total:.2f} fF"))
         elif kind == "combinational":
             _, source, sink, transition = key
             load = figures["loads"].get(sink)
@@ -445,6 +480,12 @@ def setup_arc(pin, kind, related, table):
     return None
 
 
+def late_transition_arc(pin, kind, related, table):
+    if kind in EDGE_TYPES and table in ("rise_transition", "fall_transition"):
+        return arc_name(("output_transition", pin, related, EDGE_TYPES[kind], table.split("_")[0]), "max")
+    return None
+
+
 def early_output_arc(pin, kind, related, table):
     if kind in EDGE_TYPES and table in ("cell_rise", "cell_fall"):
         return arc_name(("clock_to_output", pin, related, EDGE_TYPES[kind], table.split("_")[1]), "min")
@@ -484,8 +525,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--listing", help="file for the whole list of failures")
     parser.add_argument("--negative", metavar="FOLDER",
-                        help="shift one setup arc of the late view and one clock-to-output arc of the early view "
-                             "in copies, each of which must then fail on that arc alone")
+                        help="shift one setup arc and one output transition of the late view and one "
+                             "clock-to-output arc of the early view in copies, each of which must then fail "
+                             "on that arc alone")
     args = parser.parse_args()
 
     for path in (args.view, args.early_view, args.figures):
@@ -505,6 +547,8 @@ def main():
     try:
         passed = [negative(args.view, "late", figures, args.tolerance, folder / Path(args.view).name,
                            setup_arc, args.listing),
+                  negative(args.view, "late", figures, args.tolerance, folder / f"transition_{Path(args.view).name}",
+                           late_transition_arc, args.listing),
                   negative(args.early_view, "early", figures, args.tolerance, folder / Path(args.early_view).name,
                            early_output_arc, args.listing)]
     except LibertyError as error:

@@ -83,11 +83,62 @@ proc launch {tag} {
     return [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]]
 }
 
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set top [sta::top_instance]
+
+# The tables are also timed at each load of the early view's axis, output transitions
+# included. The parasitics are read again after each set_load, which is otherwise not timed.
+foreach port [all_outputs] {
+    set saved_load($port) [list [sta::port_ext_pin_cap $port max] [sta::port_ext_wire_cap $port max]]
+}
+foreach load {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16} {
+    set_load -pin_load $load [all_outputs]
+    set_load -wire_load 0 [all_outputs]
+    read_spef $::env(VIEWS_SPEF)
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set found {}
+        foreach vertex [[$top find_pin $name] vertices] {
+            foreach transition {rise fall} {
+                foreach side {min max} {
+                    set paths [$vertex path_iterator $transition $side]
+                    while {[$paths has_next]} {
+                        set path [$paths next]
+                        lassign [launch [$path tag]] clock edge
+                        if {$clock ni $clock_names} continue
+                        set delay [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+                        set key [list $clock $edge $transition $side]
+                        if {[dict exists $found $key]} {
+                            set delay [tcl::mathfunc::$side $delay [dict get $found $key]]
+                        }
+                        dict set found $key $delay
+                    }
+                    $paths finish
+                }
+            }
+        }
+        dict for {key delay} $found {
+            puts $out "clock_to_output_at $name [join $key] $load [ps $delay]"
+        }
+        foreach transition {rise fall} {
+            foreach side {min max} {
+                puts $out "transition_at $name $transition $side $load [get_property $port slew_${side}_$transition]"
+            }
+        }
+    }
+}
+foreach port [all_outputs] {
+    lassign $saved_load($port) pin_load wire_load
+    set_load -pin_load [expr {$pin_load * 1e15}] $port
+    set_load -wire_load [expr {$wire_load * 1e15}] $port
+}
+read_spef $::env(VIEWS_SPEF)
+
 # the path iterator reads the arrivals as they stand, so the search runs first
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
-set clock_names [lmap clock [all_clocks] {get_name $clock}]
-set top [sta::top_instance]
 foreach port [all_outputs] {
     set name [get_full_name $port]
     set found {}

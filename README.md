@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built are byte-equal to the committed ones, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst.
+**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built were byte-equal to those committed in a00c1ee, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst. Since release 1.1 the late Liberty views are timed at each load of their tables (see Hand-off); that change has passed the views' own checks and the `rebuilt` group on r24's layout, but not yet a whole `make signoff`.
 
 ## Targets and results
 
@@ -33,13 +33,13 @@ Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c
 | static IR drop | at most 3% per rail | 2.39% VDD, 2.53% VSS, worst at placement repair buffers in the east strip | sign-off `ir` |
 | DRC, LVS | clean | every routing of the flow and the ECO converged to 0 violations; `routing`, `drc` (69 of 345 windows, drawn by the tool) and `lvs` pass | sign-off |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | sign-off |
-| hand-off views within 10 ps | SS, TT, FF | met: setup, hold and clock-tree arcs agree exactly, late clock-to-output within 4.6 ps, early clock-to-output (early views) within 0.16 ps | `make views-check` |
-| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 254.5 ps of setup at SS and 118.3 ps of hold at FF between instances, 33.0 ps and 13.6 ps at the column ports | `make column-timing` |
+| hand-off views within 10 ps | SS, TT, FF | met on the committed views: setup, hold and clock-tree arcs agree exactly, clock-to-output within 0.16 ps and output transitions within 0.01 ps in the late and early views, each table at the eight loads of its axis and at the constraints' load (views of r24's layout, see Hand-off) | `make views-check` |
+| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 251.2 ps of setup at SS and 118.3 ps of hold at FF between instances, 32.4 ps and 13.6 ps at the column ports | `make column-timing` |
 | power | (for information) | 95.1 mW at TT on the bench workload | sign-off `power` |
 
 ## Hand-off
 
-The committed views are those of run r22's layout, written by `make views` and committed by `make views-commit` (commit e7b95e6):
+The committed views are those of run r24's layout, which repeats r22's, written by `make views` and committed by `make views-commit`:
 
 | view | where |
 | --- | --- |
@@ -48,7 +48,7 @@ The committed views are those of run r22's layout, written by `make views` and c
 | pin table, every port with edge, layer, position and size | `views/ettringite_bin_pins.txt` (committed) |
 | GDS, netlist, SPEF, the block's SDC | `build/views/base_vt/` (built, not committed) |
 
-The sign-off's `rebuilt` group holds the committed files equal to the built ones, and `make views` wrote them again byte for byte in runs r23 and r24 from clean checkouts. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with r22's figures.
+The sign-off's `rebuilt` group holds the committed files equal to the built ones. Release 1.1 carried late views whose clock-to-output and transition tables came from OpenROAD's `write_timing_model`, which leaves out the wire between an output's driver and its port. At the constraints' load they were within 4.6 ps of the routed timing, but at larger loads they fell up to 42 ps short (FF, `axi_awvalid` at 59 fF) and their transitions up to 223 ps. Since then `make views` times the late tables on the routed layout at each load of their axis, as it already did for the early view, and `make views-check` compares every table at each of those loads, transitions included. On r24's build folder `make views`, `make views-check`, `make views-check-negative`, `make column-timing` and `signoff run --only rebuilt` passed with the new views, which differ from release 1.1's only in the late tables; the early views, the LEF and the pin table are byte-equal. One `make signoff` of a commit with these views has not been run. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with the figures of r22 and r24.
 
 Signed off by the `signoff` command in run r24: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
 
@@ -65,7 +65,6 @@ Weaknesses known on main:
 * Skew at SS meets the limit by 0.3 ps (79.7 ps). The first tail SRAM's clock sits 79.7 ps ahead of the latest register, because no tap within 60 um gave its pin an arrival between 255.7 and 285.9 ps on placement estimates, and routing moved it 14 ps further ahead. Setup at SS (+1.0 ps, at the enable of a tail gate copy) and hold at FF (+2.0 ps) are as close.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's), so the flavour-swap stage has to close what routing leaves.
 * On VSS the drop (17.7 mV) exceeds the macro's 17.5 mV share of the power feed's budget by 0.2 mV, although it meets the specification's 3% per rail.
-* `make views-check` compares each clock-to-output table at the load of the block's constraints only, and no transition table. The pin table's own check (bit pairs at one x and layer) was seen to fail on a moved pin once, by hand, and has no negative target.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
 * The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16, r22 and r24 converged without it.
 
@@ -81,9 +80,9 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2, the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2 (about 7.5 since it times every load of the tables), the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
-Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
+Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`, `pin-table-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
 Tools that the project needs: the `signoff` command of this machine (the project's sign-off, and the only judge of SIGNOFF PASS), OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenSTA's `sta` (column timing), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout's Python module (`$PYTHON_EXE`) and Python 3.11. `build/` holds every output and is never committed.
 
