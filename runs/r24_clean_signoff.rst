@@ -197,8 +197,23 @@ to release 1.1's.
 the late view, and the altered copy failed on that table alone. ``signoff run
 --only rebuilt`` passed (8 of 8 items) with the new views committed, and
 ``make column-timing-negative`` passed. The views check now takes about
-7.5 minutes instead of 1.5, with the three corners side by side. A whole ``make signoff`` with the new
-views has not been run.
+7.5 minutes instead of 1.5, with the three corners side by side.
+
+``make signoff`` of commit f8763a4, which carries the new views and scripts
+and changes no input of the flow's stages, ran in a clean clone on r24's
+build folder. It found the stages up to date (15 s), rebuilt the views byte
+for byte (327 s), passed their check (420 s) and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   SIGNOFF PASS ettringite_bin: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   ...
+   10 passed, 0 failed
+   rc=0 seconds=4165
+
+``runs/signoff.csv`` came out unchanged. One call of ``make signoff`` of
+f8763a4 from a clean checkout has not been run.
 
 The pin table's own check, which stops ``make views`` when a pass-through
 output does not share its input's x and layer, had been seen to fail only by

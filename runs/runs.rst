@@ -272,6 +272,16 @@ fast corner.
      - 0 from the router after each routing
      - 93,787; 1,694 gate copies, 352 clock-tree cells, 4,611 hold buffers
      - die 148.4 x 222.6
+   * - r24, new views (sign-off of f8763a4 on r24's build folder)
+     - f8763a4 (late views timed at each load), stages of r24 up to date
+     - SIGNOFF PASS (28 passed) and 10 of 10 project checks in 4,165 s
+     - as r24
+     - as r24
+     - as r24
+     - 0
+     - 0
+     - 93,787
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,

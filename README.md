@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built were byte-equal to those committed in a00c1ee, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst. Since release 1.1 the late Liberty views are timed at each load of their tables (see Hand-off); that change has passed the views' own checks and the `rebuilt` group on r24's layout, but not yet a whole `make signoff`.
+**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built were byte-equal to those committed in a00c1ee, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst. Commit f8763a4 then timed the late Liberty views at each load of their tables (see Hand-off). It changes no input of the flow's stages, and `make signoff` of f8763a4 on r24's build folder, whose stages it found up to date, ended with `SIGNOFF PASS ettringite_bin: 28 passed` and `10 passed, 0 failed` in 69 minutes. One call of `make signoff` of f8763a4 from a clean checkout has not been run.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ The committed views are those of run r24's layout, which repeats r22's, written 
 | pin table, every port with edge, layer, position and size | `views/ettringite_bin_pins.txt` (committed) |
 | GDS, netlist, SPEF, the block's SDC | `build/views/base_vt/` (built, not committed) |
 
-The sign-off's `rebuilt` group holds the committed files equal to the built ones. Release 1.1 carried late views whose clock-to-output and transition tables came from OpenROAD's `write_timing_model`, which leaves out the wire between an output's driver and its port. At the constraints' load they were within 4.6 ps of the routed timing, but at larger loads they fell up to 42 ps short (FF, `axi_awvalid` at 59 fF) and their transitions up to 223 ps. Since then `make views` times the late tables on the routed layout at each load of their axis, as it already did for the early view, and `make views-check` compares every table at each of those loads, transitions included. On r24's build folder `make views`, `make views-check`, `make views-check-negative`, `make column-timing` and `signoff run --only rebuilt` passed with the new views, which differ from release 1.1's only in the late tables; the early views, the LEF and the pin table are byte-equal. One `make signoff` of a commit with these views has not been run. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with the figures of r22 and r24.
+The sign-off's `rebuilt` group holds the committed files equal to the built ones. Release 1.1 carried late views whose clock-to-output and transition tables came from OpenROAD's `write_timing_model`, which leaves out the wire between an output's driver and its port. At the constraints' load they were within 4.6 ps of the routed timing, but at larger loads they fell up to 42 ps short (FF, `axi_awvalid` at 59 fF) and their transitions up to 223 ps. Since then `make views` times the late tables on the routed layout at each load of their axis, as it already did for the early view, and `make views-check` compares every table at each of those loads, transitions included. On r24's build folder `make views-check-negative` passed with the new views, and `make signoff` of f8763a4 rebuilt them byte for byte and passed, the views check and the column timing among its steps. They differ from release 1.1's only in the late tables; the early views, the LEF and the pin table are byte-equal. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with the figures of r22 and r24.
 
 Signed off by the `signoff` command in run r24: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
 
