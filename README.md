@@ -10,7 +10,7 @@ Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from
 
 ## Targets and results
 
-Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c1ee, unless another run is named. They equal those of run r22 and the sign-off of its layout (runs/r20_gate_sizing.rst). The RTL is unchanged since e7b7827.
+Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c1ee, unless another run is named. Those of the hand-off views and the four-high column come from `make signoff` of f8763a4 on r24's build folder, with the views committed now. They equal those of run r22 and the sign-off of its layout (runs/r20_gate_sizing.rst). The RTL is unchanged since e7b7827.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
