@@ -29,6 +29,11 @@ source $::env(PROJECT_DIR)/constraints/ettringite_bin.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# hand-off constraints, with the constraints' output loads
+if {$corner eq "TT"} {
+    write_sdc $views/ettringite_bin.sdc
+}
+
 # The tables of the views span the load, so the constraints' output loads come off. The
 # parasitics are read again, since a load set after them is not timed until then.
 set_load 0 [all_outputs]
@@ -90,7 +95,6 @@ if {$corner eq "TT"} {
         }
     }
     write_verilog -remove_cells $physical_only $views/ettringite_bin.v
-    write_sdc $views/ettringite_bin.sdc
     file copy -force $::env(VIEWS_SPEF) $views/ettringite_bin.spef
     file copy -force $::env(VIEWS_GDS) $views/ettringite_bin.gds
 }

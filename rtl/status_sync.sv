@@ -30,7 +30,13 @@ module status_sync (
   logic        baseline_done_q;
   logic        acknowledge_sync;
   logic        core_idle;
+  logic        snapshot_load;
   logic        snapshot_clk;
+  logic        reset_seen_q;
+  logic [2:0]  reset_age_q;
+  logic        request_clear;
+  logic [3:0]  unsent;
+  logic [3:0]  carry_q;
 
   logic        snapshot_baseline_q;
   logic        snapshot_core_ready_q;
@@ -40,12 +46,15 @@ module status_sync (
   logic [15:0] snapshot_berror_count_q;
   logic [31:5] snapshot_berror_addr_q;
   logic [15:0] snapshot_stray_count_q;
+  logic [3:0]  snapshot_carry_q;
 
   // fabric side
   logic        request_sync;
   logic        acknowledge_q;
   logic        counts_valid_q;
+  logic        skip_q;
   logic        capture;
+  logic        store;
   logic        load_counts;
   logic        stored_clk;
   logic [3:0]  status_set_q;
@@ -53,30 +62,57 @@ module status_sync (
 
   bit_sync u_acknowledge_sync (.clk(core_clk), .rst(core_rst), .d(acknowledge_q), .q(acknowledge_sync));
 
-  assign core_idle = ~request_q & ~acknowledge_sync;
+  assign core_idle     = ~request_q & ~acknowledge_sync;
+  assign snapshot_load = core_idle & ~core_rst;
+
+  // a core reset keeps a raised request for four edges, so that the fabric
+  // samples it and takes the snapshot, which stays steady through the reset
+  always_ff @(posedge core_clk) begin
+    reset_seen_q <= core_rst;
+    reset_age_q  <= {reset_age_q[1:0], core_rst};
+  end
+
+  assign request_clear = core_rst & reset_age_q[2];
+
+  always_ff @(posedge core_clk) begin
+    if (request_clear) begin
+      request_q <= 1'b0;
+    end else if (snapshot_load) begin
+      request_q <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      request_q       <= 1'b0;
       baseline_done_q <= 1'b0;
-    end else begin
-      if (core_idle) begin
-        request_q <= 1'b1;
-      end else if (acknowledge_sync) begin
-        request_q <= 1'b0;
-      end
+    end else if (request_q && acknowledge_sync && snapshot_baseline_q) begin
+      baseline_done_q <= 1'b1;
+    end
+  end
 
-      if (request_q && acknowledge_sync && snapshot_baseline_q) begin
-        baseline_done_q <= 1'b1;
-      end
+  // events that the snapshot does not hold yet when a core reset clears the
+  // counts; the baseline after the reset carries them to the fabric
+  assign unsent[0] = pass_count != snapshot_pass_count_q;
+  assign unsent[1] = truncated_count != snapshot_truncated_count_q;
+  assign unsent[2] = berror_count != snapshot_berror_count_q;
+  assign unsent[3] = stray_count != snapshot_stray_count_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst && !reset_seen_q) begin
+      carry_q <= carry_q | unsent;
+    end else if (snapshot_load && !baseline_done_q) begin
+      carry_q <= '0;
     end
   end
 
   // snapshot held without reset, loaded only while the crossing is idle
-  clock_gate u_cg_snapshot (.clk(core_clk), .enable(core_idle), .test_en(test_en), .gated_clk(snapshot_clk));
+  clock_gate u_cg_snapshot (.clk(core_clk), .enable(snapshot_load), .test_en(test_en), .gated_clk(snapshot_clk));
 
   always_ff @(posedge snapshot_clk) begin
     snapshot_baseline_q        <= ~baseline_done_q;
+    snapshot_carry_q           <= baseline_done_q ? 4'd0 : carry_q;
     snapshot_core_ready_q      <= core_ready;
     snapshot_pass_count_q      <= pass_count;
     snapshot_truncated_count_q <= truncated_count;
@@ -92,11 +128,15 @@ module status_sync (
   bit_sync u_request_sync (.clk(fabric_clk), .rst(fabric_rst), .d(request_q), .q(request_sync));
 
   assign capture     = request_sync & ~acknowledge_q;
-  assign load_counts = capture | fabric_rst;
+  assign store       = capture & ~skip_q;
+  assign load_counts = store | fabric_rst;
 
+  // the first request after a fabric reset may carry a snapshot loaded during
+  // the reset, so it is acknowledged without being stored
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       acknowledge_q   <= 1'b0;
+      skip_q          <= 1'b1;
       counts_valid_q  <= 1'b0;
       status_set_q    <= '0;
       baseline_seen_q <= 1'b0;
@@ -105,9 +145,14 @@ module status_sync (
       status_set_q    <= '0;
       baseline_seen_q <= 1'b0;
       if (capture) begin
-        counts_valid_q  <= 1'b1;
+        skip_q          <= 1'b0;
         baseline_seen_q <= snapshot_baseline_q;
-        if (counts_valid_q && !snapshot_baseline_q) begin
+      end
+      if (store) begin
+        counts_valid_q <= 1'b1;
+        if (counts_valid_q && snapshot_baseline_q) begin
+          status_set_q <= snapshot_carry_q;
+        end else if (counts_valid_q) begin
           status_set_q[0] <= snapshot_pass_count_q != fabric_pass_count;
           status_set_q[1] <= snapshot_truncated_count_q != fabric_truncated_count;
           status_set_q[2] <= snapshot_berror_count_q != fabric_berror_count;

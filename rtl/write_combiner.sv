@@ -38,6 +38,7 @@ module write_combiner #(
 );
 
   localparam int LINES = 32;
+  localparam int SPARES = 3;
   localparam logic [31:0] TERMINATOR = 32'hFFFF_FFFF;
   localparam logic [31:0] TAIL_FRESH = 32'h0000_0001;
   localparam logic [31:0] TAIL_TRUNCATED = 32'h0000_0002;
@@ -125,10 +126,10 @@ module write_combiner #(
   logic [LINES-1:0][3:0]  fill_q;
   logic [LINES-1:0]       truncated_q;
 
-  // spare chunk
-  logic        spare_valid_q;
-  logic        spare_exhausted_q;
-  logic [31:7] spare_addr_q;
+  // spare chunks, the oldest in slot 0
+  logic [SPARES-1:0]        spare_valid_q;
+  logic [SPARES-1:0]        spare_exhausted_q;
+  logic [SPARES-1:0][31:7]  spare_addr_q;
 
   // miss handling and the tail request
   miss_state_t      miss_q;
@@ -215,7 +216,7 @@ module write_combiner #(
       hit_vector[l]  = open_q[l] & (tag_q[l] == s1_tile_q);
       link_vector[l] = ~truncated_q[l] & (2'(segment_q[l]) == 2'd3) & (3'(fill_q[l]) == 3'd6);
       roll_vector[l] = link_vector[l] | (~truncated_q[l] & (3'(fill_q[l]) == 3'd7));
-      wait_vector[l] = (link_vector[l] & ~spare_valid_q) | (roll_vector[l] & ~free_any & ~reader_free);
+      wait_vector[l] = (link_vector[l] & ~spare_valid_q[0]) | (roll_vector[l] & ~free_any & ~reader_free);
       go_vector[l]   = hit_vector[l] & ((data_ready & ~wait_vector[l]) | term_ready);
       hit_segment    = hit_segment | (segment_q[l] & {27{hit_vector[l]}});
       hit_start      = hit_start | (start_q[l] & {3{hit_vector[l]}});
@@ -249,11 +250,11 @@ module write_combiner #(
   // an append that hits a full line with no free line may need the reader,
   // which then starts nothing else; decided from the compare alone
   assign reserve           = data_ready & ~free_any & |(hit_vector & roll_vector);
-  assign truncate_now      = rolled & link_slot & spare_exhausted_q;
-  assign consume_spare     = rolled & link_slot & ~spare_exhausted_q;
+  assign truncate_now      = rolled & link_slot & spare_exhausted_q[0];
+  assign consume_spare     = rolled & link_slot & ~spare_exhausted_q[0];
   assign write_line        = hit_go & ~hit_truncated;
   assign write_value       = s1_terminate_q ? TERMINATOR : s1_entry_q;
-  assign next_segment      = link_slot ? {spare_addr_q, 2'b00} : {hit_segment[31:7], hit_segment[6:5] + 2'd1};
+  assign next_segment      = link_slot ? {spare_addr_q[0], 2'b00} : {hit_segment[31:7], hit_segment[6:5] + 2'd1};
 
   // append register and skid, ready is a register output
   logic append_fire;
@@ -313,7 +314,7 @@ module write_combiner #(
   always_ff @(posedge write_clk) begin
     write_addr_q <= {hit_line, hit_fill[2:1]};
     write_data_q <= {hit_fill[0] ? write_value
-                                 : (spare_exhausted_q ? TERMINATOR : {spare_addr_q, 7'd0}),
+                                 : (spare_exhausted_q[0] ? TERMINATOR : {spare_addr_q[0], 7'd0}),
                      write_value};
     write_half_q <= hit_fill[0] ? 2'b10 : {~s1_terminate_q & link_slot, 1'b1};
   end
@@ -729,7 +730,7 @@ module write_combiner #(
           segment   <= miss_value_fresh ? {fresh_chunk, 2'b00} : miss_value[31:5];
           start     <= miss_value_fresh ? 3'd0 : miss_value[4:2];
         end else begin
-          truncated <= link_slot & spare_exhausted_q;
+          truncated <= link_slot & spare_exhausted_q[0];
           segment   <= next_segment;
           start     <= '0;
         end
@@ -782,29 +783,43 @@ module write_combiner #(
     end
   end
 
-  // spare chunk
-  logic spare_clk;
+  // spare chunks
+  logic                     spare_clk;
+  logic [SPARES-1:0]        spare_kept;
+  logic [SPARES-1:0]        spare_filled_below;
+  logic [SPARES-1:0]        spare_load;
+  logic [SPARES-1:0]        spare_exhausted_kept;
+  logic [SPARES-1:0][31:7]  spare_addr_kept;
 
   clock_gate u_cg_spare (.clk(clk), .enable(chunk_grant | pass_start | consume_spare | rst),
                          .test_en(test_en), .gated_clk(spare_clk));
 
-  // the spare and a grant at the same edge as pass_start belong to the old pool
+  // a consumed spare leaves slot 0 and the rest move down; a grant fills the
+  // first free slot after that move
+  assign spare_kept           = consume_spare ? {1'b0, spare_valid_q[SPARES-1:1]} : spare_valid_q;
+  assign spare_exhausted_kept = consume_spare ? {1'b0, spare_exhausted_q[SPARES-1:1]} : spare_exhausted_q;
+  assign spare_addr_kept      = consume_spare ? {25'd0, spare_addr_q[SPARES-1:1]} : spare_addr_q;
+  assign spare_filled_below   = {spare_kept[SPARES-2:0], 1'b1};
+  assign spare_load           = {SPARES{chunk_grant}} & ~spare_kept & spare_filled_below;
+
+  // the spares and a grant at the same edge as pass_start belong to the old pool
   always_ff @(posedge spare_clk) begin
     if (rst | pass_start) begin
-      spare_valid_q     <= 1'b0;
-      spare_exhausted_q <= 1'b0;
+      spare_valid_q     <= '0;
+      spare_exhausted_q <= '0;
       spare_addr_q      <= '0;
-    end else if (chunk_grant) begin
-      spare_valid_q     <= 1'b1;
-      spare_exhausted_q <= chunk_exhausted;
-      spare_addr_q      <= chunk_addr;
     end else begin
-      spare_valid_q <= 1'b0;
+      for (int slot = 0; slot < SPARES; slot++) begin
+        spare_valid_q[slot]     <= spare_kept[slot] | spare_load[slot];
+        spare_exhausted_q[slot] <= spare_load[slot] ? chunk_exhausted : spare_exhausted_kept[slot];
+        spare_addr_q[slot]      <= spare_load[slot] ? chunk_addr : spare_addr_kept[slot];
+      end
     end
   end
 
-  // want falls with the grant that fills it, so the allocator needs no mask
-  assign chunk_want = ~spare_valid_q & ~chunk_grant;
+  // want counts the grant in flight, so the slots never overflow and the
+  // allocator needs no mask
+  assign chunk_want = ~spare_valid_q[SPARES-1] & ~(spare_valid_q[SPARES-2] & chunk_grant);
 
   // events and idle
 
