@@ -126,10 +126,10 @@ module write_combiner #(
   logic [LINES-1:0][3:0]  fill_q;
   logic [LINES-1:0]       truncated_q;
 
-  // spare chunks, the oldest in slot 0
-  logic [SPARES-1:0]        spare_valid_q;
-  logic [SPARES-1:0]        spare_exhausted_q;
-  logic [SPARES-1:0][31:7]  spare_addr_q;
+  // spare chunk for the next link
+  logic        spare_valid_q;
+  logic        spare_exhausted_q;
+  logic [31:7] spare_addr_q;
 
   // miss handling and the tail request
   miss_state_t      miss_q;
@@ -216,7 +216,7 @@ module write_combiner #(
       hit_vector[l]  = open_q[l] & (tag_q[l] == s1_tile_q);
       link_vector[l] = ~truncated_q[l] & (2'(segment_q[l]) == 2'd3) & (3'(fill_q[l]) == 3'd6);
       roll_vector[l] = link_vector[l] | (~truncated_q[l] & (3'(fill_q[l]) == 3'd7));
-      wait_vector[l] = (link_vector[l] & ~spare_valid_q[0]) | (roll_vector[l] & ~free_any & ~reader_free);
+      wait_vector[l] = (link_vector[l] & ~spare_valid_q) | (roll_vector[l] & ~free_any & ~reader_free);
       go_vector[l]   = hit_vector[l] & ((data_ready & ~wait_vector[l]) | term_ready);
       hit_segment    = hit_segment | (segment_q[l] & {27{hit_vector[l]}});
       hit_start      = hit_start | (start_q[l] & {3{hit_vector[l]}});
@@ -250,11 +250,11 @@ module write_combiner #(
   // an append that hits a full line with no free line may need the reader,
   // which then starts nothing else; decided from the compare alone
   assign reserve           = data_ready & ~free_any & |(hit_vector & roll_vector);
-  assign truncate_now      = rolled & link_slot & spare_exhausted_q[0];
-  assign consume_spare     = rolled & link_slot & ~spare_exhausted_q[0];
+  assign truncate_now      = rolled & link_slot & spare_exhausted_q;
+  assign consume_spare     = rolled & link_slot & ~spare_exhausted_q;
   assign write_line        = hit_go & ~hit_truncated;
   assign write_value       = s1_terminate_q ? TERMINATOR : s1_entry_q;
-  assign next_segment      = link_slot ? {spare_addr_q[0], 2'b00} : {hit_segment[31:7], hit_segment[6:5] + 2'd1};
+  assign next_segment      = link_slot ? {spare_addr_q, 2'b00} : {hit_segment[31:7], hit_segment[6:5] + 2'd1};
 
   // append register and skid, ready is a register output
   logic append_fire;
@@ -314,7 +314,7 @@ module write_combiner #(
   always_ff @(posedge write_clk) begin
     write_addr_q <= {hit_line, hit_fill[2:1]};
     write_data_q <= {hit_fill[0] ? write_value
-                                 : (spare_exhausted_q[0] ? TERMINATOR : {spare_addr_q[0], 7'd0}),
+                                 : (spare_exhausted_q ? TERMINATOR : {spare_addr_q, 7'd0}),
                      write_value};
     write_half_q <= hit_fill[0] ? 2'b10 : {~s1_terminate_q & link_slot, 1'b1};
   end
@@ -730,7 +730,7 @@ module write_combiner #(
           segment   <= miss_value_fresh ? {fresh_chunk, 2'b00} : miss_value[31:5];
           start     <= miss_value_fresh ? 3'd0 : miss_value[4:2];
         end else begin
-          truncated <= link_slot & spare_exhausted_q[0];
+          truncated <= link_slot & spare_exhausted_q;
           segment   <= next_segment;
           start     <= '0;
         end
@@ -783,43 +783,73 @@ module write_combiner #(
     end
   end
 
-  // spare chunks
-  logic                     spare_clk;
-  logic [SPARES-1:0]        spare_kept;
-  logic [SPARES-1:0]        spare_filled_below;
-  logic [SPARES-1:0]        spare_load;
-  logic [SPARES-1:0]        spare_exhausted_kept;
-  logic [SPARES-1:0][31:7]  spare_addr_kept;
+  // spare backlog
+  // up to two more spares wait behind the one in use, so that lists of one
+  // face can cross their link slots in consecutive cycles
+  logic             spare_clk;
+  logic             backlog_clk;
+  logic [1:0]       backlog_exhausted_q;
+  logic [1:0][31:7] backlog_addr_q;
+  logic             backlog_read_q;
+  logic             backlog_write_q;
+  logic [1:0]       backlog_count_q;
+  logic             backlog_any;
+  logic             backlog_push;
+  logic             backlog_pop;
+  logic             spare_load;
+  logic [2:0]       spare_count;
 
-  clock_gate u_cg_spare (.clk(clk), .enable(chunk_grant | pass_start | consume_spare | rst),
-                         .test_en(test_en), .gated_clk(spare_clk));
+  assign backlog_any  = backlog_count_q != 2'd0;
+  assign backlog_pop  = consume_spare & backlog_any;
+  assign backlog_push = chunk_grant & (backlog_any | (spare_valid_q & ~consume_spare));
+  assign spare_load   = consume_spare | (chunk_grant & ~spare_valid_q);
 
-  // a consumed spare leaves slot 0 and the rest move down; a grant fills the
-  // first free slot after that move
-  assign spare_kept           = consume_spare ? {1'b0, spare_valid_q[SPARES-1:1]} : spare_valid_q;
-  assign spare_exhausted_kept = consume_spare ? {1'b0, spare_exhausted_q[SPARES-1:1]} : spare_exhausted_q;
-  assign spare_addr_kept      = consume_spare ? {25'd0, spare_addr_q[SPARES-1:1]} : spare_addr_q;
-  assign spare_filled_below   = {spare_kept[SPARES-2:0], 1'b1};
-  assign spare_load           = {SPARES{chunk_grant}} & ~spare_kept & spare_filled_below;
+  // the late consume_spare only opens the clock gate, so the spare's next
+  // value comes from registers and the grant alone
+  clock_gate u_cg_spare (.clk(clk), .enable(spare_load | pass_start | rst), .test_en(test_en), .gated_clk(spare_clk));
 
   // the spares and a grant at the same edge as pass_start belong to the old pool
   always_ff @(posedge spare_clk) begin
     if (rst | pass_start) begin
-      spare_valid_q     <= '0;
-      spare_exhausted_q <= '0;
+      spare_valid_q     <= 1'b0;
+      spare_exhausted_q <= 1'b0;
       spare_addr_q      <= '0;
     end else begin
-      for (int slot = 0; slot < SPARES; slot++) begin
-        spare_valid_q[slot]     <= spare_kept[slot] | spare_load[slot];
-        spare_exhausted_q[slot] <= spare_load[slot] ? chunk_exhausted : spare_exhausted_kept[slot];
-        spare_addr_q[slot]      <= spare_load[slot] ? chunk_addr : spare_addr_kept[slot];
-      end
+      spare_valid_q     <= backlog_any | chunk_grant;
+      spare_exhausted_q <= backlog_any ? backlog_exhausted_q[backlog_read_q] : chunk_exhausted;
+      spare_addr_q      <= backlog_any ? backlog_addr_q[backlog_read_q] : chunk_addr;
     end
   end
 
-  // want counts the grant in flight, so the slots never overflow and the
-  // allocator needs no mask
-  assign chunk_want = ~spare_valid_q[SPARES-1] & ~(spare_valid_q[SPARES-2] & chunk_grant);
+  // a grant is written at the write slot even when it goes straight to the
+  // spare, since that slot is free whenever a grant arrives
+  clock_gate u_cg_backlog (.clk(clk), .enable(chunk_grant | backlog_pop | pass_start | rst), .test_en(test_en),
+                           .gated_clk(backlog_clk));
+
+  always_ff @(posedge backlog_clk) begin
+    if (rst | pass_start) begin
+      backlog_read_q  <= 1'b0;
+      backlog_write_q <= 1'b0;
+      backlog_count_q <= 2'd0;
+    end else begin
+      if (chunk_grant) begin
+        backlog_exhausted_q[backlog_write_q] <= chunk_exhausted;
+        backlog_addr_q[backlog_write_q]      <= chunk_addr;
+      end
+      if (backlog_push) begin
+        backlog_write_q <= ~backlog_write_q;
+      end
+      if (backlog_pop) begin
+        backlog_read_q <= ~backlog_read_q;
+      end
+      backlog_count_q <= backlog_count_q + 2'(backlog_push) - 2'(backlog_pop);
+    end
+  end
+
+  // want counts the grant in flight, so the spares never exceed SPARES and
+  // the allocator needs no mask
+  assign spare_count = 3'(spare_valid_q) + 3'(backlog_count_q) + 3'(chunk_grant);
+  assign chunk_want  = spare_count < 3'(SPARES);
 
   // events and idle
 
