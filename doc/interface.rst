@@ -310,7 +310,8 @@ Vertex stream
 
 A beat is transferred at a rising edge of ``core_clk`` at which
 ``vtx_valid`` and ``vtx_ready`` are both 1, and ``vtx_ready`` does not depend
-on ``vtx_valid``. Three beats make a triangle, as vertices 0, 1 and 2. The
+on ``vtx_valid``. ``vtx_valid`` may fall, and ``vtx_data`` may change, while
+``vtx_ready`` is 0. Three beats make a triangle, as vertices 0, 1 and 2. The
 first beat after a core reset starts a triangle. A pass ends on a triangle
 whose third beat has bit 120 set, and the stream ends only on a triangle
 boundary.
@@ -351,7 +352,7 @@ the pass still completes.
    * - after a core reset
      - rises one cycle after the core-side condition that CORE_READY
        reports (tails initialised, configuration received and baseline
-       snapshot acknowledged)
+       snapshot acknowledged), at edge R4 + 257 at the earliest
    * - end of pass
      - 0 from the cycle after the end-of-pass beat until the cycle after
        pass completion
@@ -403,7 +404,11 @@ AHB-Lite slave
 
 A transfer is taken in an address phase with ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` at 1. ``ahb_haddr[1:0]`` and the
-difference between SEQ and NONSEQ are ignored, and bits not listed read 0.
+difference between SEQ and NONSEQ are ignored, and bits not listed read 0. A
+read returns the registers as they stand in its data phase, so it shows a
+write made by the transfer just before it. ``ahb_hrdata`` is 0 in an ERROR
+response, and outside reset ``ahb_hreadyout`` is 1 while the block has no data
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +576,8 @@ renewed continuously.
      - Clears the bit in the fabric only. A bit that a snapshot sets in the
        same cycle stays set.
    * - counts
-     - Each count wraps at its width. Each read returns the snapshot current at its own access, so two reads
-       can come from different snapshots.
+     - Each count wraps at its width, and two reads can come from different
+       snapshots.
 
 Where requests meet
 ===================

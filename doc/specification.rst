@@ -201,7 +201,7 @@ pipeline rules are given in section "List protocol". The two faces are served
 round robin, and a request waits at most three cycles. A read is answered
 three cycles after it is accepted. After a core reset the tail unit writes all 256
 words with the fresh marker in both halves and refuses requests meanwhile,
-so the tails are ready about 257 cycles after the reset.
+so ``vtx_ready`` rises at edge R4 + 257 at the earliest.
 
 Eviction and allocation
 -----------------------
@@ -470,7 +470,7 @@ Chunks are 128 bytes, 32 entries, in four 32-byte segments of eight entries.
 Entries 0 to 30 hold data and entry 31 the link. The first chunk of list *n* is
 at LIST_BASE + 128\ *n*, so the list region spans 0x30000 bytes from
 LIST_BASE. Later chunks come from the pool at POOL_BASE, POOL_BASE + 128 and so
-on while the chunk + 128 <= POOL_LIMIT. The list region and the pool must not
+on while chunk + 128 <= POOL_LIMIT, compared without wrap at 2^32. The list region and the pool must not
 overlap, which the block does not check.
 
 A list's link is written when its entry 30 is written, before the list has a
@@ -581,7 +581,8 @@ Clocks
      - ``ahb_regs``, the fabric halves of ``config_sync`` and
        ``status_sync``, ``irq``
 
-The two clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
+The two clocks are asynchronous. The behaviour at the ports also holds with
+both clocks at 10 ns, and is not specified at other periods. In the ``shift`` mode both run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1. Clock uncertainty is 28 ps for setup and 8
 ps for hold in both modes. Timing is signed off at SS, 0.63 V and 100 C, and
 the external budgets are given as port delays.
@@ -862,10 +863,11 @@ combiners take 64.9% of the synthesized cells and 56.8% of the layout.
 RTL freeze
 ----------
 
-The RTL was frozen at commit e7b7827, the last commit that changed rtl/ or
-design.json. The physical runs from r02 onwards use that RTL. After the freeze
-an RTL change needs a reason from a report, a review or a failing test, and is
-recorded with it in the design review.
+The RTL was frozen at commit e7b7827. Runs r02 to r24 use that RTL. After the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it in the design review. Rows R3-1 to R3-4 record the
+changes to the write combiner's spare chunks and to the status crossing
+(commits 271d5fb and c8cd5d3), which runs from r25 on use.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from
