@@ -32,6 +32,11 @@ module ettringite_bin_tb;
   localparam int CONFIG_PENDING = 8;
   localparam int CORE_READY = 9;
 
+  // status after a fabric reset alone, in fabric edges from R4
+  localparam int STATUS_QUIET_EDGES = 5;
+  localparam int STATUS_SEEN_EDGES = 7;
+  localparam int READY_BACK_EDGES = 9;
+
   // run options
   string test_name;
   string case_name;
@@ -101,6 +106,12 @@ module ettringite_bin_tb;
   initial core_rise_time = 0.0;
   always @(posedge core_clk)
     core_rise_time = $realtime;
+
+  realtime fabric_rise_time;
+
+  initial fabric_rise_time = 0.0;
+  always @(posedge fabric_clk)
+    fabric_rise_time = $realtime;
 
   // dut
   logic         vtx_valid;
@@ -200,9 +211,24 @@ module ettringite_bin_tb;
   logic [31:0] write_strobe;
   logic slave_failed;
 
+  // a slave with a reset synchronizer of its own sees the reset three core edges late
+  bit slave_reset_late;
+  logic [2:0] core_rst_n_delayed;
+  logic slave_rst_n;
+
+  initial begin
+    slave_reset_late = 1'b0;
+    core_rst_n_delayed = '0;
+  end
+
+  always @(posedge core_clk)
+    core_rst_n_delayed <= {core_rst_n_delayed[1:0], core_rst_n};
+
+  assign slave_rst_n = slave_reset_late ? core_rst_n_delayed[2] : core_rst_n;
+
   axi_slave_model u_slave (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slave_rst_n),
     .awvalid       (axi_awvalid),
     .awready       (axi_awready),
     .awaddr        (axi_awaddr),
@@ -278,6 +304,15 @@ module ettringite_bin_tb;
     .fall_edge   (fabric_fall_edge),
     .rise_edge   (fabric_rise_edge)
   );
+
+  // time and fabric edge count of the last 256 core edges
+  realtime core_edge_time [256];
+  longint fabric_edges_at_core [256];
+
+  always @(posedge core_clk) begin
+    core_edge_time[int'((core_cycle + 1) % 256)] = $realtime;
+    fabric_edges_at_core[int'((core_cycle + 1) % 256)] = fabric_edges;
+  end
 
   // result
   function automatic void fail(string reason);
@@ -1184,6 +1219,49 @@ module ettringite_bin_tb;
       fail($sformatf("no fabric edge at %0.2f of a core period", fraction));
     endtask
 
+    // edge numbers and times of both clocks as the reset checkers count them, read between core edges
+    function realtime fabric_edge_time(longint edge_number);
+      return fabric_rise_time + real'(edge_number - fabric_edges) * 2.5;
+    endfunction
+
+    function longint first_fabric_edge_after(realtime moment);
+      return fabric_edges + longint'($ceil((moment - fabric_rise_time) / 2.5));
+    endfunction
+
+    function longint first_core_edge_after(realtime moment);
+      return core_cycle + longint'($ceil((moment - core_rise_time) / core_period_ns));
+    endfunction
+
+    // for one of the last 256 core edges
+    function longint fabric_edge_after_core(longint core_edge);
+      return fabric_edges_at_core[int'(core_edge % 256)] + 1;
+    endfunction
+
+    // a B response with no write outstanding, handshaken at the given core edge
+    task stray_at(input longint edge_number);
+      while (core_cycle < edge_number - 2)
+        @(negedge core_clk);
+      stray_request = ~stray_request;
+    endtask
+
+    task stray_now(output longint edge_number);
+      longint previous;
+      previous = u_slave.last_stray_cycle;
+      stray_request = ~stray_request;
+      do
+        @(negedge core_clk);
+      while (u_slave.last_stray_cycle == previous);
+      edge_number = u_slave.last_stray_cycle;
+    endtask
+
+    // from the end-of-pass beat to the rise of vtx_ready, which it returns as a core edge
+    task wait_ready_rise(input int p, output longint edge_number);
+      wait_end_of_pass(p);
+      while (!vtx_ready)
+        @(negedge core_clk);
+      edge_number = core_cycle;
+    endtask
+
     // list walk: every list from its first chunk, entry by entry, against the expected list
     function bit walk_lists(int p, int expect_pass, int epoch, output int truncated, output int dropped,
                                       output string why);
@@ -1375,6 +1453,26 @@ module ettringite_bin_tb;
       @(negedge fabric_clk);
       if (!ahb_hready || ahb_hresp)
         fail("write sequence: wait state or ERROR in the last data phase");
+    endtask
+
+    // reads back to back from the first fabric edge at or after first_edge; values[i] is the register as it
+    // stands after edge start_edge + i
+    task ahb_read_stream(input logic [11:0] address, input longint first_edge, input int count,
+                         output longint start_edge, output logic [31:0] values [$]);
+      values.delete();
+      do
+        @(negedge fabric_clk);
+      while (fabric_edges < first_edge - 1);
+      start_edge = fabric_edges + 1;
+      drive_ahb(1'b1, address, 1'b0, 3'd2, request_hwdata);
+      for (int i = 0; i < count; i++) begin
+        @(negedge fabric_clk);
+        if (!ahb_hready || ahb_hresp)
+          fail($sformatf("read stream of 0x%03h: wait state or ERROR after edge %0d", address, start_edge + i));
+        values.push_back(ahb_hrdata);
+        if (i == count - 1)
+          drive_ahb(1'b0, 12'd0, 1'b0, 3'd2, request_hwdata);
+      end
     endtask
 
     task ahb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -1798,14 +1896,187 @@ module ettringite_bin_tb;
                        what, link_value, link_address, link_entry, link, address, entry));
     endtask
 
+    // one triangle on one tile of +X, then an end-of-pass triangle on the next tile
+    function int make_short_pass();
+      int first;
+      first = beat_total;
+      append_face_triangle(0, 5, 5, 5, 5, 32'h0007_0000, 1'b0);
+      append_face_triangle(0, 6, 6, 6, 6, 32'h0007_0001, 1'b1);
+      return own_pass(first, beat_total - 1, 32'h0600_0000, 32'h0610_0000, 32'h0610_8000, 32'h3F00_0000);
+    endfunction
+
+    // Software after a core reset waits for the status delay from R4, then for CONFIG_PENDING 0 and CORE_READY 1
+    // and 20 fabric cycles more, and reads STATUS. STATUS is also read in every cycle of the status delay, and
+    // shown gives the fabric cycles from R4 to the edge that set bit_index, or -1.
+    task status_after_core_reset(input int bit_index, output logic [31:0] status, output real shown);
+      longint r4;
+      longint start_edge;
+      logic [31:0] values [$];
+      @(negedge core_clk);
+      r4 = core_rise_edge + 3;
+      while (core_cycle < r4)
+        @(negedge core_clk);
+      ahb_read_stream(REG_STATUS, 0, 16, start_edge, values);
+      shown = -1.0;
+      foreach (values[i])
+        if (shown < 0.0 && values[i][bit_index])
+          shown = (fabric_edge_time(start_edge + i) - core_edge_time[int'(r4 % 256)]) / 2.5;
+      wait_configuration("after a core reset");
+      wait_fabric_cycles(20);
+      ahb_read(REG_STATUS, status);
+    endtask
+
+    // A stray response or the completion of the short pass, then core_rst_n low d core cycles later for its
+    // minimum of 32, with the slave reset alongside. The event was counted before the reset, so its bit must
+    // show after it, within the status delay of R4. Each sweep runs d from 0 to 40 and starts each event at
+    // the next of eight phases of the clocks.
+    task status_before_core_reset(input int short_pass);
+      string misses;
+      real worst;
+      misses = "";
+      worst = 0.0;
+      for (int kind = 0; kind < 2; kind++) begin
+        int bit_index;
+        string what;
+        bit_index = (kind == 0) ? STRAY_RESPONSE : PASS_DONE;
+        what = (kind == 0) ? "stray response" : "completion";
+        ahb_write(REG_CONTROL, 32'd1 << bit_index);
+        for (int d = 0; d <= 40; d++) begin
+          longint event_edge;
+          logic [31:0] status;
+          real shown;
+          string when;
+          phase = $sformatf("core reset %0d core cycles after a %s", d, what);
+          wait_fabric_phase((real'(d % 8) + 0.5) / 8.0);
+          if (kind == 0) begin
+            stray_now(event_edge);
+          end else begin
+            stream_one(short_pass);
+            wait_ready_rise(short_pass, event_edge);
+            check_pass(short_pass);
+          end
+          while (core_cycle < event_edge + longint'(d))
+            @(negedge core_clk);
+          #(0.1);
+          core_reset_now(-1);
+          if (core_fall_edge != event_edge + longint'(d) + 1)
+            fail($sformatf("core_rst_n sampled low first at edge %0d, planned %0d", core_fall_edge,
+                           event_edge + longint'(d) + 1));
+          status_after_core_reset(bit_index, status, shown);
+          when = (shown < 0.0) ? "not within the status delay" : $sformatf("at R4 + %0.1f fabric cycles", shown);
+          if (status[3:0] != 4'(1 << bit_index) || !irq || shown < 0.0 || shown > 16.0)
+            misses = {misses, $sformatf(" %s d=%0d (STATUS 0x%08h, irq %0d, bit %s);", what, d, status, irq, when)};
+          if (shown > worst)
+            worst = shown;
+          check_counters(phase);
+          clear_status();
+        end
+      end
+      ahb_write(REG_CONTROL, 32'd1);
+      note($sformatf("core resets 0 to 40 cycles after an event: bit shown at most %0.1f fabric cycles after R4", worst));
+      if (misses != "")
+        fail({"event before a core reset lost:", misses});
+    endtask
+
+    // Events at the edges of a core reset. The slave synchronizes its reset here, so that B responses can
+    // complete at E1 to E3. A stray response is handshaken at each edge from E1-3 to E4, and the completion
+    // of the short pass is registered at each of these edges, as timed from its end-of-pass beat without a
+    // reset and confirmed by its last B response two edges before. Events up to E2 are counted and show
+    // after the reset, later ones do not.
+    task status_at_core_reset_edges(input int short_pass);
+      longint flush;
+      longint ready_edge;
+      string misses;
+      misses = "";
+      slave_reset_late = 1'b1;
+      stream_one(short_pass);
+      wait_ready_rise(short_pass, ready_edge);
+      flush = ready_edge - eop_cycle[short_pass];
+      finish_pass(short_pass);
+      for (int kind = 0; kind < 2; kind++) begin
+        int bit_index;
+        bit_index = (kind == 0) ? STRAY_RESPONSE : PASS_DONE;
+        ahb_write(REG_CONTROL, 32'd1 << bit_index);
+        for (int offset = -3; offset <= 3; offset++) begin
+          longint event_edge;
+          longint fall;
+          longint previous;
+          logic [31:0] status;
+          real shown;
+          string edge_name;
+          string what;
+          string outcome;
+          bit counted;
+          edge_name = (offset < 0) ? $sformatf("E1%0d", offset) : $sformatf("E%0d", offset + 1);
+          what = (kind == 0) ? {"stray response handshaken at ", edge_name}
+                             : {"completion registered at ", edge_name};
+          phase = {"core reset with a ", what};
+          wait_fabric_phase((real'(offset + 3) + 0.5) / 8.0);
+          @(negedge core_clk);
+          previous = u_slave.last_stray_cycle;
+          if (kind == 0) begin
+            event_edge = core_cycle + 8;
+            fall = event_edge - longint'(offset);
+            fork
+              stray_at(event_edge);
+              begin
+                while (core_cycle < fall - 1)
+                  @(negedge core_clk);
+                #(0.1);
+                core_reset_now(-1);
+              end
+            join
+            if (u_slave.last_stray_cycle != ((offset < 3) ? event_edge : previous))
+              fail($sformatf("stray response handshaken at edge %0d, planned %0d", u_slave.last_stray_cycle,
+                             event_edge));
+          end else begin
+            stream_one(short_pass);
+            wait_end_of_pass(short_pass);
+            event_edge = eop_cycle[short_pass] + flush - 1;
+            fall = event_edge - longint'(offset);
+            while (core_cycle < fall - 1)
+              @(negedge core_clk);
+            #(0.1);
+            core_reset_now(-1);
+            if (u_slave.last_b_cycle != event_edge - 2)
+              fail($sformatf("last B response of the pass at edge %0d, planned %0d", u_slave.last_b_cycle,
+                             event_edge - 2));
+          end
+          if (core_fall_edge != fall)
+            fail($sformatf("core_rst_n sampled low first at edge %0d, planned %0d", core_fall_edge, fall));
+          status_after_core_reset(bit_index, status, shown);
+          counted = offset <= 1;
+          outcome = status[bit_index] ? "shown" : "not shown";
+          note($sformatf("core reset: %s, %s after the reset", what, outcome));
+          if (status[bit_index] != counted || (status[3:0] & ~4'(1 << bit_index)) != 4'd0
+              || (counted && (shown < 0.0 || shown > 16.0)))
+            misses = {misses, $sformatf(" %s (STATUS 0x%08h);", what, status)};
+          check_counters(phase);
+          clear_status();
+        end
+      end
+      slave_reset_late = 1'b0;
+      ahb_write(REG_CONTROL, 32'd1);
+      if (misses != "")
+        fail({"events at the edges of a core reset:", misses});
+    endtask
+
     task test_core_reset();
       int base;
       int pass_a;
       int pass_b;
+      int short_pass;
       logic [31:0] value;
       load_case(case_name);
       bring_up();
       base = case_first_pass;
+
+      // status across core resets
+      short_pass = make_short_pass();
+      no_waits();
+      program_pass(short_pass);
+      status_before_core_reset(short_pass);
+      restore_waits();
 
       // mid-stream, with a beat waiting; the source offers the pass again from the first cycle after reset
       phase = "core reset mid-stream";
@@ -2044,6 +2315,177 @@ module ettringite_bin_tb;
       end
       restore_waits();
       run_pass(base + 1);
+
+      status_across_fabric_reset();
+    endtask
+
+    // One fabric reset of 16 cycles with E1 at edge fall, and a stray response whose count changes at core edge
+    // count_edge, one edge after its handshake. The register at address is read in every cycle from R4, and back
+    // is the first read that gives the core's value, or -1. STATUS is read at R4 + 40. Counted from R4, n is the
+    // first fabric edge after count_edge.
+    task fabric_reset_with_stray(input longint fall, input longint count_edge, input logic [11:0] address,
+                                 output longint n, output bit shown, output int back);
+      longint r4;
+      longint start_edge;
+      logic [31:0] values [$];
+      logic [31:0] status;
+      r4 = fall + 19;
+      fork
+        begin
+          #(fabric_edge_time(fall - 1) + 0.3 - $realtime);
+          fabric_reset_now();
+        end
+        stray_at(count_edge - 1);
+        ahb_read_stream(address, r4, 16, start_edge, values);
+      join
+      if (fabric_fall_edge != fall || fabric_rise_edge != fall + 16 || start_edge != r4
+          || u_slave.last_stray_cycle != count_edge - 1)
+        fail($sformatf("fabric reset at edges %0d to %0d, reads from %0d, stray response at %0d; planned %0d, %0d, %0d, %0d",
+                       fabric_fall_edge, fabric_rise_edge, start_edge, u_slave.last_stray_cycle, fall, fall + 16, r4,
+                       count_edge - 1));
+      n = fabric_edge_after_core(count_edge) - r4;
+      back = -1;
+      foreach (values[i])
+        if (back < 0 && ((address == REG_STATUS && values[i][CORE_READY])
+                         || (address != REG_STATUS && values[i] == 32'(expected_passes & 16'hFFFF))))
+          back = i;
+      while (fabric_edges < r4 + 39)
+        @(negedge fabric_clk);
+      ahb_read(REG_STATUS, status);
+      shown = status[STRAY_RESPONSE];
+      if (status[2:0] != 3'd0)
+        fail($sformatf("STATUS 0x%08h after a fabric reset with a stray response", status));
+      if (shown)
+        clear_status();
+    endtask
+
+    // Status across fabric resets alone. A stray response is placed at every second core edge from two fabric
+    // edges before E1 to R4 + 5, and then, for fabric resets at eight phases of the two clocks, at each core edge
+    // from R4 + 5 to R4 + 8. Counted by the first fabric edge after the count changes, events up to R4 and before
+    // R4 + STATUS_QUIET_EDGES must set no status bit, and those from R4 + STATUS_SEEN_EDGES on must set it. The
+    // core's CORE_READY and PASS_COUNT must be back by the read at R4 + READY_BACK_EDGES. Then the completion of
+    // a pass that every face rejects is placed between each two fabric edges from E1 to R4, as timed from its
+    // end-of-pass beat, and must set no PASS_DONE.
+    task status_across_fabric_reset();
+      int first;
+      int last;
+      int rejected_pass;
+      longint flush;
+      longint ready_edge;
+      logic [18:0] covered;
+      string misses;
+      int lowest_shown;
+      int highest_quiet;
+      int latest_back [2];
+      misses = "";
+      lowest_shown = 1000;
+      highest_quiet = -1000;
+      latest_back = '{-1, -1};
+      no_waits();
+
+      for (int sweep = 0; sweep < 2; sweep++)
+        for (int j = 0; j < ((sweep == 0) ? 36 : 64); j++) begin
+          longint fall;
+          longint count_edge;
+          longint n;
+          bit shown;
+          int back;
+          logic [11:0] address;
+          @(negedge core_clk);
+          fall = first_fabric_edge_after($realtime + 12.0);
+          if (sweep == 0) begin
+            phase = $sformatf("fabric reset, stray response %0d core edges after E1 - 2", 2 * j);
+            count_edge = first_core_edge_after(fabric_edge_time(fall - 2)) + longint'(2 * j);
+          end else begin
+            // R6, where the fabric acknowledges the first request after the reset, falls in phase bin j / 8
+            phase = $sformatf("fabric reset at phase %0d of 8, stray response %0d core edges after R4 + 5", j / 8, j % 8);
+            while (int'($floor(8.0 * (fabric_edge_time(fall + 21) - core_rise_time) / core_period_ns)) % 8 != j / 8)
+              fall++;
+            count_edge = first_core_edge_after(fabric_edge_time(fall + 24)) + longint'(j % 8);
+          end
+          address = (j % 2 == 0) ? REG_STATUS : REG_PASS_COUNT;
+          fabric_reset_with_stray(fall, count_edge, address, n, shown, back);
+          if (shown && n < lowest_shown)
+            lowest_shown = int'(n);
+          if (!shown && n > highest_quiet)
+            highest_quiet = int'(n);
+          if ((shown && (n <= 0 || n <= STATUS_QUIET_EDGES)) || (!shown && n > STATUS_SEEN_EDGES))
+            misses = {misses, $sformatf(" stray response before R4 + %0d: STRAY_RESPONSE %0d;", n, shown)};
+          if (back < 0)
+            misses = {misses, $sformatf(" register 0x%03h not back by R4 + 15;", address)};
+          if (back > latest_back[j % 2])
+            latest_back[j % 2] = back;
+          if (sweep == 0)
+            check_counters(phase);
+        end
+      note($sformatf("fabric reset alone: stray responses before R4 + %0d set no status bit, from R4 + %0d on they do",
+                     lowest_shown - 1, highest_quiet));
+      note($sformatf("fabric reset alone: CORE_READY read back from R4 + %0d, PASS_COUNT from R4 + %0d at the latest",
+                     latest_back[0], latest_back[1]));
+      if (latest_back[0] > READY_BACK_EDGES || latest_back[1] > READY_BACK_EDGES)
+        misses = {misses, " the core's values back late;"};
+
+      // a pass that every face rejects: the triangles lie behind the near plane at 1
+      phase = "fabric reset, completion";
+      first = beat_total;
+      void'(append_beat(make_beat(0.1, 0.1, 0.1, 0, 1'b0)));
+      void'(append_beat(make_beat(0.2, 0.1, 0.1, 0, 1'b0)));
+      void'(append_beat(make_beat(0.1, 0.2, 0.1, 32'h0008_0000, 1'b0)));
+      void'(append_beat(make_beat(-0.1, -0.1, -0.1, 0, 1'b0)));
+      void'(append_beat(make_beat(-0.2, -0.1, -0.1, 0, 1'b0)));
+      last = append_beat(make_beat(-0.1, -0.2, -0.1, 32'h0008_0001, 1'b1));
+      rejected_pass = own_pass(first, last, 32'h0700_0000, 32'h0710_0000, 32'h0710_8000, 32'h3F80_0000);
+      if (reference_appends.size() != 0)
+        fail("the rejected pass has entries in the reference");
+      ahb_write(REG_CONTROL, 32'd1);
+      run_pass(rejected_pass);
+      flush = ready_cycle[rejected_pass] - eop_cycle[rejected_pass] - 1;
+      covered = '0;
+      for (int attempt = 0; attempt < 30 && covered != '1; attempt++) begin
+        int k;
+        longint fall;
+        longint r4;
+        longint n;
+        realtime drop_time;
+        logic [31:0] status;
+        k = 1;
+        while (covered[k - 1])
+          k++;
+        phase = $sformatf("fabric reset, completion planned before fabric edge E1 + %0d", k);
+        stream_one(rejected_pass);
+        wait_end_of_pass(rejected_pass);
+        fall = first_fabric_edge_after(core_edge_time[int'(eop_cycle[rejected_pass] % 256)]
+                                       + real'(flush) * core_period_ns) - longint'(k);
+        drop_time = fabric_edge_time(fall - 1) + 0.3;
+        r4 = fall + 19;
+        fork
+          begin
+            #(drop_time - $realtime);
+            fabric_reset_now();
+          end
+          wait_ready_rise(rejected_pass, ready_edge);
+        join
+        if (fabric_fall_edge != fall)
+          fail($sformatf("fabric_rst_n sampled low first at edge %0d, planned %0d", fabric_fall_edge, fall));
+        n = fabric_edge_after_core(ready_edge) - fall;
+        flush = ready_edge - eop_cycle[rejected_pass];
+        if (n >= 1 && n <= 19)
+          covered[n - 1] = 1'b1;
+        while (fabric_edges < r4 + 39)
+          @(negedge fabric_clk);
+        ahb_read(REG_STATUS, status);
+        if (status[3:0] != 4'd0)
+          misses = {misses, $sformatf(" completion before E1 + %0d: STATUS 0x%08h;", n, status)};
+        check_pass(rejected_pass);
+        check_counters(phase);
+        clear_status();
+      end
+      if (covered != '1)
+        misses = {misses, $sformatf(" completions placed before E1 + 1 to E1 + 19: 0b%019b;", covered)};
+      ahb_write(REG_CONTROL, 32'd1);
+      restore_waits();
+      if (misses != "")
+        fail({"status across a fabric reset:", misses});
     endtask
 
     task test_resets_together();
@@ -2083,6 +2525,7 @@ module ettringite_bin_tb;
 
       // Across the snapshot that carries a new count. A response with nothing outstanding raises the stray
       // count, and each reset (core alone, fabric alone, both) falls one core cycle later than the one before.
+      // The response was counted before a core reset alone, so it shows after it, and both resets clear it.
       for (int kind = 0; kind < 3; kind++)
         for (int offset = 0; offset < 30; offset += (kind == 0) ? 1 : 3) begin
           longint stray_edge;
@@ -2106,7 +2549,7 @@ module ettringite_bin_tb;
           if (kind != 0)
             ahb_write(REG_CONTROL, 32'd1);
           ahb_read(REG_STATUS, value);
-          if (value[2:0] != 3'd0 || (kind == 2 && value[STRAY_RESPONSE]))
+          if (value[2:0] != 3'd0 || (kind == 2 && value[STRAY_RESPONSE]) || (kind == 0 && !value[STRAY_RESPONSE]))
             fail($sformatf("STATUS 0x%08h after the reset", value));
           check_counters("after a reset across a snapshot");
           clear_status();
@@ -2116,6 +2559,7 @@ module ettringite_bin_tb;
     endtask
 
     task test_status();
+      real worst;
       int base;
       int pass_0;
       int pass_1;
@@ -2303,6 +2747,40 @@ module ettringite_bin_tb;
           clear_status();
         end
       end
+      restore_waits();
+
+      // Status delay of a stray response, from its handshake to the edge that sets STATUS, which is read in every
+      // cycle. The responses start at eight phases of the clocks and at 16 points of the crossing's cycle.
+      phase = "status delay";
+      worst = 0.0;
+      for (int i = 0; i < 32; i++) begin
+        longint handshake;
+        longint start_edge;
+        logic [31:0] values [$];
+        real delay;
+        wait_fabric_phase((real'(i % 8) + 0.5) / 8.0);
+        wait_core_cycles(i / 2);
+        stray_now(handshake);
+        ahb_read_stream(REG_STATUS, 0, 20, start_edge, values);
+        delay = -1.0;
+        foreach (values[k])
+          if (delay < 0.0 && values[k][STRAY_RESPONSE])
+            delay = (fabric_edge_time(start_edge + k) - core_edge_time[int'(handshake % 256)]) / 2.5;
+        if (delay < 0.0 || delay > 16.0)
+          fail($sformatf("stray response at core edge %0d: STRAY_RESPONSE not set within 16 fabric cycles", handshake));
+        if (delay > worst)
+          worst = delay;
+        check_counters(phase);
+        clear_status();
+      end
+      note($sformatf("status delay: at most %0.2f fabric cycles from a stray response to STATUS", worst));
+
+      // events at the edges of a core reset
+      phase = "core reset edges";
+      pass_0 = make_short_pass();
+      no_waits();
+      program_pass(pass_0);
+      status_at_core_reset_edges(pass_0);
       restore_waits();
     endtask
 
