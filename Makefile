@@ -20,7 +20,7 @@ include scripts/views.mk
 
 help:
 	@echo "targets: lint cases cases-check model bench mutants synth floorplan place cts grt route finish early"
-	@echo "         floorplan-check placed-checks scan-check four-state clock-report power-sources drc-map ci signoff record"
+	@echo "         floorplan-check placed-checks scan-check four-state snapshot-hold clock-report power-sources drc-map ci signoff record"
 	@echo "         eco views views-check column-timing"
 
 # rtl lint

@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(SCAN_BUILD)/placed.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
 
-.PHONY: place-global place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative clock-report
+.PHONY: place-global place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative snapshot-hold snapshot-hold-negative clock-report
 
 $(SCAN_NETLIST): $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
@@ -56,6 +56,14 @@ four-state:
 # passes only when a copy of the AXI master without the reset of its address valid fails
 four-state-negative:
 	$(PYTHON) scripts/four_state_reset.py --negative --work $(SCAN_BUILD)/four_state
+
+# every run of the function bench with a checker bound into status_sync, which the sign-off bench may not reach
+snapshot-hold:
+	$(PYTHON) scripts/snapshot_hold.py --work $(BUILD)/snapshot_hold
+
+# passes only when a copy of status_sync that loads its snapshot during a core reset fails the checker
+snapshot-hold-negative:
+	$(PYTHON) scripts/snapshot_hold.py --negative --work $(BUILD)/snapshot_hold
 
 # clock insertion, skew and clock-pin slew at each corner, one session a corner
 CLOCK_BUILD := build/clock
