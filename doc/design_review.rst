@@ -9,15 +9,17 @@ own hazards. Each row below is a fault shown with a failing case, and the
 plan was corrected as the fix column states. The changes to resets and
 crossings that followed were reviewed in the same way, which gave rows R2-1
 to R2-6. The fix of R2-5 replaces the asynchronous gating of ready outputs
-that DR-8 had introduced.
+that DR-8 had introduced. Rows R3-2 to R3-4 record changes to the status
+crossing made after the RTL freeze, each with the failing test that gave its
+reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
 bus_errors and line_pressure. The project's own checks are the make targets
-four-state, scan-check, floorplan-check, placed-checks and vt-share, and make
-model runs the message model and the tail pipeline model, the Murphi models of
-the list protocol. Figures on the layout come from run r24, one ``make
-signoff`` from a clean checkout, whose sign-off passed.
+four-state, snapshot-hold, scan-check, floorplan-check, placed-checks and
+vt-share, and make model runs the message model and the tail pipeline model,
+the Murphi models of the list protocol. Figures on the layout come from run
+r24, one ``make signoff`` from a clean checkout, whose sign-off passed.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,54 @@ signoff`` from a clean checkout, whose sign-off passed.
        beat after the reset, and the vertex source restarts at the first beat
        of a pass.
      - core_reset (reset between beats, source restarting)
+   * - R3-2
+     - high
+     - A pass completes and ``vtx_ready`` rises, or a B response with no
+       write outstanding is handshaken, and ``core_rst_n`` falls d core
+       cycles later for its minimum of 32, with the slave reset alongside.
+       After the reset PASS_DONE or STRAY_RESPONSE reads 0 for most d up to
+       15, although the event was counted (in the core_reset run d = 0 to 6
+       and 9 for the completion, 0 to 5, 7 to 9 and 13 for the response).
+       The snapshot in flight had been loaded before the event, the reset
+       cleared the request and the counts, and the baseline that followed
+       set no bit.
+     - The snapshot loads only while the crossing is idle and the core is
+       out of reset. At E4 the core records which counts differ from the
+       snapshot, and the baseline after the reset carries these bits, which
+       the fabric sets as status bits when it stores a core baseline.
+     - core_reset (completion and stray response, core reset 0 to 40 cycles
+       later), status (each event at every edge from E1 - 3 to E4),
+       resets_together (core reset 0 to 29 cycles after a stray response)
+   * - R3-3
+     - medium
+     - A pass that every face rejects completes between E1 and R4 of a
+       fabric reset of 16 cycles, or a stray response is handshaken there.
+       The first request after the reset carried a snapshot loaded before
+       the event, the fabric stored it as its baseline, and the next snapshot
+       set PASS_DONE or STRAY_RESPONSE after the reset, for every event from
+       E1 + 5 (completion) or E1 + 2 (response) to R4.
+     - The fabric acknowledges the first request after its own reset without
+       storing it, and stores the next snapshot, which the core loads after
+       R4, as its baseline.
+     - fabric_reset (a stray response at every second core edge from E1 - 2
+       to R4 + 6 and at each core edge from R4 + 5 to R4 + 8 for resets at
+       eight phases of the clocks, a completion between each two fabric edges
+       from E1 to R4)
+   * - R3-4
+     - high
+     - ``core_rst_n`` falls while the status request is high and already in
+       the fabric's synchronizer. The reset made the crossing look idle, so
+       the snapshot's clock gate opened at every edge of the logic reset from
+       E5 on and loaded baseline 1 and counts of 0, and the fabric captured
+       the snapshot during the reset (in the bus_errors run 313 ps after a
+       load). A capture that mixes the old and the new snapshot sets
+       PASS_DONE, BUS_ERROR or STRAY_RESPONSE for events that did not happen.
+     - The snapshot loads only out of reset, and a core reset keeps a raised
+       request until E7, so that the fabric samples it and takes the snapshot
+       whole while it holds.
+     - make snapshot-hold (a checker bound into ``status_sync`` fails any run
+       of the testbench in which the snapshot changes while the request, the
+       fabric's synchronizer, its acknowledge or the synchronized
+       acknowledge is high; 105 core resets of the runs found the request in
+       the fabric's synchronizer), make snapshot-hold-negative, core_reset
+       (core reset 0 to 40 cycles after a stray response)

@@ -660,8 +660,18 @@ Core reset alone
   source must restart at the first beat of a pass.
 * The skew queues, open lines, spare chunks and outstanding writes are
   cleared. The AXI slave is reset together with the core.
-* The event counts restart at 0. The first snapshot is a baseline, which the
-  fabric stores without setting any status bit and which triggers a resend.
+* The event counts restart at 0. An event counted before the reset still sets
+  its status bit. These are a B response handshaken at E2 or earlier and a
+  pass whose completion is registered at E2 or earlier, although ``vtx_ready``
+  does not rise for a completion at E1 or E2. A B response handshaken at E3
+  is not counted, and a pass that has not completed by E2 is the pass in
+  progress. The status run of the testbench places each kind of event at
+  every edge from E1 - 3 to E4, with a slave that synchronizes its own reset
+  so that B responses can complete at E1 to E3.
+* The first snapshot after the reset is a baseline, which triggers a resend.
+  The fabric stores it without comparing counts, and with it sets the status
+  bits of the events that the snapshots before the reset did not carry,
+  within the status delay of R4.
 * CORE_READY and the counts keep the last snapshot until the baseline
   arrives.
 * The fabric keeps STATUS[3:0], ``irq``, CONTROL and the configuration
@@ -671,15 +681,28 @@ Fabric reset alone
 ------------------
 
 * All registers return to their reset values, STATUS and ``irq`` included.
-* The first snapshot after the reset is stored as the baseline without
-  setting any status bit. A pass that completes during the reset, or before
-  that snapshot, shows in PASS_COUNT but sets no PASS_DONE.
+* The fabric acknowledges the first status snapshot after the reset without
+  storing it and stores the next one as its baseline, without setting any
+  status bit. An event is timed by the ``core_clk`` edge at which its count
+  changes, which is the edge at which ``vtx_ready`` rises after a pass and the
+  edge after the handshake of a B response. Counted in ``fabric_clk`` edges
+  from R4, an event before edge R4 + 5 sets no status bit, one from edge
+  R4 + 7 on sets it, and one in between may or may not. A pass that completes
+  during the reset therefore shows in PASS_COUNT but sets no PASS_DONE.
+* The counts and CORE_READY read 0 until the baseline is stored. A read whose
+  address phase is accepted at edge R4 + 9 or later shows the core's values.
 * A configuration transfer in flight reaches the core whole or not at all.
 * The core keeps its staged and active configuration, and a running pass
   goes on.
 * No set counts as committed after the reset. Until software writes COMMIT
   again, a later core reset leaves the core waiting for one, with
   ``vtx_ready`` and CORE_READY at 0.
+
+The edges counted from R4 come from the fabric_reset run of the testbench,
+over fabric resets at eight phases of the two clocks. In simulation each
+synchronizer takes a changing input at the first edge after it. One that
+resolves a cycle later can move edges R4 + 7 and R4 + 9 later by up to three
+edges.
 
 Both resets together
 --------------------
@@ -700,11 +723,13 @@ Minimum lengths
      - reason
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles (30.2 ns, 12 ``fabric_clk`` cycles)
-     - The core holds its status request low during the reset. The fabric
-       needs at most four ``fabric_clk`` cycles (10 ns, 11 ``core_clk``
-       cycles) to see it low and drop its acknowledge, which must happen
-       before the core leaves reset, or the baseline snapshot would be taken
-       as acknowledged without being stored. The margin is about three times.
+     - A status request raised before the reset, at E3 at the latest, is kept
+       until E7, so that the fabric samples it, and the request is low from
+       E7 on. The fabric needs at most four ``fabric_clk`` cycles (10 ns, 11
+       ``core_clk`` cycles) to see it low and drop its acknowledge, which must
+       happen before R4, or the baseline snapshot would be taken as
+       acknowledged without being stored. At the minimum length E7 to R4 is
+       29 ``core_clk`` cycles (27.4 ns), a margin of about 2.7 times.
    * - ``fabric_rst_n``
      - 16 ``fabric_clk`` cycles (40 ns, 42 ``core_clk`` cycles)
      - The fabric holds its configuration request low during the reset. The

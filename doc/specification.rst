@@ -668,19 +668,35 @@ Status snapshots
 
 Status crosses from the core to the fabric on a second four-phase handshake,
 which the core restarts whenever the crossing is idle. Each snapshot carries
-baseline, core_ready and the six event counts. The first snapshot after a core
-reset has baseline set, and the core's baseline_done sets when its acknowledge
-returns.
+baseline, core_ready, the six event counts and four carry bits. The snapshot
+register has no reset and loads only at the edge that raises the request,
+while the crossing is idle and the core is out of reset, so it holds from the
+raised request until the core has seen the acknowledge fall, through a core
+reset as well. The first snapshot after a core reset has baseline set, and
+the core's baseline_done sets when its acknowledge returns.
 
-The fabric loads a snapshot with baseline set, and the first snapshot after a
-fabric reset, as its stored counts without setting any status bit. Any other
-snapshot sets each status bit whose count differs from the stored one and then
-stores the counts. A baseline snapshot also makes the fabric send the
+A core reset clears a raised request only at E7, three edges after the logic
+reset begins, so the fabric samples a request raised before the reset and
+takes its snapshot whole. At the first edge of the logic reset (E4) the core
+records in carry_q which of pass_count, truncated_count, berror_count and
+stray_count differ from the snapshot, that is, which events no snapshot has
+carried yet. The baseline after the reset carries these bits, and carry_q is
+cleared when it is loaded.
+
+The fabric acknowledges the first request after its own reset without storing
+it, because that snapshot may have been loaded before or during the reset.
+The next snapshot, which the core loads after R4, is stored as the baseline
+without setting any status bit. A core baseline is stored without comparing
+counts, and sets the status bits that its carry bits name. Any other
+snapshot sets each status bit whose count differs from the stored one and
+then stores the counts. A baseline snapshot also makes the fabric send the
 payload register again, which holds the last committed set, so a core reset
 gets its configuration back. This resend happens only when a COMMIT has been
-written since the fabric reset. Comparing counts, rather than copying flags, keeps the
-sticky bits and ``irq`` in the fabric, and the baseline rule keeps a reset of
-either domain alone from losing or inventing a completion.
+written since the fabric reset. Comparing counts, rather than copying flags,
+keeps the sticky bits and ``irq`` in the fabric, and with the carry bits and
+the skipped request a reset of either domain alone neither loses nor invents
+a completion. The events that show across each reset are given in the
+Ettringite-BIN interface, section "Resets".
 
 AHB across a fabric reset
 -------------------------
@@ -862,10 +878,9 @@ combiners take 64.9% of the synthesized cells and 56.8% of the layout.
 RTL freeze
 ----------
 
-The RTL was frozen at commit e7b7827, the last commit that changed rtl/ or
-design.json. The physical runs from r02 onwards use that RTL. After the freeze
-an RTL change needs a reason from a report, a review or a failing test, and is
-recorded with it in the design review.
+The RTL was frozen at commit e7b7827. The physical runs from r02 to r24 use
+that RTL. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it in the design review.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

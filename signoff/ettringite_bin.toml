@@ -100,7 +100,7 @@ reason = "The configuration payload is loaded at the edge that raises the reques
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.snapshot_*"]
-reason = "The status snapshot is loaded only while the handshake is idle and held until the acknowledge returns. The fabric takes it, directly or through the count comparisons, only on the rising edge of the synchronized request."
+reason = "The status snapshot, its carry bits included, is loaded only while the handshake is idle and the core is out of reset, and held until the acknowledge has fallen. A core reset keeps a raised request until its seventh edge, so the fabric samples it while the snapshot holds. The fabric takes the snapshot, directly or through the count comparisons, only on the rising edge of the synchronized request, and acknowledges the first request after its own reset without taking it."
 
 # fixed and ignored ports
 [[allow]]
