@@ -287,8 +287,8 @@ r24, one ``make signoff`` from a clean checkout, whose sign-off passed.
        fabric reset of 16 cycles, or a stray response is handshaken there.
        The first request after the reset carried a snapshot loaded before
        the event, the fabric stored it as its baseline, and the next snapshot
-       set PASS_DONE or STRAY_RESPONSE after the reset, for every event from
-       E1 + 5 (completion) or E1 + 2 (response) to R4.
+       set PASS_DONE or STRAY_RESPONSE after the reset, in the fabric_reset
+       run for every event from E1 + 5 to R4 and for some earlier ones.
      - The fabric acknowledges the first request after its own reset without
        storing it, and stores the next snapshot, which the core loads after
        R4, as its baseline.
