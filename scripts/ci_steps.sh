@@ -23,6 +23,7 @@ trap '[ -n "$function_pid" ] && kill "$function_pid" 2>/dev/null' EXIT
 start_step model_tests python3 -B -m unittest model.test_binning
 start_step cases_check make --no-print-directory cases-check
 start_step four_state make --no-print-directory four-state
+start_step snapshot_hold make --no-print-directory snapshot-hold
 
 # The flow stops after global placement, where the chains are stitched, and the signoff
 # command's early run works on that database while resizing and detailed placement go on. The
@@ -43,7 +44,7 @@ else
   start_step scan_check make --no-print-directory scan-check-resized
   step flow_place make --no-print-directory place
 fi
-finish_step model_tests cases_check four_state
+finish_step model_tests cases_check four_state snapshot_hold
 
 # checks of the placed database, side by side
 # The placed checks run four sessions on one thread each, and every other step runs on one
