@@ -553,6 +553,13 @@ renewed continuously.
    * - CONFIG_PENDING
      - Reads 1 from the data phase that follows a COMMIT write until the
        core's acknowledge of the latest set returns, and during a resend.
+       With no reset, it reads 0 in a data phase that starts 13
+       ``fabric_clk`` edges or more after the end of the last COMMIT write's
+       data phase: a transfer that starts at the next edge takes eight edges
+       until the fabric is idle again, and the transfer that carries the last
+       set drops its request four edges after its start. This assumes that
+       each synchronizer takes a changing input at its first edge, and one
+       that resolves a cycle later adds at most one edge.
    * - COMMIT while a set is in flight
      - A further transfer starts once the one in flight is acknowledged, and
        COMMITs made meanwhile merge into it. A transfer carries the register
