@@ -710,11 +710,14 @@ Fabric reset alone
   again, a later core reset leaves the core waiting for one, with
   ``vtx_ready`` and CORE_READY at 0.
 
-The edges counted from R4 come from the fabric_reset run of the testbench,
-over fabric resets at eight phases of the two clocks. In simulation each
-synchronizer takes a changing input at the first edge after it. One that
-resolves a cycle later can move edges R4 + 7 and R4 + 9 later by up to three
-edges.
+The edges counted from R4 hold at the nominal periods and come from the
+fabric_reset run of the testbench, over fabric resets at eight phases of the
+two clocks. With both clocks near 10 ns they are R4 + 8 (no status bit before
+it), R4 + 10 (the bit set from it on) and R4 + 13 (the core's values back),
+from the same run at a ``fabric_clk`` period of 10.37 ns and of 9.71 ns
+(``make bench-slow-clocks``). In simulation each synchronizer takes a changing
+input at the first edge after it. One that resolves a cycle later can move the
+later two edges by up to three more.
 
 Both resets together
 --------------------

@@ -582,7 +582,8 @@ Clocks
        ``status_sync``, ``irq``
 
 The two clocks are asynchronous. The behaviour at the ports also holds with
-both clocks at 10 ns, and is not specified at other periods. In the ``shift`` mode both run at 10 ns with
+both clocks at 10 ns, apart from the edge counts across a fabric reset that
+the interface gives for each case, and is not specified at other periods. In the ``shift`` mode both run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1. Clock uncertainty is 28 ps for setup and 8
 ps for hold in both modes. Timing is signed off at SS, 0.63 V and 100 C, and
 the external budgets are given as port delays.

@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(SCAN_BUILD)/placed.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
 
-.PHONY: place-global place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative snapshot-hold snapshot-hold-negative clock-report
+.PHONY: place-global place-resized scan-check-resized scan-check-placed scan-check scan-check-negative four-state four-state-negative snapshot-hold snapshot-hold-negative bench-slow-clocks clock-report
 
 $(SCAN_NETLIST): $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
@@ -60,6 +60,10 @@ four-state-negative:
 # every run of the function bench with a checker bound into status_sync, which the sign-off bench may not reach
 snapshot-hold:
 	$(PYTHON) scripts/snapshot_hold.py --work $(BUILD)/snapshot_hold
+
+# the same with both clocks near 10 ns
+bench-slow-clocks:
+	$(PYTHON) scripts/snapshot_hold.py --slow-clocks --work $(BUILD)/bench_slow_clocks
 
 # passes only when a copy of status_sync that loads its snapshot during a core reset fails the checker
 snapshot-hold-negative:

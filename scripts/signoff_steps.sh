@@ -21,6 +21,7 @@ step scan_check make --no-print-directory scan-check FLOW_VARIANT="$FINAL" \
   SCAN_ODB="$RESULTS/6_final.odb" SCAN_NETLIST=build/scan/final_$FINAL.v
 step four_state make --no-print-directory four-state
 step snapshot_hold make --no-print-directory snapshot-hold
+step bench_slow_clocks make --no-print-directory bench-slow-clocks
 step clock_tree make --no-print-directory clock-report FLOW_VARIANT="$FINAL"
 step vt_share openroad -python -exit scripts/vt_share.py "$RESULTS/6_final.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py "$RESULTS/6_final.odb"

@@ -48,12 +48,22 @@ def build(sources, work):
     return work / "obj" / "bench"
 
 
-def run_one(binary, plusargs, period, work):
-    name = ",".join(argument.lstrip("+") for argument in shlex.split(plusargs))
+# Both clocks near 10 ns, the fabric's a little faster and a little slower so that the phase between them
+# moves. The edges after a fabric reset that the interface counts from R4 are later at this clock ratio.
+SLOW_CLOCKS = [
+    ["+period_ns=10", "+fabric_period_ns=10.37", "+watchdog_ns=4000000", "+status_quiet=8", "+status_seen=10",
+     "+ready_back=13"],
+    ["+period_ns=10", "+fabric_period_ns=9.71", "+watchdog_ns=4000000", "+status_quiet=8", "+status_seen=10",
+     "+ready_back=13"],
+]
+
+
+def run_one(binary, plusargs, clocks, work):
+    name = ",".join(argument.lstrip("+") for argument in shlex.split(plusargs) + clocks[1:2])
     log_path = work / f"run.{name}.log"
     start = time.time()
     with open(log_path, "w") as log:
-        ran = subprocess.run([str(binary), "+verilator+seed+1"] + shlex.split(plusargs) + [f"+period_ns={period}"],
+        ran = subprocess.run([str(binary), "+verilator+seed+1"] + shlex.split(plusargs) + clocks,
                              cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT)
     output = log_path.read_text()
     checker = [line for line in output.splitlines() if "status snapshot changed" in line]
@@ -63,12 +73,13 @@ def run_one(binary, plusargs, period, work):
     return name, passed, checker, int(caught.group(1)) if caught else 0, time.time() - start, log_path
 
 
-def run_all(sources, work):
+def run_all(sources, work, slow=False):
     design = json.loads((PROJECT / "design.json").read_text())
     binary = build(sources, work)
-    period = design["clocks"][0]["period_ns"]
+    clock_sets = SLOW_CLOCKS if slow else [[f"+period_ns={design['clocks'][0]['period_ns']}"]]
+    runs = [(plusargs, clocks) for clocks in clock_sets for plusargs in design["bench"]["plusargs"]]
     with ThreadPoolExecutor(max_workers=THREADS) as pool:
-        results = list(pool.map(lambda plusargs: run_one(binary, plusargs, period, work), design["bench"]["plusargs"]))
+        results = list(pool.map(lambda run: run_one(binary, run[0], run[1], work), runs))
     fired = False
     for name, passed, checker, caught, seconds, log_path in results:
         verdict = "PASS" if passed else "FAIL"
@@ -91,6 +102,7 @@ def main():
     parser.add_argument("--work", default=str(PROJECT / "build" / "snapshot_hold"))
     parser.add_argument("--negative", action="store_true",
                         help="load the snapshot during a core reset in a copy and expect the checker to fire")
+    parser.add_argument("--slow-clocks", action="store_true", help="every run with both clocks near 10 ns")
     arguments = parser.parse_args()
 
     design = json.loads((PROJECT / "design.json").read_text())
@@ -98,7 +110,7 @@ def main():
     work = Path(arguments.work).resolve()
 
     if not arguments.negative:
-        passed, _, caught = run_all(sources, work)
+        passed, _, caught = run_all(sources, work, arguments.slow_clocks)
         # a bench that never resets the core with the request in flight would pass without testing the hold
         if passed and caught == 0:
             print("snapshot hold: FAIL, no core reset found the request in the fabric's synchronizer")

@@ -32,10 +32,10 @@ module ettringite_bin_tb;
   localparam int CONFIG_PENDING = 8;
   localparam int CORE_READY = 9;
 
-  // status after a fabric reset alone, in fabric edges from R4
-  localparam int STATUS_QUIET_EDGES = 5;
-  localparam int STATUS_SEEN_EDGES = 7;
-  localparam int READY_BACK_EDGES = 9;
+  // status after a fabric reset alone, in fabric edges from R4, at the nominal periods
+  int STATUS_QUIET_EDGES = 5;
+  int STATUS_SEEN_EDGES = 7;
+  int READY_BACK_EDGES = 9;
 
   // run options
   string test_name;
@@ -57,6 +57,7 @@ module ettringite_bin_tb;
   int error_patience;
   logic stray_request;
   real core_period_ns;
+  real fabric_period_ns;
   real watchdog_ns;
   string phase;
   bit failed;
@@ -71,6 +72,11 @@ module ettringite_bin_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.9433;
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns))
+      fabric_period_ns = 2.5;
+    void'($value$plusargs("status_quiet=%d", STATUS_QUIET_EDGES));
+    void'($value$plusargs("status_seen=%d", STATUS_SEEN_EDGES));
+    void'($value$plusargs("ready_back=%d", READY_BACK_EDGES));
   end
 
   // core edges start at 0.1 ns, fabric edges at 1.3719 ns, so the phase between them wanders
@@ -93,7 +99,7 @@ module ettringite_bin_tb;
     forever begin
       #(next_edge - $realtime);
       fabric_clk = ~fabric_clk;
-      next_edge = next_edge + 1.25;
+      next_edge = next_edge + fabric_period_ns / 2.0;
     end
   end
 
@@ -1211,7 +1217,7 @@ module ettringite_bin_tb;
       for (int i = 0; i < 200; i++) begin
         real offset;
         @(negedge fabric_clk);
-        offset = ($realtime + 1.25 - core_rise_time) / core_period_ns;
+        offset = ($realtime + fabric_period_ns / 2.0 - core_rise_time) / core_period_ns;
         offset = offset - $floor(offset);
         if (offset >= fraction - 0.05 && offset < fraction + 0.05)
           return;
@@ -1221,11 +1227,11 @@ module ettringite_bin_tb;
 
     // edge numbers and times of both clocks as the reset checkers count them, read between core edges
     function realtime fabric_edge_time(longint edge_number);
-      return fabric_rise_time + real'(edge_number - fabric_edges) * 2.5;
+      return fabric_rise_time + real'(edge_number - fabric_edges) * fabric_period_ns;
     endfunction
 
     function longint first_fabric_edge_after(realtime moment);
-      return fabric_edges + longint'($ceil((moment - fabric_rise_time) / 2.5));
+      return fabric_edges + longint'($ceil((moment - fabric_rise_time) / fabric_period_ns));
     endfunction
 
     function longint first_core_edge_after(realtime moment);
@@ -1629,7 +1635,7 @@ module ettringite_bin_tb;
       realtime start;
       start = $realtime;
       drive_fabric_reset(1'b0);
-      #(start + 16.0 * 2.5 - $realtime);
+      #(start + 16.0 * fabric_period_ns - $realtime);
       drive_fabric_reset(1'b1);
     endtask
 
@@ -1647,7 +1653,9 @@ module ettringite_bin_tb;
       forget_core_state();
       #(40.0 * core_period_ns + 0.3);
       drive_core_reset(1'b1);
-      #(20.0 * 2.5 - 40.0 * core_period_ns + 0.7);
+      if (20.0 * fabric_period_ns > 40.0 * core_period_ns)
+        #(20.0 * fabric_period_ns - 40.0 * core_period_ns);
+      #0.7;
       drive_fabric_reset(1'b1);
       wait_fabric_cycles(6);
       ahb_expect(REG_ID, ID_VALUE, "ID");
@@ -1920,7 +1928,7 @@ module ettringite_bin_tb;
       shown = -1.0;
       foreach (values[i])
         if (shown < 0.0 && values[i][bit_index])
-          shown = (fabric_edge_time(start_edge + i) - core_edge_time[int'(r4 % 256)]) / 2.5;
+          shown = (fabric_edge_time(start_edge + i) - core_edge_time[int'(r4 % 256)]) / fabric_period_ns;
       wait_configuration("after a core reset");
       wait_fabric_cycles(20);
       ahb_read(REG_STATUS, status);
@@ -2392,10 +2400,12 @@ module ettringite_bin_tb;
           int back;
           logic [11:0] address;
           @(negedge core_clk);
-          fall = first_fabric_edge_after($realtime + 12.0);
+          fall = first_fabric_edge_after($realtime + 4.8 * fabric_period_ns);
           if (sweep == 0) begin
             phase = $sformatf("fabric reset, stray response %0d core edges after E1 - 2", 2 * j);
-            count_edge = first_core_edge_after(fabric_edge_time(fall - 2)) + longint'(2 * j);
+            // steps of two core edges at the nominal periods, scaled to the fabric period at others
+            count_edge = first_core_edge_after(fabric_edge_time(fall - 2)
+                                               + real'(2 * j) * 0.9433 * fabric_period_ns / 2.5);
           end else begin
             // R6, where the fabric acknowledges the first request after the reset, falls in phase bin j / 8
             phase = $sformatf("fabric reset at phase %0d of 8, stray response %0d core edges after R4 + 5", j / 8, j % 8);
@@ -2765,7 +2775,7 @@ module ettringite_bin_tb;
         delay = -1.0;
         foreach (values[k])
           if (delay < 0.0 && values[k][STRAY_RESPONSE])
-            delay = (fabric_edge_time(start_edge + k) - core_edge_time[int'(handshake % 256)]) / 2.5;
+            delay = (fabric_edge_time(start_edge + k) - core_edge_time[int'(handshake % 256)]) / fabric_period_ns;
         if (delay < 0.0 || delay > 16.0)
           fail($sformatf("stray response at core edge %0d: STRAY_RESPONSE not set within 16 fabric cycles", handshake));
         if (delay > worst)
