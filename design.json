@@ -72,7 +72,7 @@
       "+test=resets_together",
       "+test=status",
       "+test=bus_errors",
-      "+test=line_pressure"
+      "+test=line_pressure,lockstep"
     ]
   },
   "spec": "doc/specification.rst",

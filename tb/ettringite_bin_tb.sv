@@ -1286,6 +1286,18 @@ module ettringite_bin_tb;
       return 1;
     endfunction
 
+    // pool chunks beyond what the lists take; the spares of six faces hold at most 18, so with that margin no list
+    // may be truncated
+    function longint pool_margin(int p);
+      longint chunks;
+      chunks = longint'(pass_config[p][2][31:7]) - longint'(pass_config[p][1][31:7]);
+      if (chunks < 0)
+        chunks = 0;
+      for (int n = 0; n < LISTS; n++)
+        chunks -= longint'(expect_words[list_offset[p][n]] / 31);
+      return chunks;
+    endfunction
+
     function void check_pass(int p);
       int truncated;
       int dropped;
@@ -1304,6 +1316,9 @@ module ettringite_bin_tb;
         if (!walk_lists(p, expect_pass, attempt_epoch[p], truncated, dropped, why))
           fail($sformatf("pass %0d matches neither configuration: %s / %s", p, first_why, why));
       end
+      if (truncated != 0 && pool_margin(expect_pass) >= 18)
+        fail($sformatf("pass %0d: %0d lists truncated with %0d pool chunks beyond the lists' need", p, truncated,
+                       pool_margin(expect_pass)));
       checked_with[p] = expect_pass;
       pass_truncated[p] = truncated;
       pass_dropped[p] = dropped;
@@ -1618,48 +1633,31 @@ module ettringite_bin_tb;
       run_pass(base + 2);
     endtask
 
-    // A line fill reaches the bus some cycles after the append that completed the line, and that latency varies
-    // with the evictions of the other faces. Each append of the window has a position in its face's walk (draw
-    // order, then raster order), so per face the span is taken between the fills of least latency (least cycle
-    // minus position) in the first and in the last third of the walk. Stalls between them stay in the span.
-    task test_workload();
-      int p;
-      longint span;
-      longint appends;
-      real triangle_interval;
-      real append_interval;
-      longint append_position [longint];
-      int face_appends [6];
-      longint early_position [6];
-      longint early_excess [6];
-      longint late_position [6];
-      longint late_excess [6];
-      load_case(case_name);
-      bring_up();
-      p = case_first_pass;
-      if (!$value$plusargs("triangle_first=%d", triangle_window_first))
-        triangle_window_first = 360;
-      if (!$value$plusargs("triangle_last=%d", triangle_window_last))
-        triangle_window_last = 791;
-      if (!$value$plusargs("append_first=%d", append_window_first))
-        append_window_first = 792;
-      if (!$value$plusargs("append_last=%d", append_window_last))
-        append_window_last = 1223;
-      if (append_window_last > pass_last_beat[p] - pass_first_beat[p])
-        fail("workload windows lie outside the case");
-
-      window_primitive_low = int'(beats[pass_first_beat[p] + append_window_first + 2][119:96]);
-      window_primitive_high = int'(beats[pass_first_beat[p] + append_window_last][119:96]);
+    // fills of the lines whose last entry has a primitive index in the window
+    task run_measured_pass(input int p, input int primitive_low, input int primitive_high);
+      window_primitive_low = primitive_low;
+      window_primitive_high = primitive_high;
       measure_list_base = pass_config[p][0];
+      measured_chunk_list.delete();
       fill_list.delete();
       fill_primitive.delete();
       fill_cycle.delete();
       measuring = 1'b1;
       run_pass(p);
       measuring = 1'b0;
+    endtask
 
-      triangle_interval = real'(third_cycle[(triangle_window_last - 2) / 3] - third_cycle[triangle_window_first / 3])
-                          / real'((triangle_window_last - 2) / 3 - triangle_window_first / 3);
+    // A line fill reaches the bus some cycles after the append that completed the line, and that latency varies
+    // with the evictions of the other faces. Each append of the window has a position in its face's walk (draw
+    // order, then raster order), so per face the span is taken between the fills of least latency (least cycle
+    // minus position) in the first and in the last third of the walk. Stalls between them stay in the span.
+    function bit fill_span(int p, bit [5:0] faces, output longint span, output longint appends, output string why);
+      longint append_position [longint];
+      int face_appends [6];
+      longint early_position [6];
+      longint early_excess [6];
+      longint late_position [6];
+      longint late_excess [6];
 
       // positions in the walk, from the keys in ascending order
       for (int n = 0; n < LISTS; n++) begin
@@ -1710,12 +1708,47 @@ module ettringite_bin_tb;
       span = 0;
       appends = 0;
       for (int face = 0; face < 6; face++) begin
+        if (!faces[face])
+          continue;
         if (early_position[face] < 0 || late_position[face] < 0) begin
-          fail($sformatf("face %0d: no line fill in the first or last third of the append window", face));
-          return;
+          why = $sformatf("face %0d: no line fill in the first or last third of the append window", face);
+          return 0;
         end
         appends += late_position[face] - early_position[face];
         span += late_excess[face] + late_position[face] - early_excess[face] - early_position[face];
+      end
+      return 1;
+    endfunction
+
+    task test_workload();
+      int p;
+      longint span;
+      longint appends;
+      real triangle_interval;
+      real append_interval;
+      string why;
+      load_case(case_name);
+      bring_up();
+      p = case_first_pass;
+      if (!$value$plusargs("triangle_first=%d", triangle_window_first))
+        triangle_window_first = 360;
+      if (!$value$plusargs("triangle_last=%d", triangle_window_last))
+        triangle_window_last = 791;
+      if (!$value$plusargs("append_first=%d", append_window_first))
+        append_window_first = 792;
+      if (!$value$plusargs("append_last=%d", append_window_last))
+        append_window_last = 1223;
+      if (append_window_last > pass_last_beat[p] - pass_first_beat[p])
+        fail("workload windows lie outside the case");
+
+      run_measured_pass(p, int'(beats[pass_first_beat[p] + append_window_first + 2][119:96]),
+                        int'(beats[pass_first_beat[p] + append_window_last][119:96]));
+
+      triangle_interval = real'(third_cycle[(triangle_window_last - 2) / 3] - third_cycle[triangle_window_first / 3])
+                          / real'((triangle_window_last - 2) / 3 - triangle_window_first / 3);
+      if (!fill_span(p, 6'h3F, span, appends, why)) begin
+        fail(why);
+        return;
       end
       if (appends < 1000)
         fail($sformatf("append window gave only %0d appends between line fills", appends));
@@ -2473,6 +2506,170 @@ module ettringite_bin_tb;
       finish_pass(held_pass);
     endtask
 
+    // every vertex at the origin, which is behind every face
+    function void append_origin_triangle(int primitive_index, bit last);
+      for (int j = 0; j < 3; j++)
+        void'(append_beat(make_beat(0.0, 0.0, 0.0, primitive_index, last && j == 2)));
+    endfunction
+
+    // A triangle around the direction (1, 1, 1), or (-1, -1, -1) when negative, that covers a block of size by size
+    // tiles in the corner of each of the three faces that it faces. Size 16 gives a triangle through the origin
+    // instead, which every face widens to all 256 tiles.
+    function void append_corner_triangle(int size, bit negative, int primitive_index, bit last);
+      real near_one;
+      real sign;
+      real coordinate [3][3];
+      sign = negative ? -1.0 : 1.0;
+      near_one = 1.0 - (real'(size) - 0.5) / 8.0;
+      coordinate = '{'{1.0, near_one, 1.0}, '{1.0, 1.0, near_one}, '{near_one, 1.0, 1.0}};
+      if (size == 16)
+        coordinate = '{'{0.0, 0.0, 0.0}, '{1.0, 1.0, 1.0}, '{-1.0, -1.0, -1.0}};
+      for (int j = 0; j < 3; j++)
+        void'(append_beat(make_beat(sign * coordinate[j][0], sign * coordinate[j][1], sign * coordinate[j][2],
+                                    primitive_index, last && j == 2)));
+    endfunction
+
+    // One pass at NEAR 0.01 from a pool of exactly 18 chunks more than the lists take, so that a grant lost by a
+    // face truncates a list. Over the window of triangles, the cycles per triangle at intake are divided by the
+    // entries that each busy face takes per triangle, and the line fills on the bus give the cycles per entry of
+    // each busy face wherever lines fill.
+    task lockstep_pass(input string what, input int first_beat, input int last_beat, input int window_first,
+                       input int window_last, input bit [5:0] faces, output real triangle_interval,
+                       output real intake_interval, output real fill_interval, output bit filled);
+      int p;
+      int low;
+      int high;
+      longint entries;
+      longint span;
+      longint appends;
+      string why;
+      phase = what;
+      p = own_pass(first_beat, last_beat, 32'h0600_0000, 32'h0610_0000, 32'h0618_0000, float_bits(0.01));
+      pass_config[p][2] -= 32'(128 * (pool_margin(p) - 18));
+      low = int'(beats[first_beat + 3 * window_first + 2][119:96]);
+      high = int'(beats[first_beat + 3 * window_last + 2][119:96]);
+      entries = 0;
+      for (int n = 0; n < LISTS; n++) begin
+        int offset;
+        offset = list_offset[p][n];
+        if (!faces[n / 256]) begin
+          if (expect_words[offset] != 0)
+            fail($sformatf("%s: list %0d of a face that should stay idle has entries", what, n));
+          continue;
+        end
+        for (int i = 0; i < int'(expect_words[offset]); i++)
+          if (int'(expect_words[offset + 1 + i][23:0]) >= low && int'(expect_words[offset + 1 + i][23:0]) <= high)
+            entries++;
+      end
+
+      run_measured_pass(p, low, high);
+
+      triangle_interval = real'(third_cycle[window_last] - third_cycle[window_first - 1])
+                          / real'(window_last - window_first + 1);
+      intake_interval = triangle_interval * real'($countones(faces)) * real'(window_last - window_first + 1)
+                        / real'(entries);
+      filled = fill_span(p, faces, span, appends, why);
+      fill_interval = filled ? real'(span) / real'(appends) : 0.0;
+      if (filled)
+        note($sformatf("%s: %0.3f cycles per triangle, %0.3f cycles per entry at intake, %0.3f from line fills",
+                       what, triangle_interval, intake_interval, fill_interval));
+      else
+        note($sformatf("%s: %0.3f cycles per triangle, %0.3f cycles per entry at intake, no line fills",
+                       what, triangle_interval, intake_interval));
+    endtask
+
+    // Lists of one face that reach entry 30 in consecutive cycles each need a pool chunk for the link at once. Three
+    // lists of +Z take 700 triangles, and 16 lists of -X 128, which intake and the face must carry at one triangle
+    // per three cycles and one entry per cycle. The 18 lists of -Y are the most that a face keeps at one entry per
+    // cycle, because every rollover of the wave needs a free line and the reader frees one every four cycles.
+    task test_lockstep();
+      int first;
+      int last;
+      real triangle_interval;
+      real intake_interval;
+      real fill_interval;
+      bit filled;
+      bring_up();
+
+      first = beat_total;
+      for (int t = 0; t < 700; t++)
+        append_face_triangle(4, 5, 7, 2, 2, 32'h0007_0000 + t, 1'b0);
+      append_origin_triangle(32'h0007_0000 + 700, 1'b1);
+      last = beat_total - 1;
+      lockstep_pass("three lists of +Z", first, last, 400, 699, 6'b01_0000, triangle_interval, intake_interval,
+                    fill_interval, filled);
+      if (!filled || triangle_interval > 3.0 || fill_interval > 1.0)
+        fail($sformatf("three lists of +Z: %0.3f cycles per triangle over the last 300 triangles, %0.3f cycles per entry",
+                       triangle_interval, fill_interval));
+
+      first = beat_total;
+      for (int t = 0; t < 128; t++)
+        append_face_triangle(1, 6, 9, 6, 9, 32'h0008_0000 + t, t == 127);
+      last = beat_total - 1;
+      lockstep_pass("16 lists of -X", first, last, 32, 127, 6'b00_0010, triangle_interval, intake_interval,
+                    fill_interval, filled);
+      if (!filled || intake_interval > 1.0 || fill_interval > 1.0)
+        fail($sformatf("16 lists of -X: %0.3f cycles per entry at intake, %0.3f from line fills", intake_interval,
+                       fill_interval));
+
+      first = beat_total;
+      for (int t = 0; t < 100; t++)
+        append_face_triangle(3, 10, 15, 0, 2, 32'h0008_1000 + t, t == 99);
+      last = beat_total - 1;
+      lockstep_pass("18 lists of -Y", first, last, 25, 99, 6'b00_1000, triangle_interval, intake_interval,
+                    fill_interval, filled);
+      if (!filled || intake_interval > 1.0 || fill_interval > 1.0)
+        fail($sformatf("18 lists of -Y: %0.3f cycles per entry at intake, %0.3f from line fills", intake_interval,
+                       fill_interval));
+
+      if ($test$plusargs("sweep"))
+        lockstep_sweep();
+    endtask
+
+    // Blocks of growing size on +Z alone, then on all six faces, from a pair of corner triangles and from the block
+    // stream with faces in turn. Beyond 32 lists every append misses, and fewer triangles keep the run short.
+    task lockstep_sweep();
+      int widths [12] = '{1, 2, 3, 4, 3, 4, 4, 4, 4, 6, 8, 16};
+      int heights [12] = '{1, 2, 3, 4, 6, 5, 6, 7, 8, 6, 8, 16};
+      int sizes [8] = '{1, 2, 3, 4, 5, 6, 8, 16};
+      int block_widths [3] = '{6, 5, 8};
+      int block_heights [3] = '{3, 4, 4};
+      int first;
+      int last;
+      int triangles;
+      real triangle_interval;
+      real intake_interval;
+      real fill_interval;
+      bit filled;
+
+      foreach (widths[k]) begin
+        triangles = (widths[k] * heights[k] <= 32) ? 160 : (widths[k] == 16) ? 32 : 48;
+        first = beat_total;
+        for (int t = 0; t < triangles; t++)
+          append_face_triangle(4, 0, widths[k] - 1, 0, heights[k] - 1, 32'h0009_0000 + 4096 * k + t,
+                               t == triangles - 1);
+        last = beat_total - 1;
+        lockstep_pass($sformatf("+Z, %0d by %0d", widths[k], heights[k]), first, last, triangles / 4, triangles - 1,
+                      6'b01_0000, triangle_interval, intake_interval, fill_interval, filled);
+      end
+
+      foreach (sizes[k]) begin
+        triangles = (sizes[k] * sizes[k] <= 32) ? 200 : (sizes[k] == 16) ? 32 : 64;
+        first = beat_total;
+        for (int t = 0; t < triangles; t++)
+          append_corner_triangle(sizes[k], t % 2 == 1, 32'h000A_0000 + 4096 * k + t, t == triangles - 1);
+        last = beat_total - 1;
+        lockstep_pass($sformatf("six faces, %0d by %0d from corner triangles", sizes[k], sizes[k]), first, last,
+                      triangles / 4, triangles - 1, 6'h3F, triangle_interval, intake_interval, fill_interval, filled);
+      end
+
+      foreach (block_widths[k]) begin
+        make_block_stream(100, block_widths[k], block_heights[k], 32'h000B_0000 + 4096 * k, first, last);
+        lockstep_pass($sformatf("six faces, %0d by %0d in turn", block_widths[k], block_heights[k]), first, last, 150,
+                      599, 6'h3F, triangle_interval, intake_interval, fill_interval, filled);
+      end
+    endtask
+
     // A bus error on a write at each position of the 16-deep outstanding window, each after a core reset so that
     // it is the first failing address. Two configurations, complementary in address bits 31 to 18, alternate
     // across the rounds. Each round asks for a value of one of bits 17 to 5 that its position has not yet
@@ -2583,10 +2780,53 @@ module ettringite_bin_tb;
 
   Bench bench;
 
-  // run
+  // run; tests separated by commas run one after the other, so that two can share one of the bench's runs
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic void set_options(string name);
+    case (name)
+      "directed":        begin case_name = "directed"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "random":          begin
+                           case_name = "random";
+                           gap_percent = int'(random_below(40));
+                           aw_wait_max = int'(random_below(4));
+                           w_wait_max = int'(random_below(4));
+                           b_wait_max = int'(random_below(9));
+                         end
+      "workload":        begin case_name = "workload"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
+      "rollover":        begin case_name = "rollover"; gap_percent = 5; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 3; end
+      "exhaust":         begin case_name = "exhaust"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "core_reset":      begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "fabric_reset":    begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
+      "resets_together": begin case_name = "reset"; gap_percent = 20; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
+      "status":          begin case_name = "reset"; gap_percent = 10; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
+      "bus_errors":      begin case_name = "none"; gap_percent = 0; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 6; end
+      "line_pressure":   begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 2; end
+      "lockstep":        begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("aw_wait=%d", aw_wait_max));
+    void'($value$plusargs("w_wait=%d", w_wait_max));
+    void'($value$plusargs("b_wait=%d", b_wait_max));
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "directed";
+    string tests;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "directed";
+    split_tests(tests);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     sequence_random = seed * 32'h2545_F491 + 32'h6C07_8965;
@@ -2605,48 +2845,27 @@ module ettringite_bin_tb;
     beat_total = 0;
     expect_total = 0;
     pass_total = 0;
-
-    case (test_name)
-      "directed":        begin case_name = "directed"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
-      "random":          begin
-                           case_name = "random";
-                           gap_percent = int'(random_below(40));
-                           aw_wait_max = int'(random_below(4));
-                           w_wait_max = int'(random_below(4));
-                           b_wait_max = int'(random_below(9));
-                         end
-      "workload":        begin case_name = "workload"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
-      "rollover":        begin case_name = "rollover"; gap_percent = 5; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 3; end
-      "exhaust":         begin case_name = "exhaust"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
-      "core_reset":      begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
-      "fabric_reset":    begin case_name = "reset"; gap_percent = 10; aw_wait_max = 2; w_wait_max = 2; b_wait_max = 4; end
-      "resets_together": begin case_name = "reset"; gap_percent = 20; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
-      "status":          begin case_name = "reset"; gap_percent = 10; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 2; end
-      "bus_errors":      begin case_name = "none"; gap_percent = 0; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 6; end
-      "line_pressure":   begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 2; end
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("gap=%d", gap_percent));
-    void'($value$plusargs("aw_wait=%d", aw_wait_max));
-    void'($value$plusargs("w_wait=%d", w_wait_max));
-    void'($value$plusargs("b_wait=%d", b_wait_max));
     bench = new;
-    $display("test %s, case %s, seed %0d, gaps %0d%%, waits aw %0d w %0d b %0d, core period %0.4f ns", test_name,
-             case_name, seed, gap_percent, aw_wait_max, w_wait_max, b_wait_max, core_period_ns);
 
-    case (test_name)
-      "exhaust":         bench.test_exhaust();
-      "workload":        bench.test_workload();
-      "core_reset":      bench.test_core_reset();
-      "fabric_reset":    bench.test_fabric_reset();
-      "resets_together": bench.test_resets_together();
-      "status":          bench.test_status();
-      "line_pressure":   bench.test_line_pressure();
-      "rollover":        bench.test_rollover();
-      "bus_errors":      bench.test_bus_errors();
-      default:           bench.test_case_passes();
-    endcase
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      set_options(test_name);
+      $display("test %s, case %s, seed %0d, gaps %0d%%, waits aw %0d w %0d b %0d, core period %0.4f ns", test_name,
+               case_name, seed, gap_percent, aw_wait_max, w_wait_max, b_wait_max, core_period_ns);
+      case (test_name)
+        "exhaust":         bench.test_exhaust();
+        "workload":        bench.test_workload();
+        "core_reset":      bench.test_core_reset();
+        "fabric_reset":    bench.test_fabric_reset();
+        "resets_together": bench.test_resets_together();
+        "status":          bench.test_status();
+        "line_pressure":   bench.test_line_pressure();
+        "lockstep":        bench.test_lockstep();
+        "rollover":        bench.test_rollover();
+        "bus_errors":      bench.test_bus_errors();
+        default:           bench.test_case_passes();
+      endcase
+    end
 
     if (!failed) begin
       $display("BENCH PASS");
