@@ -223,6 +223,10 @@ class RandomScene:
             case.triangle(vertices, (primitive_base + index) & 0xFF_FFFF, index == count - 1, filler=rng)
 
 
+# three spare chunks for each of the six faces
+POOL_MARGIN = 18
+
+
 def pool_for(case, slack):
     lists = binning.run(case.beats, case.configs)[-1].lists
     return sum(binning.pool_chunks_needed(len(values)) for values in lists) + slack
@@ -240,10 +244,10 @@ def random_case():
     case.begin_pass(0x1234_5680, 0x0010_0080, 0x0018_0080, 0.0625)
     RandomScene(rng).stream(case, 300, rng.getrandbits(24))
 
-    # exactly one spare chunk per face on top of what the lists need
+    # exactly three spare chunks per face on top of what the lists need
     case.begin_pass(0xC000_0000, 0x0030_0000, 0x0030_0000, 1.0)
     RandomScene(rng).stream(case, 300, rng.getrandbits(24))
-    chunks = pool_for(case, 6)
+    chunks = pool_for(case, POOL_MARGIN)
     case.configs[-1] = case.configs[-1]._replace(pool_limit=0x0030_0000 + 128 * chunks)
     return case
 
@@ -460,9 +464,20 @@ def check_regions(case):
             raise ValueError("%s: pool overlaps the list region in %s" % (case.name, config))
 
 
+def check_margin(case, passes):
+    if case.name == "exhaust":
+        return
+    for index, item in enumerate(passes):
+        needed = sum(binning.pool_chunks_needed(len(values)) for values in item.lists)
+        if binning.pool_capacity(item.config) < needed + POOL_MARGIN:
+            raise ValueError("%s pass %d: pool of %d chunks for %d needed" % (case.name, index,
+                             binning.pool_capacity(item.config), needed))
+
+
 def write_case(case, folder):
     check_regions(case)
     passes = binning.run(case.beats, case.configs)
+    check_margin(case, passes)
     prefix = os.path.join(folder, case.name)
     write_words(prefix + ".vtx", [len(case.beats)] + case.beats, 32)
     write_words(prefix + ".cfg", [value for config in case.configs for value in config], 8)
@@ -505,8 +520,8 @@ Pool sizes
 
 A list of N entries takes N / 31 chunks from the pool, rounded down, because its link is written
 with entry 30. A terminator that falls on entry 30 needs no link. In every case except ``exhaust``
-the pool holds at least six chunks more than the lists need, which is one spare chunk for each face,
-so no list may be truncated. The third pass of ``random`` has exactly that margin.
+the pool holds at least %d chunks more than the lists need, which is three spare chunks for each
+face, so no list may be truncated. The third pass of ``random`` has exactly that margin.
 
 """
 
@@ -549,7 +564,7 @@ def readme(results):
             + list_table(["case", "passes", "beats", "triangles", "dropped", "entries", "contents"], cases)
             + README_FILES
             + list_table(["file", "bits per word", "contents"], files)
-            + README_POOL
+            + README_POOL % POOL_MARGIN
             + list_table(["case", "pool chunks needed, by pass", "pool chunks available, by pass"], pools)
             + README_WORKLOAD % (len(STAIRCASE) * 6)
             + list_table(["window", "beats", "contents"], windows))
