@@ -7,6 +7,7 @@ const
   ENTRIES: 4;
   LISTS: 6;
   POOL: 2;
+  SPARES: 2;
   CHUNKS: 8;
   APPENDS: 4;
   APPENDS_ODD: 0;
@@ -26,8 +27,9 @@ type
   seq_t: 0..APPENDS-1;
   count_t: 0..APPENDS;
   pool_t: 0..POOL;
-  pool_choice_t: 1..POOL;
   pass_t: 0..PASSES;
+  spare_slot_t: 0..SPARES-1;
+  spare_count_t: 0..SPARES;
 
   -- W_END is the link written as a terminator when the pool is exhausted
   word_kind_t: enum { W_EMPTY, W_DATA, W_LINK, W_END, W_TERM };
@@ -76,7 +78,12 @@ type
     value: tail_t;
   end;
 
-  spare_t: enum { S_NONE, S_CHUNK, S_EXHAUSTED };
+  spare_kind_t: enum { S_NONE, S_CHUNK, S_EXHAUSTED };
+  spare_r: record
+    kind: spare_kind_t;
+    chunk: chunk_t;
+  end;
+
   miss_t: enum { M_IDLE, M_WAIT, M_OPEN, M_TERM };
   walk_t: enum { WALK_APPEND, WALK_SWEEP, WALK_DONE };
 
@@ -86,8 +93,7 @@ type
     sweep: tile_t;
     append: append_r;
     lines: array [line_t] of line_r;
-    spare: spare_t;
-    spare_chunk: chunk_t;
+    spares: array [spare_slot_t] of spare_r;
     miss: miss_t;
     miss_value: tail_t;
     response: response_r;
@@ -104,6 +110,8 @@ var
   truncations: array [list_t] of 0..1;
   next_chunk: pool_t;
   pool_size: pool_t;
+  grant: spare_r;
+  grant_face: face_t;
   pass: pass_t;
 
 -- helpers
@@ -157,6 +165,57 @@ begin
   a.valid := false;
 end;
 
+procedure ClearSpare(var s: spare_r);
+begin
+  undefine s;
+  s.kind := S_NONE;
+end;
+
+procedure DropSpares(f: face_t);
+begin
+  for k: spare_slot_t do
+    ClearSpare(faces[f].spares[k]);
+  end;
+end;
+
+-- spares fill from slot 0, the oldest first
+function SpareCount(f: face_t): spare_count_t;
+var count: spare_count_t;
+begin
+  count := 0;
+  for k: spare_slot_t do
+    if faces[f].spares[k].kind != S_NONE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- a face asks while its spares and the grant in flight to it are fewer than
+-- SPARES; behind an exhausted spare every grant is exhausted too, so the model
+-- stops asking there to keep the state space within the time limit
+function WantsChunk(f: face_t): boolean;
+begin
+  return faces[f].spares[0].kind != S_EXHAUSTED
+         & SpareCount(f) + (grant.kind != S_NONE & grant_face = f ? 1 : 0) < SPARES;
+end;
+
+procedure ClearGrant();
+begin
+  ClearSpare(grant);
+  undefine grant_face;
+end;
+
+procedure ConsumeSpare(f: face_t);
+begin
+  for k: spare_slot_t do
+    if k < SPARES - 1 then
+      faces[f].spares[k] := faces[f].spares[k + 1];
+    end;
+  end;
+  ClearSpare(faces[f].spares[SPARES - 1]);
+end;
+
 procedure ClearResponse(var r: response_r);
 begin
   undefine r;
@@ -205,6 +264,31 @@ begin
     ClearWord(s.slots[k]);
   end;
   s.slots[entry % SLOTS].kind := W_TERM;
+end;
+
+-- allocator
+
+procedure DecideGrant(f: face_t);
+begin
+  grant_face := f;
+  if next_chunk < pool_size then
+    grant.kind := S_CHUNK;
+    grant.chunk := LISTS + next_chunk;
+    next_chunk := next_chunk + 1;
+  else
+    grant.kind := S_EXHAUSTED;
+  end;
+end;
+
+procedure LandGrant();
+var k: spare_count_t;
+begin
+  k := SpareCount(grant_face);
+  if k = SPARES then
+    error "grant with every spare slot full";
+  end;
+  faces[grant_face].spares[k] := grant;
+  ClearGrant();
 end;
 
 -- tail unit, each request one atomic read-modify-write in issue order
@@ -262,7 +346,7 @@ begin
       return false;
     end;
     entry := line.seg * SLOTS + line.fill;
-    if entry = ENTRIES - 2 & faces[f].spare = S_NONE then
+    if entry = ENTRIES - 2 & faces[f].spares[0].kind = S_NONE then
       return true;
     end;
     if (entry = ENTRIES - 2 | line.fill = SLOTS - 1)
@@ -273,16 +357,16 @@ begin
   end;
 end;
 
-procedure StartPass(p: pool_t);
+procedure StartPass();
 begin
   for f: face_t do
     faces[f].walk := WALK_APPEND;
     faces[f].appends := 0;
     undefine faces[f].sweep;
-    -- the spare and any grant in flight belong to the old pool
-    faces[f].spare := S_NONE;
-    undefine faces[f].spare_chunk;
+    -- the spares and any grant in flight belong to the old pool
+    DropSpares(f);
   end;
+  ClearGrant();
   for c: chunk_t do
     for e: entry_t do
       ClearWord(memory[c][e]);
@@ -295,7 +379,7 @@ begin
     truncations[n] := 0;
   end;
   next_chunk := 0;
-  pool_size := p;
+  pool_size := POOL;
 end;
 
 -- walk every list from its first chunk and account for every written entry
@@ -365,28 +449,26 @@ end;
 
 -- initial state
 
-ruleset p: pool_choice_t do
-  startstate "reset"
-  begin
-    for f: face_t do
-      ClearAppend(faces[f].append);
-      for l: line_t do
-        ClearLine(faces[f].lines[l]);
-      end;
-      faces[f].miss := M_IDLE;
-      undefine faces[f].miss_value;
-      ClearResponse(faces[f].response);
-      ClearStaged(faces[f].staged);
+startstate "reset"
+begin
+  for f: face_t do
+    ClearAppend(faces[f].append);
+    for l: line_t do
+      ClearLine(faces[f].lines[l]);
     end;
-    for t: tile_t do
-      for f: face_t do
-        undefine tails[t][f];
-        tails[t][f].kind := T_FRESH;
-      end;
-    end;
-    StartPass(p);
-    pass := 0;
+    faces[f].miss := M_IDLE;
+    undefine faces[f].miss_value;
+    ClearResponse(faces[f].response);
+    ClearStaged(faces[f].staged);
   end;
+  for t: tile_t do
+    for f: face_t do
+      undefine tails[t][f];
+      tails[t][f].kind := T_FRESH;
+    end;
+  end;
+  StartPass();
+  pass := 0;
 end;
 
 ruleset f: face_t do
@@ -468,19 +550,19 @@ ruleset f: face_t do
           -- link in the same word as the last data entry
           full := true;
           line.fill := SLOTS;
-          if faces[f].spare = S_EXHAUSTED then
+          -- an exhausted spare stays, since every later grant is exhausted too
+          if faces[f].spares[0].kind = S_EXHAUSTED then
             line.slots[SLOTS - 1].kind := W_END;
             truncate := true;
             truncations[n] := truncations[n] + 1;
           else
-            assert !linked[faces[f].spare_chunk] "chunk linked twice";
-            linked[faces[f].spare_chunk] := true;
+            assert !linked[faces[f].spares[0].chunk] "chunk linked twice";
+            linked[faces[f].spares[0].chunk] := true;
             line.slots[SLOTS - 1].kind := W_LINK;
-            line.slots[SLOTS - 1].chunk := faces[f].spare_chunk;
-            next_chunk_id := faces[f].spare_chunk;
+            line.slots[SLOTS - 1].chunk := faces[f].spares[0].chunk;
+            next_chunk_id := faces[f].spares[0].chunk;
             next_seg := 0;
-            faces[f].spare := S_NONE;
-            undefine faces[f].spare_chunk;
+            ConsumeSpare(f);
           end;
         elsif line.fill = SLOTS then
           full := true;
@@ -645,54 +727,73 @@ ruleset f: face_t do
     ClearStaged(faces[f].staged);
   end;
 
-  -- allocator
+  -- allocator: a grant reaches its face in a later step; the odd face never
+  -- links and asks for none
 
   rule "allocator grants"
-    pass < PASSES & faces[f].spare = S_NONE
+    pass < PASSES & (f = 0 ? APPENDS : APPENDS_ODD) > 0 & grant.kind = S_NONE & WantsChunk(f)
   ==>
   begin
-    if next_chunk < pool_size then
-      faces[f].spare := S_CHUNK;
-      faces[f].spare_chunk := LISTS + next_chunk;
-      next_chunk := next_chunk + 1;
-    else
-      faces[f].spare := S_EXHAUSTED;
-    end;
+    DecideGrant(f);
+  end;
+
+  -- the design decides the next grant at the edge where the last one lands,
+  -- from a want that counts the landing grant as in flight
+  rule "grant arrives as the next is decided"
+    pass < PASSES & (f = 0 ? APPENDS : APPENDS_ODD) > 0 & grant.kind = S_CHUNK & WantsChunk(f)
+  ==>
+  begin
+    LandGrant();
+    DecideGrant(f);
   end;
 
 end;
 
+-- the other faces' grants shrink the pool; one taken while a grant is in
+-- flight has the same effect once it has landed
+rule "another face takes a chunk"
+  pass < PASSES & grant.kind = S_NONE & next_chunk < pool_size
+==>
+begin
+  pool_size := pool_size - 1;
+end;
+
+rule "grant arrives"
+  grant.kind != S_NONE
+==>
+begin
+  LandGrant();
+end;
+
 -- pass completion and the next pass
 
-ruleset p: pool_choice_t do
-  rule "pass completes"
-    pass < PASSES & FaceIdle(0) & FaceIdle(1)
-  ==>
-  begin
-    CheckPass();
-    pass := pass + 1;
-    if pass < PASSES then
-      StartPass(p);
-    else
-      for f: face_t do
-        faces[f].spare := S_NONE;
-        undefine faces[f].spare_chunk;
-            faces[f].appends := 0;
-      end;
-      for c: chunk_t do
-        for e: entry_t do
-          undefine memory[c][e];
-        end;
-        undefine linked[c];
-      end;
-      for n: list_t do
-        undefine appended[n];
-        undefine dropped[n];
-        undefine truncations[n];
-      end;
-      undefine next_chunk;
-      undefine pool_size;
+rule "pass completes"
+  pass < PASSES & FaceIdle(0) & FaceIdle(1)
+==>
+begin
+  CheckPass();
+  pass := pass + 1;
+  if pass < PASSES then
+    StartPass();
+  else
+    for f: face_t do
+      DropSpares(f);
+      faces[f].appends := 0;
     end;
+    ClearGrant();
+    for c: chunk_t do
+      for e: entry_t do
+        undefine memory[c][e];
+      end;
+      undefine linked[c];
+    end;
+    for n: list_t do
+      undefine appended[n];
+      undefine dropped[n];
+      undefine truncations[n];
+    end;
+    undefine next_chunk;
+    undefine pool_size;
   end;
 end;
 
@@ -722,6 +823,17 @@ invariant "an open line never sits on a link entry"
     end
   end;
 
+invariant "spares in grant order"
+  forall f: face_t do
+    forall k: 0..SPARES-2 do
+      faces[f].spares[k + 1].kind = S_NONE
+      | (faces[f].spares[k].kind = S_CHUNK
+         & (faces[f].spares[k + 1].kind = S_EXHAUSTED
+            | faces[f].spares[k].chunk < faces[f].spares[k + 1].chunk))
+      | (faces[f].spares[k].kind = S_EXHAUSTED & faces[f].spares[k + 1].kind = S_EXHAUSTED)
+    end
+  end;
+
 liveness "every pass completes"
   pass = PASSES;
 
@@ -745,6 +857,15 @@ cover "reopen at a written address"
 
 cover "terminator staged without a line"
   exists f: face_t do faces[f].miss = M_TERM & faces[f].miss_value.kind = T_ADDR end;
+
+cover "every spare slot held"
+  pass < PASSES & exists f: face_t do faces[f].spares[SPARES - 1].kind = S_CHUNK end;
+
+cover "link while a grant is in flight"
+  exists f: face_t do exists l: line_t do
+    faces[f].lines[l].state = L_OPEN & !faces[f].lines[l].truncated
+    & faces[f].lines[l].seg = 0 & faces[f].lines[l].fill = 0
+    & faces[f].lines[l].chunk >= LISTS & grant.kind != S_NONE & grant_face = f end end;
 
 cover "link written"
   pass < PASSES & exists c: chunk_t do linked[c] end;
