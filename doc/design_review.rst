@@ -9,13 +9,14 @@ own hazards. Each row below is a fault shown with a failing case, and the
 plan was corrected as the fix column states. The changes to resets and
 crossings that followed were reviewed in the same way, which gave rows R2-1
 to R2-6. The fix of R2-5 replaces the asynchronous gating of ready outputs
-that DR-8 had introduced.
+that DR-8 had introduced. Row R3-1 records a change to the RTL after its
+freeze, with the failing case that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors and line_pressure. The project's own checks are the make targets
-four-state, scan-check, floorplan-check, placed-checks and vt-share, and make
-model runs the message model and the tail pipeline model, the Murphi models of
+bus_errors, line_pressure and lockstep. The project's own checks are the make
+targets four-state, scan-check, floorplan-check, placed-checks and vt-share,
+and make model runs the message model and the tail pipeline model, the Murphi models of
 the list protocol. Figures on the layout come from run r24, one ``make
 signoff`` from a clean checkout, whose sign-off passed.
 
@@ -261,3 +262,21 @@ signoff`` from a clean checkout, whose sign-off passed.
        beat after the reset, and the vertex source restarts at the first beat
        of a pass.
      - core_reset (reset between beats, source restarting)
+   * - R3-1
+     - medium
+     - 700 triangles on columns 5 to 7 of row 2 of +Z, one beat per cycle,
+       with the AXI slave always ready. Every 31 triangles the three lists
+       reach entry 30 in consecutive cycles and each needs a chunk for its
+       link. A face held one spare, and the allocator's registered grant
+       replaced it two cycles after it was taken, so every 31st triangle
+       took 7 cycles. In the lockstep run on the earlier write combiner the
+       last 300 triangles took 3.133 cycles each (3.120 at ``SKEW_DEPTH``
+       16), and 16 lists of -X lost 30 cycles each time they reached their
+       link slots, 1.059 cycles per entry.
+     - Each face holds up to three spare chunks, takes the oldest at a link
+       and asks while its spares and the grant in flight are fewer than
+       three, so it can take one chunk per cycle. The pool needs up to 18
+       chunks more than the lists take, where it needed six.
+     - lockstep (three lists of +Z, 16 lists of -X, 18 lists of -Y), random
+       (third pass with a margin of 18 chunks), make model (message model
+       with two spares and a grant in flight)

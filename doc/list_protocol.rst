@@ -17,9 +17,9 @@ Rules
    its tail back. That write is issued before the read of the miss, so a reopen of the same list reads
    the value just written.
 #. A full line is replaced at once by a line of the same list at slot 0 of the next segment, without a
-   tail access. After entry 30 the next segment is segment 0 of the spare chunk, whose address is
-   written as the link into slot 7 of the same word. With no chunk left the link is ``0xFFFF_FFFF``, the
-   list becomes truncated and later entries of the pass are dropped and counted.
+   tail access. After entry 30 the next segment is segment 0 of the face's oldest spare chunk, whose
+   address is written as the link into slot 7 of the same word. With no chunk left the link is
+   ``0xFFFF_FFFF``, the list becomes truncated and later entries of the pass are dropped and counted.
 #. The replacement takes a free line when there is one. Otherwise it stays in the same line, and the
    full segment is read out of the line SRAM before any new entry overwrites it. The append that fills
    the line waits until the eviction reader can start at once.
@@ -32,9 +32,11 @@ Rules
    64-bit word that changes only its own face's half. A request is refused in the cycle in which the
    pipeline holds a write in its merge stage. A read or merge whose word has a write-back pending takes
    the pending word.
-#. A face holds at most one spare chunk and asks for one whenever it holds none. ``pass_start`` drops
-   the spare, together with a grant that arrives in the same cycle. The allocator restarts at
-   ``POOL_BASE`` and gives no grant in that cycle or the next.
+#. A face holds up to three spare chunks in the order of their grants and asks for one while its
+   spares and the grant in flight to it are fewer than three. A link takes the oldest spare and the
+   others move up. An exhausted spare is never taken, because every later grant is exhausted too.
+   ``pass_start`` drops every spare, together with a grant that arrives in the same cycle. The
+   allocator restarts at ``POOL_BASE`` and gives no grant in that cycle or the next.
 
 Decisions
 ---------
@@ -51,21 +53,29 @@ The following choices are not forced by the list format:
   miss that needs the line.
 * The tail unit is linearised at acceptance. The single-port conflict of the write-back is avoided by
   refusing a request, not by a second port, which costs one cycle per write.
-* A face holds one spare chunk, so the pool needs at most six chunks more than the lists take.
+* A face holds up to three spare chunks, so that it can take one chunk per cycle against the
+  allocator's registered grant. Up to 18 granted chunks can then be left unused at the end of a pass,
+  and a pool with 18 chunks more than the lists take truncates no list.
 
 Message model
 -------------
 
 ``list_messages.m`` models one pair at the smallest size in which the collisions occur: two faces, three
 tiles (so every tail word is shared by both faces), two lines per face, chunks of two segments with two
-slots each (entries 0 to 2 are data, entry 3 the link), a pool of one or two chunks chosen at each pass
-start, and two passes. The even face appends four entries per pass to tiles of its choice and the odd
-face none. Both sweep all their lists at the end of a pass. Each append carries its list and sequence
-number as ghost data.
+slots each (entries 0 to 2 are data, entry 3 the link), a pool of two chunks, and two passes. The even
+face appends four entries per pass to tiles of its choice and the odd face none. Both sweep all their
+lists at the end of a pass. Each append carries its list and sequence number as ghost data.
+
+The even face holds up to two spare chunks, the fewest at which their order matters. The allocator
+decides one grant at a time, and the grant reaches the face in a later step, so that a link or a pass
+start can fall between the two. As in the design, the next grant may be decided in the step in which
+the last one lands, from a want that still counts the landing grant. The odd face never links, so its
+spares are left out, and the grants of the other faces are modelled as chunks taken from the pool
+while no grant is in flight.
 
 Every message has a receiving state, and a message that arrives in any other state is an error: a tail
-response with no read outstanding, a second tail read before the first response, a grant while a spare
-is held. At every pass end the model walks each list from its first chunk and checks that
+response with no read outstanding, a second tail read before the first response, a grant with every
+spare slot full. At every pass end the model walks each list from its first chunk and checks that
 
 * each data entry belongs to the list and has the next sequence number,
 * entries written plus entries dropped equal entries appended,
@@ -73,14 +83,17 @@ is held. At every pass end the model walks each list from its first chunk and ch
 * no entry is written twice and every written entry lies on some list,
 * every tail is ``0x1`` again.
 
-Invariants check one open line per list and that no open line points at a link entry, an assertion
-checks that a chunk is linked once, and the liveness property requires that both passes can complete
-from every reachable state.
+Invariants check one open line per list, that no open line points at a link entry and that the spares
+are held in the order of their grants, an assertion checks that a chunk is linked once, and the
+liveness property requires that both passes can complete from every reachable state.
 
 The model leaves out the line SRAM timing (rule 5 is covered by the RTL bench), the append register and
-skid, the tail unit pipeline (each request is one atomic step, see below), the allocator latency and
-round robin (a grant is one atomic step to any face that wants one), and the AXI bus (a staged line is
-written to memory in one step, in any order with the other face).
+skid, the tail unit pipeline (each request is one atomic step, see below), the allocator's round robin
+(any face that wants a chunk may get the next grant), the third spare slot, the odd face's spares, the
+requests of a face whose oldest spare is exhausted (every later grant would be exhausted too), and the
+AXI bus (a staged line is written to memory in one step, in any order with the other face). With both
+faces' spares modelled in full the message model reached 25 million states before its liveness proof,
+far beyond the time limit.
 
 Tail pipeline model
 -------------------
@@ -105,7 +118,8 @@ rule that it keeps at most one read outstanding, so the faces are freer than the
 Results
 -------
 
-Run with ``make -f model/model.mk model`` (rumur 2025.02.02, two threads, ``cc -O2 -mcx16``):
+Run with ``make -f model/model.mk model`` (rumur 2025.02.02, two threads, ``cc -O2 -mcx16``), on a
+machine that was running a flow at the same time:
 
 .. list-table::
    :header-rows: 1
@@ -116,15 +130,15 @@ Run with ``make -f model/model.mk model`` (rumur 2025.02.02, two threads, ``cc -
      - time (s)
      - covers hit
    * - ``list_messages``
-     - 4,016,905
-     - 15,002,169
-     - 181
+     - 4,099,981
+     - 16,446,749
+     - 238
      - victim with entries, reopen at a written address, in-place rollover, link, truncation, drop,
-       terminator without a line
+       terminator without a line, every spare slot held, link while a grant is in flight
    * - ``tail_pipeline``
      - 1,192,986
      - 58,456,314
-     - 106
+     - 118
      - forwarded read, back-to-back merges of one word, longest wait
 
 A first version of the message model, with three appends on each face and a pool of zero to two chunks,
@@ -157,6 +171,13 @@ shortest traces give the following bench cases.
      - List A takes exactly eight entries, so it rolls over to an empty line at segment 1. Misses on 32
        other lists of the face then close that empty line as a victim. At the end of the pass A's
        terminator must be at entry 8 of its first chunk.
+   * - the grant in flight in a face's request
+     - grant with every spare slot full
+     - 700 triangles on three tiles of one row of +Z, one beat per cycle, from a pool of exactly 18
+       chunks more than the lists take. Every 31 triangles the three lists reach entry 30 in consecutive
+       cycles, and a grant that the face loses leaves the pool short, so a list is truncated. This is the
+       first case of the lockstep run, which fails on a write combiner whose request leaves out the grant
+       in flight.
    * - wait for the eviction reader on a rollover in place
      - rollover in place with staging busy
      - All 32 lines of a face open, AXI ``awready`` held low, and two lists fill their segments in

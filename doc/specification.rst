@@ -172,8 +172,8 @@ back-to-back appends can hit one line.
 
 A line that fills is replaced at once by a line of the same list at slot 0 of
 the next segment. When the full line was the last segment of its chunk, the
-replacement opens at the face's spare chunk, whose address goes into slot 7 of
-the full line as the link. A list that keeps receiving entries therefore does
+replacement opens at the face's oldest spare chunk, whose address goes into
+slot 7 of the full line as the link. A list that keeps receiving entries therefore does
 not wait for the tail SRAM. A miss takes a free line, or evicts a victim first,
 and stalls the walker while the list's tail is read. A terminator append
 closes the list for the pass. It writes the terminator (unless the list was
@@ -184,9 +184,13 @@ register, four words in four cycles, and offered to the evict arbiter. A line
 is read only after its last write has been committed, because the register
 file gives no defined data for a read and a write of one word at one edge.
 
-Each face keeps one spare chunk and requests another from the allocator
-while it has none. At the start of a pass the spare is dropped, because it
-belongs to the old pool.
+Each face keeps up to three spare chunks, which a link takes oldest first, and
+asks the allocator for another while its spares and a grant on its way to it
+number fewer than three. The allocator registers its grant, so a chunk arrives
+two cycles after the face asked for it, and three spares let lists of one
+face that reach their link slots in consecutive cycles take one chunk per
+cycle. At the start of a pass the spares, and a grant that arrives in that
+cycle, are dropped, because they belong to the old pool.
 
 Tails
 -----
@@ -218,7 +222,7 @@ Passes
 When the first triangle of a pass is released, the core copies its staged
 configuration (LIST_BASE, POOL_BASE, POOL_LIMIT and NEAR) into the active
 registers at that edge, the allocator rewinds to POOL_BASE and each combiner
-drops its spare chunk. The pass is complete when all six walkers have finished
+drops its spare chunks. The pass is complete when all six walkers have finished
 the end-of-pass sweep with no open line, staged line or pending tail access,
 the arbiter is empty and the AXI master holds no line and has no write
 outstanding. Completion pulses once, counts the pass and lets ``vtx_ready``
@@ -281,14 +285,49 @@ e7b7827).
      -
      - 1,573
 
-The append rate falls below one entry per cycle when a face has all 32 lines
-open and many of them fill within a few cycles, as with 32 lists appended in
-lockstep. A full line with no free line to move to is read out in place,
-which holds the face's reader for four cycles, so such a wave of rollovers
-proceeds at the reader's rate. A unit-level simulation of the write combiner
-gave about 1.15 to 1.37 cycles per append for 32 lists in lockstep. The
-testbench's line_pressure run checks the function in this case but does not
-measure the rate.
+Lists of one face that are appended in lockstep fill their lines in
+consecutive cycles. Each rollover moves its list to a free line, and the
+face's reader frees one line every four cycles, so up to 18 lists of one face
+in lockstep keep one entry per cycle. With more, a rollover finds no free
+line and waits until the reader can read the full segment out in place, and
+the wave of rollovers proceeds at the reader's rate. Lists in lockstep on all
+six faces also reach their link slots together. The allocator grants one
+chunk per cycle over all faces, so once the 18 spares are taken such a wave
+waits for grants, and six busy faces fall below one entry per cycle with
+fewer lists each. All six faces can be kept busy at once only with six lists
+or more on each, because a triangle that is not widened covers tiles on at
+most three faces.
+
+The testbench's lockstep run with ``+sweep`` measured the rates below at
+``SKEW_DEPTH`` 4, in cycles per entry per face from the line fills on the AXI
+bus over the last three quarters of each stream. A corner pair is a triangle
+around the direction (1, 1, 1) that covers the block in the corner of +X, +Y
+and +Z, alternating with its mirror image, which covers -X, -Y and -Z. In
+turn means one triangle per face, faces in turn. Blocks are given as columns
+by rows. Beyond 32 lists every append misses and reads its tail, at about 9
+cycles per entry on +Z alone and 9.3 to 10.2 on all six faces. The default
+lockstep run checks three, 16 and 18 lists of one face at one entry per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - lists per face
+     - stream
+     - cycles per entry
+   * - 4 to 18
+     - +Z alone, blocks of 2 by 2 to 3 by 6 tiles
+     - 1.000
+   * - 20, 24, 28, 32
+     - +Z alone, blocks of 4 by 5 to 4 by 8 tiles
+     - 1.065, 1.206, 1.306, 1.377
+   * - 9, 16, 25
+     - all six faces, corner pairs of 3 by 3 to 5 by 5 tiles
+     - 1.088, 1.119, 1.401
+   * - 18, 20, 32
+     - all six faces in turn, blocks of 6 by 3, 5 by 4 and 8 by 4 tiles
+     - 1.179, 1.219, 1.556
 
 Face setup arithmetic
 =====================
@@ -862,10 +901,9 @@ combiners take 64.9% of the synthesized cells and 56.8% of the layout.
 RTL freeze
 ----------
 
-The RTL was frozen at commit e7b7827, the last commit that changed rtl/ or
-design.json. The physical runs from r02 onwards use that RTL. After the freeze
-an RTL change needs a reason from a report, a review or a failing test, and is
-recorded with it in the design review.
+The RTL was frozen at commit e7b7827, and the physical runs r02 to r24 use
+that RTL. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it in the design review.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from
