@@ -298,7 +298,7 @@ fewer lists each. All six faces can be kept busy at once only with six lists
 or more on each, because a triangle that is not widened covers tiles on at
 most three faces.
 
-The testbench's lockstep run with ``+sweep`` measured the rates below at
+The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` measured the rates below at
 ``SKEW_DEPTH`` 4, in cycles per entry per face from the line fills on the AXI
 bus over the last three quarters of each stream. A corner pair is a triangle
 around the direction (1, 1, 1) that covers the block in the corner of +X, +Y
