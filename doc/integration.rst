@@ -124,7 +124,9 @@ Hand-off views
      - parasitics extracted from the final layout
    * - SDC
      - the block's constraints in the functional mode, written without a
-       driving cell on the clocks
+       driving cell on the clocks, with propagated clocks at a source latency
+       of 0 and the constraints' output loads (5 fF, 10 fF on
+       ``l2_return_out``); it leaves out the shift mode
    * - Liberty
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each as
        a late library and an early library
