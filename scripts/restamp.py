@@ -10,13 +10,36 @@ their own date.
 Usage: python3 scripts/restamp.py   (from anywhere inside the checkout)
 """
 
+import json
 import os
 import subprocess
 import sys
 
+# design.json also holds the bench settings, which the flow does not read, so it is dated by the
+# last commit that changed its file list
+FILE_LIST = "design.json"
+
 
 def git(*args):
     return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
+
+
+def file_list(revision):
+    try:
+        return json.loads(git("show", f"{revision}:{FILE_LIST}")).get("files")
+    except (subprocess.CalledProcessError, ValueError):
+        return None
+
+
+# the oldest commit of the newest run of commits whose file list equals the checked-out one
+def file_list_date(stamp):
+    current = file_list("HEAD")
+    for line in git("log", "--format=%H %ct", "--no-renames", "HEAD", "--", FILE_LIST).splitlines():
+        revision, date = line.split()
+        if file_list(revision) != current:
+            break
+        stamp = int(date)
+    return stamp
 
 
 def main():
@@ -36,6 +59,8 @@ def main():
             stamp = int(line[1:])
         elif line and line not in dated:
             dated[line] = stamp
+    if FILE_LIST in dated and FILE_LIST not in changed:
+        dated[FILE_LIST] = file_list_date(dated[FILE_LIST])
     count = 0
     for name in sorted(tracked - changed):
         if name not in dated or not os.path.isfile(name) or os.path.islink(name):
