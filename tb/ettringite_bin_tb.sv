@@ -2928,6 +2928,7 @@ module ettringite_bin_tb;
 
       test_empty_victim();
       test_rollover_held();
+      test_link_grant_waits();
     endtask
 
     // On face 2, 31 lists take one line each and list A the last line. A's eighth entry rolls it over in place
@@ -2992,6 +2993,18 @@ module ettringite_bin_tb;
       wait_core_cycles(200);
       aw_hold = 1'b0;
       finish_pass(held_pass);
+    endtask
+
+    // six faces in turn with 30 lists each: in the link wave the faces share one grant per cycle, so a link
+    // waits for its spare with no free line while rolled-over lines wait for the reader, which must stay idle
+    task test_link_grant_waits();
+      int first;
+      int last;
+      int grant_pass;
+      phase = "link waits for a grant with lines waiting to leave";
+      make_block_stream(31, 10, 3, 32'h000C_0000, first, last);
+      grant_pass = own_pass(first, last, 32'h0700_0000, 32'h0710_0000, 32'h0710_8000, 32'h3F00_0000);
+      run_pass(grant_pass);
     endtask
 
     // every vertex at the origin, which is behind every face
