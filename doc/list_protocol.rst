@@ -22,7 +22,8 @@ Rules
    ``0xFFFF_FFFF``, the list becomes truncated and later entries of the pass are dropped and counted.
 #. The replacement takes a free line when there is one. Otherwise it stays in the same line, and the
    full segment is read out of the line SRAM before any new entry overwrites it. The append that fills
-   the line waits until the eviction reader can start at once.
+   the line waits until the eviction reader can start at once, and while it waits the reader starts no
+   other eviction, also when the append waits at a link slot for a spare.
 #. A line is read out only after its last write has been committed. A line that has been read out is
    free again only after its last word has been read.
 #. A terminate append writes the terminator at the tail (none for a truncated list), closes the line
