@@ -6,11 +6,11 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The block is signed off at its targets.** Run r24 was one call of `make signoff` of commit a00c1ee from a clean checkout with an empty build folder: synthesis through the GDS, the ECO and flavour-swap stages, the hand-off views and their check, the `signoff` command on every group, and the project's checks, in 3 hours 10 minutes. It ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks, the clock report among them. The `lock` group compares the limits file with a locked original kept beside the working checkout, so it does not apply in a clone elsewhere, and `signoff run --only lock` passed in the working checkout of a00c1ee. The views that r24 built were byte-equal to those committed in a00c1ee, which were written from run r22's layout, and the figures of r22's record repeat at every stage. Release 1.1 is commit a00c1ee. The record is runs/r24_clean_signoff.rst. Commit f8763a4 then timed the late Liberty views at each load of their tables (see Hand-off). It changes no input of the flow's stages, and `make signoff` of f8763a4 on r24's build folder, whose stages it found up to date, ended with `SIGNOFF PASS ettringite_bin: 28 passed` and `10 passed, 0 failed` in 69 minutes. One call of `make signoff` of f8763a4 from a clean checkout has not been run.
+**The present RTL is not signed off yet; release 1.1 was.** Release 1.1 (commit a00c1ee) was signed off by run r24, one call of `make signoff` from a clean checkout with an empty build folder in 3 hours 10 minutes, which ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks (runs/r24_clean_signoff.rst). Since then four faults against the requirements and the interface were mended in the RTL, each recorded with its failing case in rows R3-1 to R3-4 of the design review: lists of one face that crossed their link slots together stalled for the allocator's registered grant (each face now holds three spare chunks), an event shortly before a core reset never set its status bit, an event during a fabric reset set its bit after the reset, and a core reset could change the status snapshot while the fabric captured it. The hand-off SDC also carried 0 fF on every output, and now keeps the constraints' loads. Run r25 builds the layout of the mended RTL from synthesis (runs/r25_repair.rst). In this session r25 ran `make signoff` of commit c8cd5d3 from a clean clone with an empty build folder: the flow reached the GDS in 4 hours 20 minutes on a machine shared with other jobs (ECO round 1 met hold, slew and load with setup at -4.0 ps, and the flavour swap ended at setup +0.6 ps and hold +1.7 ps on the flow's own extraction), `make views` wrote the views and `make views-check` passed on that layout. The `signoff` command on r25's layout, the project's checks on it and the four-high column with the new views had not ended when the session stopped, so the present RTL and layout are not signed off, and nothing in the table below comes from r25 unless r25 is named. The views in `views/` are now those of r25's layout. Its hand-off SDC carries the output loads (5 fF, 10 fF on `l2_return_out`). The next step is one `make signoff` of main, whose flow stages an r25 build folder finds up to date.
 
 ## Targets and results
 
-Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c1ee, unless another run is named. Those of the hand-off views and the four-high column come from `make signoff` of f8763a4 on r24's build folder, with the views committed now. They equal those of run r22 and the sign-off of its layout (runs/r20_gate_sizing.rst). The RTL is unchanged since e7b7827.
+Figures of the layout come from run r24 (variant `base_vt`), one `make signoff` of release 1.1, whose RTL predates rows R3-1 to R3-4 of the design review, unless another run is named. Those of the hand-off views and the four-high column come from `make signoff` of f8763a4 on r24's build folder. Function figures (bench, coverage, mutants) come from the present RTL and testbench, in a function sign-off of commit 77e3e37 and the mutant run of c0d9773.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -19,12 +19,13 @@ Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c
 | hold | no negative slack | met in both modes at every corner, worst +2.0 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face; 1.065 to 1.377 from 20 to 32 lists of one face, and 1.088 to 1.556 with 9 to 32 lists on each of the six faces (listed in `signoff/pending`) | bench lockstep, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 86,000 synthesized and 94,000 placed | 86,138 synthesized, 55,922 of them in the six write combiners; 93,787 in the final layout with 1,694 clock gate copies in the units, 352 clock-tree, 4,611 hold, 4,608 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
 | starting utilization | 53% | 52.97% (die 148.392 x 222.588 um); 61.85% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
 | SLVT share | at most 25% of cells | 9.89% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
-| bench mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| bench mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 (mutant 6 survives, see Status) | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
 | clock insertion | at most 350 ps | 321.3 ps SS, 255.0 TT, 220.8 FF (routed, extracted); release 1.0 had 404.9 ps at SS | `make clock-report` |
 | clock skew, SRAM pins included | at most 80 ps | 79.7 ps SS, 68.6 TT, 66.0 FF | `make clock-report` |
@@ -39,7 +40,7 @@ Figures come from run r24 (variant `base_vt`), one `make signoff` of commit a00c
 
 ## Hand-off
 
-The committed views are those of run r24's layout, which repeats r22's, written by `make views` and committed by `make views-commit`:
+The committed views are those of run r25's layout (the mended RTL), written by `make views` in r25 and committed by `make views-commit`; `make views-check` passed on them in r25. The rows of the table above on the views and the column are release 1.1's (views of r24's layout) until the sign-off of r25 replaces them:
 
 | view | where |
 | --- | --- |
@@ -54,15 +55,19 @@ Signed off by the `signoff` command in run r24: function (bench, coverage, mutan
 
 Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff` from a clean checkout (runs/r16_release.rst). It passed the `signoff` command, but its clock insertion at SS was 404.9 ps, because the tree builder gave every gated net levels of its own below its gate (12 stages on the latest path). The present tree clones each clock gate among its registers, so the latest path has 8 stages (runs r15 to r22).
 
-Nothing is open in `signoff/pending`.
+`signoff/pending` holds one row of the project's own, `lockstep_append_rate`, the append rate of lists in lockstep above.
 
 ## Status
 
-The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits.
+The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review.
 
 Weaknesses known on main:
 
-* Skew at SS meets the limit by 0.3 ps (79.7 ps). The first tail SRAM's clock sits 79.7 ps ahead of the latest register, because no tap within 60 um gave its pin an arrival between 255.7 and 285.9 ps on placement estimates, and routing moved it 14 ps further ahead. Setup at SS (+1.0 ps, at the enable of a tail gate copy) and hold at FF (+2.0 ps) are as close.
+* Lists appended in lockstep miss one entry per cycle beyond 18 on one face, because the face's reader frees one line every four cycles, and on all six faces at once from 9 lists each, because the allocator grants one chunk per cycle (`signoff/pending`, the specification's section Pipeline and latencies).
+* Mutant 6 of the sign-off's draw, which clears the allocator's exhausted flag at the pool rewind, survives. No grant reads the flag at that edge, and a copy of the RTL with that change gave port traces equal to the RTL's on all twelve bench runs, so no test at the ports can catch it. This was not proved formally.
+* The bench runs take about 60 s in all, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
+* The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
+* On release 1.1's layout (r22, r24), skew at SS meets the limit by 0.3 ps (79.7 ps). The first tail SRAM's clock sits 79.7 ps ahead of the latest register, because no tap within 60 um gave its pin an arrival between 255.7 and 285.9 ps on placement estimates, and routing moved it 14 ps further ahead. Setup at SS (+1.0 ps, at the enable of a tail gate copy) and hold at FF (+2.0 ps) are as close.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's), so the flavour-swap stage has to close what routing leaves.
 * On VSS the drop (17.7 mV) exceeds the macro's 17.5 mV share of the power feed's budget by 0.2 mV, although it meets the specification's 3% per rail.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
@@ -74,13 +79,13 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases and a four-state reset simulation in Icarus. The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus and every bench run with the status snapshot checker bound in (`make snapshot-hold`). The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them.
 
 The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2 (about 7.5 since it times every load of the tables), the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the third round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, the bench with the status snapshot checker (`make snapshot-hold`) and at both clocks near 10 ns (`make bench-slow-clocks`), clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2 (about 7.5 since it times every load of the tables), the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`, `pin-table-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
