@@ -144,8 +144,12 @@ build folder.
 What was not run
 ----------------
 
-The ``signoff`` command on r25's layout had started but not ended when the
-session stopped, and the project's checks on the layout (scan shift, clock
+The ``signoff`` command on r25's layout, with c8cd5d3's configuration, had
+passed placement, size, structure, grid, bench, design, equiv, crossings,
+coverage, macros, lvs, parasitics, electrical, slack (36 of 36 items) and
+corners when the session stopped 23 minutes into it. Its ``rebuilt`` group
+failed (1 of 8), as it must on c8cd5d3, which still carried release 1.1's
+views. The other groups had not ended, and the project's checks on the layout (scan shift, clock
 report, SLVT share, floorplan check, four-high column with the new views)
 did not run. The setup and hold figures above are the flow's own, on its
 extraction, and r25 is not signed off. It was started from commit c8cd5d3,

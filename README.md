@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The present RTL is not signed off yet; release 1.1 was.** Release 1.1 (commit a00c1ee) was signed off by run r24, one call of `make signoff` from a clean checkout with an empty build folder in 3 hours 10 minutes, which ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks (runs/r24_clean_signoff.rst). Since then four faults against the requirements and the interface were mended in the RTL, each recorded with its failing case in rows R3-1 to R3-4 of the design review: lists of one face that crossed their link slots together stalled for the allocator's registered grant (each face now holds three spare chunks), an event shortly before a core reset never set its status bit, an event during a fabric reset set its bit after the reset, and a core reset could change the status snapshot while the fabric captured it. The hand-off SDC also carried 0 fF on every output, and now keeps the constraints' loads. Run r25 builds the layout of the mended RTL from synthesis (runs/r25_repair.rst). In this session r25 ran `make signoff` of commit c8cd5d3 from a clean clone with an empty build folder: the flow reached the GDS in 4 hours 20 minutes on a machine shared with other jobs (ECO round 1 met hold, slew and load with setup at -4.0 ps, and the flavour swap ended at setup +0.6 ps and hold +1.7 ps on the flow's own extraction), `make views` wrote the views and `make views-check` passed on that layout. The `signoff` command on r25's layout, the project's checks on it and the four-high column with the new views had not ended when the session stopped, so the present RTL and layout are not signed off, and nothing in the table below comes from r25 unless r25 is named. The views in `views/` are now those of r25's layout. Its hand-off SDC carries the output loads (5 fF, 10 fF on `l2_return_out`). The next step is one `make signoff` of main, whose flow stages an r25 build folder finds up to date.
+**The present RTL is not signed off yet; release 1.1 was.** Release 1.1 (commit a00c1ee) was signed off by run r24, one call of `make signoff` from a clean checkout with an empty build folder in 3 hours 10 minutes, which ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks (runs/r24_clean_signoff.rst). Since then four faults against the requirements and the interface were mended in the RTL, each recorded with its failing case in rows R3-1 to R3-4 of the design review: lists of one face that crossed their link slots together stalled for the allocator's registered grant (each face now holds three spare chunks), an event shortly before a core reset never set its status bit, an event during a fabric reset set its bit after the reset, and a core reset could change the status snapshot while the fabric captured it. The hand-off SDC also carried 0 fF on every output, and now keeps the constraints' loads. Run r25 builds the layout of the mended RTL from synthesis (runs/r25_repair.rst). In this session r25 ran `make signoff` of commit c8cd5d3 from a clean clone with an empty build folder: the flow reached the GDS in 4 hours 20 minutes on a machine shared with other jobs (ECO round 1 met hold, slew and load with setup at -4.0 ps, and the flavour swap ended at setup +0.6 ps and hold +1.7 ps on the flow's own extraction), `make views` wrote the views and `make views-check` passed on that layout. The `signoff` command on r25's layout had passed 15 groups, `slack` (36 of 36), `lvs`, `crossings` and `equiv` among them, and failed `rebuilt` only because c8cd5d3 still carried release 1.1's views, when the session stopped before its other groups, the project's checks and the four-high column with the new views had ended, so the present RTL and layout are not signed off, and nothing in the table below comes from r25 unless r25 is named. The views in `views/` are now those of r25's layout. Its hand-off SDC carries the output loads (5 fF, 10 fF on `l2_return_out`). The next step is one `make signoff` of main, whose flow stages an r25 build folder finds up to date.
 
 ## Targets and results
 
