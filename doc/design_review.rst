@@ -18,8 +18,8 @@ bus_errors, line_pressure and lockstep. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
-Figures on the layout come from run r24, one ``make signoff`` from a clean
-checkout, whose sign-off passed.
+Figures on the layout come from run r25, the layout of the RTL with rows
+R3-1 to R3-4, whose ``make signoff`` passed.
 
 
 .. list-table::
@@ -76,7 +76,7 @@ checkout, whose sign-off passed.
      - The clock gate enable includes the domain's reset, so each gated bank
        takes its synchronous reset.
      - make four-state, core_reset (mid-pass, traffic checked after), and
-       the sign-off's simulation of the final netlist (r24)
+       the sign-off's simulation of the final netlist (r25)
    * - DR-5
      - high
      - One shared line reader needs four cycles per line, so the block evicts
@@ -145,10 +145,11 @@ checkout, whose sign-off passed.
      - The M8 mesh reaches the M5 straps through narrow M7 straps or via
        stacks, clear of the pass-through pin columns.
      - make placed-checks (unconnected supplies). Sign-off's grid check
-       passed on the layouts of runs r07 to r10, r14 and r24. Its drop
+       passed on the layouts of runs r07 to r10, r14, r24 and r25. Its drop
        analysis failed on r07 (5.76%) and passed on r08 with a finer mesh
        (2.34% and 2.49%), on r09 after the ECO (2.34% and 2.48%), on r14
-       (2.30% and 2.43%) and on r24 (2.39% and 2.53%).
+       (2.30% and 2.43%), on r24 (2.39% and 2.53%) and on r25 (2.33% and
+       2.49%).
    * - DR-12
      - medium
      - A macro that just meets both port budgets of the pass-through leaves
@@ -159,9 +160,9 @@ checkout, whose sign-off passed.
      - make column-timing with the views of run r09's layout (after the
        ECO): the chain closes with 262.5 ps of setup at SS and 112.3 ps of
        hold at FF; with those of r14's, 268.1 ps and 117.6 ps. With the
-       committed late and early views of r24's layout, whose late tables
+       committed late and early views of r25's layout, whose late tables
        are timed at each load, over the 36.612 um channel of the integration
-       notes, 251.2 ps and 118.3 ps.
+       notes, 268.5 ps and 126.4 ps.
    * - L-1
      - low
      - At a ``SKEW_DEPTH`` of 4, a credit round trip over 12 cycles stops
@@ -198,9 +199,11 @@ checkout, whose sign-off passed.
      - SRAM clock pins early in the window, port registers within 30 ps of
        the mean arrival, views written from an SDC without a driving cell on
        the clock.
-     - r24: SRAM clock pins 53.3 to 79.7 ps ahead of the latest register at
-       SS, port registers within 20.3 ps of the mean arrival (sign-off
-       ``clocks``), make views-check and make column-timing
+     - r25: SRAM clock pins 40.5 to 69.0 ps ahead of the latest register at
+       SS (make clock-report). Port registers within 30.3 ps of the mean
+       arrival at SS (sign-off ``clocks``), 0.3 ps over the 30 ps, with the
+       port budgets met (sign-off ``slack``). make views-check and make
+       column-timing
    * - R2-1
      - high
      - Each configuration register crosses on its own. Software writes

@@ -8,12 +8,9 @@ return bus enters each instance on the south edge and leaves on the north edge
 one ``core_clk`` edge later, and the column forms a chain of four register
 stages. The other signal ports are on the west edge, and the supplies enter
 only on M9. The ports and their behaviour are given in the Ettringite-BIN
-interface document. Measured figures in this document come from run r22, the
-final layout of variant ``base_vt``, and from the sign-off of that layout. Run
-r24, one ``make signoff`` from a clean checkout, repeated the layout and its
-clock, timing and drop figures. The committed views were written from r24's
-layout, with late tables timed at each load, and the figures of the views and
-of the column come from them.
+interface document. Measured figures in this document come from run r25, the
+final layout of variant ``base_vt``, and from its ``make signoff``, which
+built and checked the committed views and timed the column with them.
 
 Outline and stacking
 ====================
@@ -50,8 +47,8 @@ carries the 288 pass-through wires of the boundary.
 
 The column timing (``make column-timing``) models this channel as one
 straight wire per bit on the bit's pin layer. With the committed late and
-early views it closes the chain between instances with 251.2 ps of setup
-slack at SS and 118.3 ps of hold slack at FF.
+early views it closes the chain between instances with 268.5 ps of setup
+slack at SS and 126.4 ps of hold slack at FF.
 
 Pins
 ====
@@ -96,7 +93,7 @@ West pins are 0.24 um deep and one M4 track wide, at a step of 0.336 um.
 Pass-through pins are 0.24 um deep, 0.024 um wide on M5 and 0.032 um on M7, on
 columns clear of the M5 power straps. Bit *i* of ``l2_return_out`` lies at the
 x and on the layer of bit *i* of ``l2_return_in``, which holds for all 288
-bits in r22's layout. Each bit therefore crosses the channel as a straight
+bits in r25's layout. Each bit therefore crosses the channel as a straight
 vertical wire on its layer, from the north pin of one instance to the south
 pin of the next.
 
@@ -152,9 +149,9 @@ view includes derates, so the chip's OCV settings apply to them.
 
 ``make views-check`` compares every arc of both views with the routed timing
 at its corner, each clock-to-output and transition table at the eight loads of
-its axis and at the load of the block's constraints. On r24's layout the
+its axis and at the load of the block's constraints. On r25's layout the
 setup, hold and clock-tree arcs agree exactly, the clock-to-output arcs of
-both views within 0.16 ps and their transitions within 0.01 ps, at SS, TT and
+both views within 0.16 ps and their transitions within 0.005 ps, at SS, TT and
 FF, against a limit of 10 ps.
 
 The abstract ``ettringite_bin.lef`` places every pin on its layer and covers
@@ -179,7 +176,7 @@ Clock
 Both clocks enter through a BUFx24 placed at the port. The spine therefore
 sees the pin, a few microns of wire and the buffer's input (2.5 fF at SS, 3.0
 fF at FF). ``core_clk`` and ``fabric_clk`` are asynchronous to each other. The
-figures below come from r22's clock report on the routed and extracted layout.
+figures below come from r25's clock report on the routed and extracted layout.
 Insertion counts from the input of the entry buffer and leaves out the delay
 of the driver outside.
 
@@ -187,52 +184,52 @@ of the driver outside.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``core_clk``, run r22
+   * - ``core_clk``, run r25
      - SS
      - TT
      - FF
    * - insertion, latest register
-     - 321.3 ps
-     - 255.0 ps
-     - 220.8 ps
+     - 316.1 ps
+     - 247.2 ps
+     - 210.7 ps
    * - earliest clock pin
-     - 241.6 ps (an SRAM)
-     - 186.4 ps (a register)
-     - 154.8 ps (a register)
+     - 247.1 ps (an SRAM)
+     - 190.7 ps (an SRAM)
+     - 160.2 ps (an SRAM)
    * - skew, SRAM clock pins included
-     - 79.7 ps
-     - 68.6 ps
-     - 66.0 ps
-   * - mean register arrival (sign-off)
-     - 273.2 ps
-     - 211.4 ps
-     - 178.5 ps
+     - 68.9 ps
+     - 56.4 ps
+     - 50.5 ps
+   * - mean port register arrival (sign-off)
+     - 274.5 ps
+     - 212.2 ps
+     - 178.9 ps
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``fabric_clk``, run r22
+   * - ``fabric_clk``, run r25
      - SS
      - TT
      - FF
    * - insertion, latest register
-     - 163.5 ps
-     - 125.2 ps
-     - 105.0 ps
+     - 156.6 ps
+     - 120.4 ps
+     - 101.5 ps
    * - skew
-     - 37.0 ps
-     - 28.7 ps
-     - 25.1 ps
-   * - mean register arrival (sign-off)
-     - 144.7 ps
-     - 110.7 ps
-     - 92.2 ps
+     - 33.0 ps
+     - 25.7 ps
+     - 22.5 ps
+   * - mean port register arrival (sign-off)
+     - 143.9 ps
+     - 110.1 ps
+     - 91.8 ps
 
-The specification limits insertion to 350 ps and skew to 80 ps, and r22 meets
+The specification limits insertion to 350 ps and skew to 80 ps, and r25 meets
 both at every corner. The Liberty views carry the tree as min and max
-clock-tree paths from the pin, for ``core_clk`` 217.3 and 300.3 ps at SS,
-167.4 and 239.5 ps at TT and 140.2 and 208.3 ps at FF (rising edge, r22).
+clock-tree paths from the pin, for ``core_clk`` 225.4 and 295.3 ps at SS,
+175.3 and 232.0 ps at TT and 147.9 and 198.7 ps at FF (rising edge, r25).
 
 All four instances have the same layout and so the same internal tree. The
 spine balances the four ``core_clk`` pins to one another, and each instance's
@@ -246,13 +243,13 @@ actual window (``COLUMN_SKEW``).
 Between two instances the pass-through path starts at the clock pin of the
 lower instance and ends at a register of the upper one, so the spine skew
 between the two pins adds to it directly. At SS the worst path
-(``l2_return_out[236]``) takes 672.5 ps from the lower clock pin to its output
-pin, through its internal tree, and 23.3 ps more across the 36.612 um channel.
-The upper instance's setup is -66.7 ps against its clock pin, because the
+(``l2_return_out[45]``) takes 690.3 ps from the lower clock pin to its output
+pin, through its internal tree, and 13.0 ps more across the 36.612 um channel.
+The upper instance's setup is -91.4 ps against its clock pin, because the
 capture waits for its internal tree. With the 20 ps window and 43 ps of
-uncertainty this closes with 251.2 ps of setup slack at SS. Hold closes with
-118.3 ps at FF, on the early view's clock-to-output arcs (column timing on
-the views of r24's layout).
+uncertainty this closes with 268.5 ps of setup slack at SS. Hold closes with
+126.4 ps at FF, on the early view's clock-to-output arcs (column timing on
+the views of r25's layout).
 
 Resets
 ======
@@ -356,10 +353,10 @@ layer.
      - a multiple of 86.4 um, 259.2 um at the smallest
    * - feed points
      - one at the centre of every 4 um of strap under a pad, five for a
-       full pad, 144 for VDD and 142 for VSS (r22)
+       full pad, 144 for VDD and 142 for VSS (r25)
 
-Sign-off's static drop analysis at TT (0.70 V), on the bench workload's 95.1
-mW, gave these results for r22:
+Sign-off's static drop analysis at TT (0.70 V), on the bench workload's 95.4
+mW, gave these results for r25:
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +367,20 @@ mW, gave these results for r22:
      - at 0.70 V
      - worst point
    * - VDD
-     - 2.39%
-     - 16.7 mV
-     - placement repair buffer at x 127.7 um, y 107.2 um
+     - 2.33%
+     - 16.3 mV
+     - input port buffer at x 127.7 um, y 112.1 um
    * - VSS
-     - 2.53%
-     - 17.7 mV
-     - placement repair buffer at x 140.6 um, y 111.8 um
+     - 2.49%
+     - 17.5 mV
+     - placement repair buffer at x 140.9 um, y 111.8 um
 
 The specification's limit of 3% per rail covers the bump path and the chip as
 well as the macro, and the budget gives the macro 2.5% and the chip 0.5%. The
-measured drop leaves 0.61% (4.3 mV) on VDD and 0.47% (3.3 mV) on VSS to the
-levels above. On VSS the macro takes 0.2 mV more than its share of 17.5 mV,
-which leaves the chip 3.3 mV instead of 3.5 mV. A bump path of about 20 mOhm
-at the 16.3 mA of one bump takes 0.3 mV of that, and the rest is left to the
-spread of bump voltages along the column. The package and the regulator's tolerance are outside this budget.
+measured drop leaves 0.67% (4.7 mV) on VDD and 0.51% (3.5 mV) on VSS to the
+levels above. On VSS the macro takes 17.45 mV of its share of 17.5 mV. A bump
+path of about 20 mOhm at the 16.3 mA of one bump takes 0.3 mV of the chip's
+3.5 mV, and the rest is left to the spread of bump voltages along the column. The package and the regulator's tolerance are outside this budget.
 
 Scan
 ====
@@ -401,19 +397,19 @@ final netlist (``scan_chains.txt``).
 
    * - chain
      - clock
-     - flops (r22)
+     - flops (r25)
      - ports
-   * - 0
+   * - 0, 1, 3, 5
      - ``core_clk``
-     - 2,851
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 6
+     - 2,901 each
+     - ``scan_in``, ``scan_out`` of the same index
+   * - 2, 4, 6
      - ``core_clk``
-     - 2,852 each
-     - ``scan_in[1:6]``, ``scan_out[1:6]``
+     - 2,902 each
+     - ``scan_in``, ``scan_out`` of the same index
    * - 7
      - ``fabric_clk``
-     - 375
+     - 376
      - ``scan_in[7]``, ``scan_out[7]``
 
 .. list-table::
@@ -434,7 +430,7 @@ final netlist (``scan_chains.txt``).
      - both at 10 ns
 
 ``scan_en`` drives the test enable of each clock gate. The constraints define
-the functional and the shift mode only. In r22 a shift through all chains of
+the functional and the shift mode only. In r25 a shift through all chains of
 the final netlist passed in simulation.
 
 Port budgets
@@ -478,9 +474,9 @@ driven by a BUFx2, and outputs carry the load in the table.
      - 5 fF
 
 The scan ports have 30% of their clock's period, and in the shift mode each
-port has 3,000 ps. In r22 the port registers lie within 20.3 ps of the mean
+port has 3,000 ps. In r25 the port registers lie within 30.3 ps of the mean
 arrival of ``core_clk`` at SS, and all ports meet their budgets at each
-corner, the closest being ``l2_return_out[233]`` at SS with 16.8 ps.
+corner, the closest being ``l2_return_out[45]`` at SS with 7.3 ps.
 
 Pass-through budget
 -------------------
@@ -506,10 +502,10 @@ against each other.
      - 171.3
 
 An instance that drives the next one uses its output half, at most 372.0 ps
-from its mean clock arrival, and r22 meets it by 16.8 ps at SS. The channel,
+from its mean clock arrival, and r25 meets it by 7.3 ps at SS. The channel,
 the skew between the two clock pins and OCV share the 171.3 ps that remain. At
 the column's ports the neighbour is the L2 fabric, which may use the
 specification's 472 ps. With the committed late and early views the column
-closes there with 32.4 ps of setup slack at SS and 13.6 ps of hold slack at FF,
-and between instances with 251.2 ps of setup slack at SS and 118.3 ps of hold
+closes there with 23.2 ps of setup slack at SS and 7.8 ps of hold slack at FF,
+and between instances with 268.5 ps of setup slack at SS and 126.4 ps of hold
 slack at FF.

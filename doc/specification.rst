@@ -17,8 +17,9 @@ instance from south to north with one register stage per instance.
 
 The parameter ``SKEW_DEPTH`` sets the number of records in each face's skew
 queue. Depths from 4 to 16 are supported, and the block is built at 4, the
-smallest. Synthesis gave 88,134 cells at the depth of 8 first assumed and
-86,138 at 4, most of them in the write combiners (see `Cell count`_). The
+smallest. Synthesis of the frozen RTL gave 88,134 cells at the depth of 8
+first assumed and 86,138 at 4, and the present RTL gives 88,114 at 4, most of
+them in the write combiners (see `Cell count`_). The
 ports, the registers and the behaviour seen at them are given in the
 Ettringite-BIN interface document.
 
@@ -804,17 +805,18 @@ Cell count
 The planning figure of about 50,000 cells was an estimate. As specified,
 each write combiner keeps the tag, segment address, fill count and state of
 each of its 32 lines in flops, beside its 256-bit staging register, and the
-six combiners hold 14,244 of the block's 20,342 flops. At ``SKEW_DEPTH`` 4
-the block synthesizes to 86,138 cells, and the final layout holds 93,787 once
+six combiners hold 14,580 of the block's 20,690 flops. At ``SKEW_DEPTH`` 4
+the block synthesizes to 88,114 cells, and the final layout holds 95,935 once
 the clock gate copies, the clock tree and the hold, repair, port and scan
-buffers are added (run r22). The planning figure for the block is therefore
-about 86,000 cells after synthesis and about 94,000 in the layout, without the
-nine SRAM macros, fillers and taps. The outline was sized from the synthesized area and stands
-as it is.
+buffers are added (run r25). The planning figure for the block is therefore
+about 88,000 cells after synthesis and about 96,000 in the layout, without the
+nine SRAM macros, fillers and taps. The outline was sized from the synthesized
+area of the frozen RTL (86,138 cells) and stands as it is. With the changes of
+rows R3-1 to R3-4 of the design review the synthesized cells and macros fill
+53.77% of the core (run r25).
 
 The table gives the cells by unit, as counted by ``scripts/cell_count.py``
-on the synthesized netlist of run r14 (the RTL and synthesis are unchanged
-since) and on the final database of run r22.
+on the synthesized netlist and on the final database of run r25.
 
 .. list-table::
    :header-rows: 1
@@ -825,60 +827,60 @@ since) and on the final database of run r22.
      - final layout
      - flops
    * - intake
-     - 919
-     - 884
+     - 917
+     - 886
      - 436
    * - setup
-     - 14,155
-     - 13,336
+     - 14,179
+     - 13,345
      - 1,384
    * - skew queues (6)
-     - 1,480
      - 1,477
+     - 1,485
      - 1,074
    * - walkers (6)
-     - 2,802
-     - 2,639
+     - 2,705
+     - 2,542
      - 300
    * - write combiners (6)
-     - 55,922
-     - 53,292
-     - 14,244
+     - 57,783
+     - 54,957
+     - 14,580
    * - tail units (3)
-     - 2,647
-     - 2,518
+     - 2,643
+     - 2,509
      - 612
    * - allocator
-     - 665
-     - 631
+     - 721
+     - 683
      - 92
    * - eviction and AXI
-     - 4,534
-     - 4,168
+     - 4,538
+     - 4,165
      - 1,072
    * - registers and synchronizers
-     - 1,593
-     - 1,572
-     - 619
+     - 1,721
+     - 1,689
+     - 631
    * - pass-through
      - 576
      - 576
      - 288
    * - pass control and event counts
-     - 843
-     - 793
+     - 852
+     - 801
      - 221
    * - clock tree
      -
-     - 352
+     - 387
      -
    * - hold buffers
      -
-     - 4,611
+     - 4,735
      -
    * - repair buffers
      -
-     - 4,608
+     - 4,845
      -
    * - port buffers
      -
@@ -893,12 +895,12 @@ since) and on the final database of run r22.
      - 35
      -
    * - total
-     - 86,138
-     - 93,787
-     - 20,342
+     - 88,114
+     - 95,935
+     - 20,690
    * - fillers, not in the total
      -
-     - 112,052
+     - 111,890
      -
    * - taps and end caps, not in the total
      -
@@ -910,11 +912,12 @@ keep their hierarchical names. Other logic is counted with the unit whose
 registers, SRAM pins or ports it reaches first through its fan-out, and the
 few cells with no such path by their fan-in. Pass control and event counts
 are the logic of the top level: the active configuration, pass completion
-and the core's event counts. The floorplan stage removes the 6,480 buffers
-that synthesis inserted. The units hold 81,886 cells in the layout, the
-1,694 clock gate copies and their enable buffers among them, and the other
-buffers that the flow adds are counted by the step that adds them. The write
-combiners take 64.9% of the synthesized cells and 56.8% of the layout.
+and the core's event counts. Global placement removes the 6,690 buffers that
+synthesis inserted. The units hold 83,638 cells in the layout, the 2,261
+clock gates (1,655 of them copies) and their enable buffers among them, and
+the other buffers that the flow adds are counted by the step that adds them.
+The write combiners take 65.6% of the synthesized cells and 57.3% of the
+layout.
 
 RTL freeze
 ----------
@@ -1094,15 +1097,18 @@ within 60 um. The arrival is measured at the SRAM pin once the buffer is
 placed, and the tap is tried again, up to ten times and with a delay buffer if
 needed, until the pin lies 40 to 70 ps before the latest register. The flow
 stops with an error when a pin stays outside that window. The SRAM inputs need
-about 50 ps of hold, which an early clock mostly covers. Routing moves the SRAM
-clocks 10 to 15 ps further ahead of the latest register (73 ps on placement
-estimates and 82 ps routed in run r18, 66.5 and 79.7 ps in run r22), so the
-window ends 10 ps short of the skew limit.
+about 50 ps of hold, which an early clock mostly covers. Routing can move the
+SRAM clocks up to 15 ps further ahead of the latest register (73 ps on
+placement estimates and 82 ps routed in run r18, 66.5 and 79.7 ps in run r22,
+68.7 and 69.0 ps in run r25), so the window ends 10 ps short of the skew
+limit.
 
-The latest ``core_clk`` path of the final layout has eight stages. The table
-gives the arrival at each stage's output (``make clock-report``, routed and
-extracted, run r22). The latest register is a line segment register of the
-pair-0 even face at SS and of the pair-2 odd face at TT and FF.
+The tree builder makes one tree of each clock for the gate copies and one for
+the ungated registers, and balances the second against the first with two
+delay buffers ahead of its root. The latest ``core_clk`` path of the final
+layout has eight stages and ends at an ungated register, of intake at SS and
+of setup at TT and FF. The table gives the arrival at each stage's output
+(``make clock-report``, routed and extracted, run r25).
 
 .. list-table::
    :header-rows: 1
@@ -1117,46 +1123,49 @@ pair-0 even face at SS and of the pair-2 odd face at TT and FF.
      - 6.9
      - 5.2
    * - entry buffer (BUFx24)
-     - 26.6
-     - 19.7
-     - 16.1
-   * - H-tree root (BUFx12)
-     - 64.6
-     - 50.1
-     - 42.4
+     - 26.1
+     - 19.3
+     - 15.8
+   * - first delay buffer (BUFx12)
+     - 59.0
+     - 46.0
+     - 39.1
+   * - second delay buffer (BUFx12)
+     - 84.6
+     - 66.1
+     - 56.1
+   * - root of the register tree (BUFx12)
+     - 109.0
+     - 85.6
+     - 72.7
+   * - H-tree level 0
+     - 135.7
+     - 105.7
+     - 89.1
    * - H-tree level 1
-     - 96.6
-     - 76.0
-     - 64.1
+     - 180.5
+     - 138.5
+     - 115.7
    * - H-tree level 2
-     - 130.0
-     - 103.3
-     - 87.5
-   * - H-tree level 3
-     - 168.5
-     - 131.2
-     - 110.3
+     - 238.7
+     - 180.4
+     - 149.3
    * - leaf buffer (BUFx12)
-     - 258.1
-     - 209.6
-     - 181.3
-   * - line gate copy (ICGx3 at SS, ICGx4 at TT and FF)
-     - 319.0
-     - 251.4
-     - 217.1
+     - 312.3
+     - 243.7
+     - 207.1
    * - register clock pin (insertion)
-     - 321.3
-     - 255.0
-     - 220.8
+     - 316.1
+     - 247.2
+     - 210.7
    * - skew, SRAM clock pins included
-     - 79.7
-     - 68.6
-     - 66.0
+     - 68.9
+     - 56.4
+     - 50.5
 
-Every stage serves fanout. The leaf buffer is the longest stage, because it
-drives up to 20 gate copies and takes its edge from a trunk buffer with 12 to
-21 buffer loads, and the gate copy is the second. The SRAM clock pins lie at
-241.6 to 268.0 ps at SS, and the earliest of them sets the skew there.
+Every stage serves fanout. The leaf buffer, which drives up to 20 registers,
+is the longest stage. The SRAM clock pins lie at 247.1 to 275.6 ps at SS, and
+the earliest of them sets the skew at every corner.
 
 A shift path has no logic to absorb skew, and the derates of the constraints
 widen the uncommon part of the clock paths of any two leaves. The chains are

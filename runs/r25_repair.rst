@@ -91,7 +91,7 @@ Flow of c8cd5d3
 ---------------
 
 ``make signoff`` of c8cd5d3 ran from a clean clone with an empty build
-folder. Synthesis gave 88,123 cells (r24: 86,138).
+folder. Synthesis gave 88,114 cells, 88,123 with the nine SRAMs (r24: 86,138).
 
 .. list-table::
    :header-rows: 1
@@ -141,22 +141,82 @@ every output and 10 fF on ``l2_return_out``. The pin table came out
 byte-equal to release 1.1's, and the views were committed from r25's
 build folder.
 
-What was not run
-----------------
+Sign-off
+--------
 
-The ``signoff`` command on r25's layout, with c8cd5d3's configuration, had
+The ``signoff`` command on r25's layout with c8cd5d3's configuration had
 passed placement, size, structure, grid, bench, design, equiv, crossings,
 coverage, macros, lvs, parasitics, electrical, slack (36 of 36 items) and
-corners when the session stopped 23 minutes into it. Its ``rebuilt`` group
-failed (1 of 8), as it must on c8cd5d3, which still carried release 1.1's
-views. The other groups had not ended, and the project's checks on the layout (scan shift, clock
-report, SLVT share, floorplan check, four-high column with the new views)
-did not run. The setup and hold figures above are the flow's own, on its
-extraction, and r25 is not signed off. It was started from commit c8cd5d3,
-whose testbench and documents are older than main's. Main changes no input
-of a flow stage after c8cd5d3, so one ``make signoff`` of main on r25's
-build folder finds every stage up to date and runs the views, their check,
-the ``signoff`` command and the project's checks. That run is the next step.
+corners when it was stopped 23 minutes in. Its ``rebuilt`` group failed (1 of
+8), as it must on c8cd5d3, which still carried release 1.1's views.
+
+``make signoff`` of commit 312a697 (main, with r25's views committed) then ran
+from a clean clone on r25's build folder. The flow found every stage up to
+date (24 s), ``make views`` wrote views byte-equal to the committed ones
+(669 s), ``make views-check`` passed (705 s), and the whole call took
+6,282 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1037 s
+   PASS  ir           2 of 2 items passed, 1363 s
+   PASS  rtl          6 of 6 items passed, 4305 s
+   figures: ... synth_cells=88114 ... power_mw=95.399 period_ns=0.9433 setup_slack_ns=0.000555 hold_slack_ns=0.001675 ...
+   SIGNOFF PASS ettringite_bin: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r25
+     - r24
+   * - setup at SS, functional mode (sign-off)
+     - +0.6 ps, ``u_pair2.u_face_odd.u_combiner.u_cg_tail.u_icg/ENA``
+     - +1.0 ps
+   * - hold at FF (sign-off)
+     - +1.7 ps
+     - +2.0 ps
+   * - clock insertion and skew at SS (``make clock-report``)
+     - 316.1 ps, 68.9 ps
+     - 321.3 ps, 79.7 ps
+   * - port registers against the mean arrival at SS (sign-off ``clocks``)
+     - 30.3 ps (``u_intake.slot_q[1]``)
+     - 20.3 ps
+   * - static drop, VDD and VSS (sign-off ``ir``)
+     - 2.33%, 2.49% (17.45 mV)
+     - 2.39%, 2.53% (17.7 mV)
+   * - cells in the final layout (``scripts/cell_count.py``)
+     - 95,935, 4,735 hold buffers, 4,845 repair buffers
+     - 93,787, 4,611 and 4,608
+   * - SLVT share
+     - 9.65%
+     - 9.89%
+   * - four-high column, setup at SS and hold at FF between instances
+     - 268.5 ps, 126.4 ps
+     - 251.2 ps, 118.3 ps
+   * - four-high column ports, setup at SS and hold at FF
+     - 23.2 ps, 7.8 ps
+     - 32.4 ps, 13.6 ps
+   * - power at TT on the workload
+     - 95.4 mW
+     - 95.1 mW
+
+The project's checks that passed in the same call: scan shift through the
+eight chains, the four-state reset simulation, the snapshot checker on every
+bench run, the bench at both clocks near 10 ns, the clock report at SS, TT
+and FF, the SLVT share, the floorplan check and the four-high column.
+
+The latest ``core_clk`` register at SS is now ``u_intake.slot_q[1]``, an
+ungated register behind the two delay buffers with which the tree builder
+balanced the register tree against the gate copies' tree, 30.3 ps after the
+mean arrival of the port registers. The specification's clock tree section
+sets 30 ps for port registers, so r25 misses that by 0.3 ps. The sign-off's
+port skew limit (47.2 ps) and every port budget are met. It stands in
+``signoff/pending``. The starting utilization with the mended RTL is 53.77%
+of the outline fixed at RTL freeze (52.97% before). ``runs/r25_routed.png``
+is the routed layout (``make picture``), and ``runs/layout_small.png`` its
+small copy for the README.
 
 A CI dry run of commit c8482ff from a clean clone with an empty HOME ended
 ``14 passed, 0 failed`` in 1,922 s, beside r25's ECO stage.

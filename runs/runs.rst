@@ -282,18 +282,27 @@ fast corner.
      - 0
      - 93,787
      - die 148.4 x 222.6
-
    * - r25 (spare backlog and status crossing mended)
      - c8cd5d3, variants base, base_eco, base_vt; first start of 271d5fb stopped after placement
-     - GDS, views and views check; the sign-off had not ended when the session stopped
+     - GDS, views and views check; the sign-off of c8cd5d3 had not ended when it was stopped
      - -39.7 after the tree, -6.7 at global route, -34.9 after the ECO's extraction, -4.0 after its second routing, +0.6 after the swaps (flow's extraction, SS)
      - 0 after the swaps
      - -4.4 after the ECO's extraction, +2.2 after its second routing, +1.7 after the swaps
      - 0
      - 0 from the router after each routing
-     - 88,123 synthesized
+     - 88,114 synthesized (88,123 with the SRAMs)
+     - die 148.4 x 222.6
+   * - r25, sign-off (make signoff of 312a697 on r25's build folder)
+     - 312a697, stages of r25 up to date
+     - SIGNOFF PASS (28 passed) and 12 of 12 project checks in 6,282 s
+     - +0.6 (sign-off, SS)
+     - 0
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing and drc)
+     - 95,935; 1,655 gate copies, 387 clock-tree cells, 4,735 hold buffers
      - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off).

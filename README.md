@@ -2,45 +2,46 @@
 
 Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a geometry slice in a tile-based mobile GPU. It takes shadow-map triangles on a 128-bit vertex stream, finds the 32-pixel tiles that each triangle covers on each of the six cube faces, and appends its primitive index to one list per face and tile. The 1,536 lists are built in memory through write-combining lines and leave on a 256-bit AXI4 write master. An AHB-Lite slave on the fabric clock holds the configuration and status. The block is one ASAP7 macro, arrayed four high along the geometry spine, with the L2 fabric's 288-bit return bus passing through it with one register stage.
 
-<img src="runs/layout_small.png" width="200" alt="routed layout of run r22">
+<img src="runs/layout_small.png" width="200" alt="routed layout of run r25">
 
-Routed layout of run r22 (`make picture`), whose GDS run r24 repeated apart from date stamps: three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
+Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**The present RTL is not signed off yet; release 1.1 was.** Release 1.1 (commit a00c1ee) was signed off by run r24, one call of `make signoff` from a clean checkout with an empty build folder in 3 hours 10 minutes, which ended with `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `10 passed, 0 failed` over the project's checks (runs/r24_clean_signoff.rst). Since then four faults against the requirements and the interface were mended in the RTL, each recorded with its failing case in rows R3-1 to R3-4 of the design review: lists of one face that crossed their link slots together stalled for the allocator's registered grant (each face now holds three spare chunks), an event shortly before a core reset never set its status bit, an event during a fabric reset set its bit after the reset, and a core reset could change the status snapshot while the fabric captured it. The hand-off SDC also carried 0 fF on every output, and now keeps the constraints' loads. Run r25 builds the layout of the mended RTL from synthesis (runs/r25_repair.rst). In this session r25 ran `make signoff` of commit c8cd5d3 from a clean clone with an empty build folder: the flow reached the GDS in 4 hours 20 minutes on a machine shared with other jobs (ECO round 1 met hold, slew and load with setup at -4.0 ps, and the flavour swap ended at setup +0.6 ps and hold +1.7 ps on the flow's own extraction), `make views` wrote the views and `make views-check` passed on that layout. The `signoff` command on r25's layout had passed 15 groups, `slack` (36 of 36), `lvs`, `crossings` and `equiv` among them, and failed `rebuilt` only because c8cd5d3 still carried release 1.1's views, when the session stopped before its other groups, the project's checks and the four-high column with the new views had ended, so the present RTL and layout are not signed off, and nothing in the table below comes from r25 unless r25 is named. The views in `views/` are now those of r25's layout. Its hand-off SDC carries the output loads (5 fF, 10 fF on `l2_return_out`). The next step is one `make signoff` of main, whose flow stages an r25 build folder finds up to date.
+**Signed off.** The present RTL, with the changes of rows R3-1 to R3-4 of the design review, was laid out from synthesis by run r25 and signed off by `make signoff` of commit 312a697 on r25's build folder, in which every flow stage was up to date: `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `12 passed, 0 failed` over the project's checks, in 6,282 s (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of lists in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps (see the table). Release 1.1 (commit a00c1ee, run r24) was the previous signed-off layout, of the RTL before rows R3-1 to R3-4.
 
 ## Targets and results
 
-Figures of the layout come from run r24 (variant `base_vt`), one `make signoff` of release 1.1, whose RTL predates rows R3-1 to R3-4 of the design review, unless another run is named. Those of the hand-off views and the four-high column come from `make signoff` of f8763a4 on r24's build folder. Function figures (bench, coverage, mutants) come from the present RTL and testbench, in a function sign-off of commit 77e3e37 and the mutant run of c0d9773.
+Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697. Function figures (bench, coverage, mutants) come from the same sign-off run on the present RTL and testbench.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 943.3 ps at SS, 0.63 V, 100 C | met: WNS +1.0 ps at SS (func), +124.4 ps at TT, +189.1 ps at FF | sign-off `slack` |
+| core clock | 943.3 ps at SS, 0.63 V, 100 C | met: WNS +0.6 ps at SS (func), +119.5 ps at TT, +186.7 ps at FF, output paths included | sign-off `slack` |
 | fabric clock | 2.5 ns, asynchronous | met | sign-off `slack` |
-| hold | no negative slack | met in both modes at every corner, worst +2.0 ps at FF | sign-off `slack` |
+| hold | no negative slack | met in both modes at every corner, worst +1.7 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face; 1.065 to 1.377 from 20 to 32 lists of one face, and 1.088 to 1.556 with 9 to 32 lists on each of the six faces (listed in `signoff/pending`) | bench lockstep, `+sweep` |
-| size | about 50,000 placed cells (estimate); corrected to about 86,000 synthesized and 94,000 placed | 86,138 synthesized, 55,922 of them in the six write combiners; 93,787 in the final layout with 1,694 clock gate copies in the units, 352 clock-tree, 4,611 hold, 4,608 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
-| starting utilization | 53% | 52.97% (die 148.392 x 222.588 um); 61.85% in the final layout | floorplan check, sign-off `placement` |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face; 1.065 to 1.377 from 20 to 32 lists of one face, and 1.088 to 1.556 with 9 to 32 lists on each of the six faces (commit 77e3e37, listed in `signoff/pending`) | bench lockstep, `+sweep` |
+| size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
+| starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
-| SLVT share | at most 25% of cells | 9.89% after the flavour swap | `vt_share` |
+| SLVT share | at most 25% of cells | 9.65% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
 | bench mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 (mutant 6 survives, see Status) | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
-| clock insertion | at most 350 ps | 321.3 ps SS, 255.0 TT, 220.8 FF (routed, extracted); release 1.0 had 404.9 ps at SS | `make clock-report` |
-| clock skew, SRAM pins included | at most 80 ps | 79.7 ps SS, 68.6 TT, 66.0 FF | `make clock-report` |
-| clock-pin slew | at most 60 ps at TT | 44.8 ps at TT, 0 of 20,342 pins over | sign-off `clocks` |
-| port budgets | 377, 424, 472, 1,250 ps | constrained as specified and met; port registers within 20.3 ps of the mean arrival at SS | sign-off `sdc`, `slack`, `clocks` |
-| static IR drop | at most 3% per rail | 2.39% VDD, 2.53% VSS, worst at placement repair buffers in the east strip | sign-off `ir` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.05% branches | sign-off `coverage` |
+| clock insertion | at most 350 ps | 316.1 ps SS, 247.2 TT, 210.7 FF (routed, extracted) | `make clock-report` |
+| clock skew, SRAM pins included | at most 80 ps | 68.9 ps SS, 56.4 TT, 50.5 FF | `make clock-report` |
+| clock-pin slew | at most 60 ps at TT | 45.1 ps at TT, 0 of 20,690 pins over | sign-off `clocks` |
+| port budgets | 377, 424, 472, 1,250 ps | constrained as specified and met, closest `l2_return_out[45]` with 7.3 ps at SS | sign-off `sdc`, `slack` |
+| port registers against the mean arrival | within 30 ps | miss: 30.3 ps at SS (`u_intake.slot_q[1]`), 25.8 TT, 23.4 FF; the sign-off's own limit of 47.2 ps is met (listed in `signoff/pending`) | sign-off `clocks` |
+| static IR drop | at most 3% per rail | 2.33% VDD, 2.49% VSS, worst at an input port buffer and a placement repair buffer in the east strip | sign-off `ir` |
 | DRC, LVS | clean | every routing of the flow and the ECO converged to 0 violations; `routing`, `drc` (69 of 345 windows, drawn by the tool) and `lvs` pass | sign-off |
 | antennas | clean | the kit has no antenna rules (N/A in sign-off) | sign-off |
-| hand-off views within 10 ps | SS, TT, FF | met on the committed views: setup, hold and clock-tree arcs agree exactly, clock-to-output within 0.16 ps and output transitions within 0.01 ps in the late and early views, each table at the eight loads of its axis and at the constraints' load (views of r24's layout, see Hand-off) | `make views-check` |
-| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 251.2 ps of setup at SS and 118.3 ps of hold at FF between instances, 32.4 ps and 13.6 ps at the column ports | `make column-timing` |
-| power | (for information) | 95.1 mW at TT on the bench workload | sign-off `power` |
+| hand-off views within 10 ps | SS, TT, FF | met: setup, hold and clock-tree arcs agree exactly, clock-to-output within 0.16 ps and output transitions within 0.005 ps in the late and early views, each table at the eight loads of its axis and at the constraints' load | `make views-check` |
+| four-high column | pass-through chain closes | closes at SS, TT and FF with the committed late and early views over a 36.612 um channel: 268.5 ps of setup at SS and 126.4 ps of hold at FF between instances, 23.2 ps and 7.8 ps at the column ports | `make column-timing` |
+| power | (for information) | 95.4 mW at TT on the bench workload | sign-off `power` |
 
 ## Hand-off
 
-The committed views are those of run r25's layout (the mended RTL), written by `make views` in r25 and committed by `make views-commit`; `make views-check` passed on them in r25. The rows of the table above on the views and the column are release 1.1's (views of r24's layout) until the sign-off of r25 replaces them:
+The committed views are those of run r25's layout, written by `make views` and committed by `make views-commit`. In the sign-off of 312a697 `make views` built them again byte for byte, `make views-check` passed on them, and the sign-off's `rebuilt` group held the committed files equal to the built ones.
 
 | view | where |
 | --- | --- |
@@ -49,13 +50,13 @@ The committed views are those of run r25's layout (the mended RTL), written by `
 | pin table, every port with edge, layer, position and size | `views/ettringite_bin_pins.txt` (committed) |
 | GDS, netlist, SPEF, the block's SDC | `build/views/base_vt/` (built, not committed) |
 
-The sign-off's `rebuilt` group holds the committed files equal to the built ones. Release 1.1 carried late views whose clock-to-output and transition tables came from OpenROAD's `write_timing_model`, which leaves out the wire between an output's driver and its port. At the constraints' load they were within 4.6 ps of the routed timing, but at larger loads they fell up to 42 ps short (FF, `axi_awvalid` at 59 fF) and their transitions up to 223 ps. Since then `make views` times the late tables on the routed layout at each load of their axis, as it already did for the early view, and `make views-check` compares every table at each of those loads, transitions included. On r24's build folder `make views-check-negative` passed with the new views, and `make signoff` of f8763a4 rebuilt them byte for byte and passed, the views check and the column timing among its steps. They differ from release 1.1's only in the late tables; the early views, the LEF and the pin table are byte-equal. `core_clk` now enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with the figures of r22 and r24.
+Each corner's views are written in an OpenROAD session that has only that corner's libraries loaded. The late and early clock-to-output and transition tables are timed by `make views` on the routed layout at each load of their axis, since OpenROAD's `write_timing_model` leaves out the wire between an output's driver and its port. The hand-off SDC carries the constraints' output loads (5 fF, 10 fF on `l2_return_out`) and leaves out the shift mode. The pin table is byte-equal to release 1.1's. `core_clk` enters at mid-height of the west edge, so its pin has moved since release 1.0. doc/integration.rst tells the chip team how to place, clock, feed and time the four-high column, with the figures of r25.
 
-Signed off by the `signoff` command in run r24: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
+Signed off by the `signoff` command in the sign-off of r25: function (bench, coverage, mutants, gate simulation), equivalence, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, port budgets, clock-pin slew, slew, capacitance and fanout, placement, routing, grid and drop, DRC and LVS, the views against the built ones, and the goals. The project's own checks that pass: scan shift through all eight chains, the four-state reset simulation, every bench run with the status snapshot checker bound in, the bench at both clocks near 10 ns, the clock report at every corner, SLVT share, the floorplan check, the views against the routed timing at every corner, and the four-high column.
 
-Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff` from a clean checkout (runs/r16_release.rst). It passed the `signoff` command, but its clock insertion at SS was 404.9 ps, because the tree builder gave every gated net levels of its own below its gate (12 stages on the latest path). The present tree clones each clock gate among its registers, so the latest path has 8 stages (runs r15 to r22).
+Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff` from a clean checkout (runs/r16_release.rst). It passed the `signoff` command, but its clock insertion at SS was 404.9 ps, because the tree builder gave every gated net levels of its own below its gate (12 stages on the latest path). The present tree clones each clock gate among its registers, so the latest path has 8 stages (runs r15 to r22). Release 1.1 was commit a00c1ee, signed off by run r24 (runs/r24_clean_signoff.rst). No ECO script or patch of an earlier layout is needed by r25, which was built from synthesis by the flow's own stages.
 
-`signoff/pending` holds one row of the project's own, `lockstep_append_rate`, the append rate of lists in lockstep above.
+`signoff/pending` holds two rows of the project's own, `lockstep_append_rate` and `port_register_spread`, the two misses in the table above.
 
 ## Status
 
@@ -64,14 +65,15 @@ The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze)
 Weaknesses known on main:
 
 * Lists appended in lockstep miss one entry per cycle beyond 18 on one face, because the face's reader frees one line every four cycles, and on all six faces at once from 9 lists each, because the allocator grants one chunk per cycle (`signoff/pending`, the specification's section Pipeline and latencies).
+* In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 6 of the sign-off's draw, which clears the allocator's exhausted flag at the pool rewind, survives. No grant reads the flag at that edge, and a copy of the RTL with that change gave port traces equal to the RTL's on all twelve bench runs, so no test at the ports can catch it. This was not proved formally.
-* The bench runs take about 60 s in all, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
+* The bench runs take 49 s in all in the sign-off of r25, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
 * The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
-* On release 1.1's layout (r22, r24), skew at SS meets the limit by 0.3 ps (79.7 ps). The first tail SRAM's clock sits 79.7 ps ahead of the latest register, because no tap within 60 um gave its pin an arrival between 255.7 and 285.9 ps on placement estimates, and routing moved it 14 ps further ahead. Setup at SS (+1.0 ps, at the enable of a tail gate copy) and hold at FF (+2.0 ps) are as close.
-* Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's), so the flavour-swap stage has to close what routing leaves.
-* On VSS the drop (17.7 mV) exceeds the macro's 17.5 mV share of the power feed's budget by 0.2 mV, although it meets the specification's 3% per rail.
+* Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views.
+* Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's; r25: -34.9 ps on round 0's extraction, -4.0 ps after round 1), so the flavour-swap stage has to close what routing leaves.
+* On VSS the drop (17.45 mV) takes all but 0.05 mV of the macro's 17.5 mV share of the power feed's budget.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
-* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16, r22 and r24 converged without it.
+* The second spot that r12's router could not clear, at the east strip's west edge among pass-through placement buffers, was never explained; the routers of r14, r16, r22, r24 and r25 converged without it.
 
 ## Using the repository
 
