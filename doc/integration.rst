@@ -509,3 +509,10 @@ specification's 472 ps. With the committed late and early views the column
 closes there with 23.2 ps of setup slack at SS and 7.8 ps of hold slack at FF,
 and between instances with 268.5 ps of setup slack at SS and 126.4 ps of hold
 slack at FF.
+
+Inside the macro, r25 meets setup by 0.6 ps at SS and hold by 1.7 ps at FF.
+The views carry no internal paths, so a chip timed with them does not see
+these margins. A flat timing of the chip with the macro's netlist and SPEF
+times the internal paths with the chip's own clock arrivals and derates, and
+can read hold inside the macro a few ps worse than the block's own timing,
+more than the 1.7 ps. Such a flat timing has not been run.

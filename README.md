@@ -69,7 +69,7 @@ Weaknesses known on main:
 * Mutant 6 of the sign-off's draw, which clears the allocator's exhausted flag at the pool rewind, survives. No grant reads the flag at that edge, and a copy of the RTL with that change gave port traces equal to the RTL's on all twelve bench runs, so no test at the ports can catch it. This was not proved formally.
 * The bench runs take 49 s in all in the sign-off of r25, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
 * The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
-* Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views.
+* Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views. Flat timing of a chip with the macro's netlist can read hold inside the macro a few ps worse than the block's own timing, more than the 1.7 ps; no flat timing was run.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's; r25: -34.9 ps on round 0's extraction, -4.0 ps after round 1), so the flavour-swap stage has to close what routing leaves.
 * On VSS the drop (17.45 mV) takes all but 0.05 mV of the macro's 17.5 mV share of the power feed's budget.
 * The LEF's obstructions stop 0.295 um short of the east edge, because `write_abstract_lef` covers only the occupied area.
