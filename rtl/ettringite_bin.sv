@@ -164,8 +164,8 @@ module ettringite_bin #(
   // face pairs
   logic [5:0]        chunk_want;
   logic [5:0]        chunk_grant;
-  logic              chunk_exhausted;
-  logic [31:7]       chunk_addr;
+  logic [5:0]        chunk_exhausted;
+  logic [5:0][31:7]  chunk_addr;
   logic [5:0]        evict_valid;
   logic [5:0][31:5]  evict_addr;
   logic [5:0][255:0] evict_data;
@@ -185,8 +185,8 @@ module ettringite_bin #(
     .credit_return   (walker_credit_return[1:0]),
     .chunk_want      (chunk_want[1:0]),
     .chunk_grant     (chunk_grant[1:0]),
-    .chunk_exhausted (chunk_exhausted),
-    .chunk_addr      (chunk_addr),
+    .chunk_exhausted (chunk_exhausted[1:0]),
+    .chunk_addr      (chunk_addr[1:0]),
     .evict_valid     (evict_valid[1:0]),
     .evict_addr      (evict_addr[1:0]),
     .evict_data      (evict_data[1:0]),
@@ -210,8 +210,8 @@ module ettringite_bin #(
     .credit_return   (walker_credit_return[3:2]),
     .chunk_want      (chunk_want[3:2]),
     .chunk_grant     (chunk_grant[3:2]),
-    .chunk_exhausted (chunk_exhausted),
-    .chunk_addr      (chunk_addr),
+    .chunk_exhausted (chunk_exhausted[3:2]),
+    .chunk_addr      (chunk_addr[3:2]),
     .evict_valid     (evict_valid[3:2]),
     .evict_addr      (evict_addr[3:2]),
     .evict_data      (evict_data[3:2]),
@@ -235,8 +235,8 @@ module ettringite_bin #(
     .credit_return   (walker_credit_return[5:4]),
     .chunk_want      (chunk_want[5:4]),
     .chunk_grant     (chunk_grant[5:4]),
-    .chunk_exhausted (chunk_exhausted),
-    .chunk_addr      (chunk_addr),
+    .chunk_exhausted (chunk_exhausted[5:4]),
+    .chunk_addr      (chunk_addr[5:4]),
     .evict_valid     (evict_valid[5:4]),
     .evict_addr      (evict_addr[5:4]),
     .evict_data      (evict_data[5:4]),

@@ -3123,8 +3123,69 @@ module ettringite_bin_tb;
         fail($sformatf("18 lists of -Y: %0.3f cycles per entry at intake, %0.3f from line fills", intake_interval,
                        fill_interval));
 
+      lockstep_six_faces();
+
       if ($test$plusargs("sweep"))
         lockstep_sweep();
+    endtask
+
+    // A triangle with vertices (far, near, near), (near, far, near) and (near, near, far), or their negatives, covers a
+    // block of tiles in one corner of the three faces that it faces and is behind the near plane of the other three.
+    function void append_corner_block(real far, real near, bit negative, int primitive_index);
+      real sign;
+      sign = negative ? -1.0 : 1.0;
+      void'(append_beat(make_beat(sign * far, sign * near, sign * near, primitive_index, 1'b0)));
+      void'(append_beat(make_beat(sign * near, sign * far, sign * near, primitive_index, 1'b0)));
+      void'(append_beat(make_beat(sign * near, sign * near, sign * far, primitive_index, 1'b0)));
+    endfunction
+
+    // Lists of all six faces in lockstep reach their link slots together, and each face must be served as when it is
+    // alone: one entry per face per cycle. Triangles A and B alternate, each covering a block in one corner of three
+    // faces, so every face takes 9 (vertices at 10 and 7) or 16 (10 and 6) entries for every two triangles, more than
+    // one entry per cycle at three cycles per triangle, and the walkers set the pace.
+    task lockstep_six_faces();
+      real nears [2] = '{7.0, 6.0};
+      int lists [2] = '{9, 16};
+      int first;
+      int last;
+      real triangle_interval;
+      real intake_interval;
+      real fill_interval;
+      bit filled;
+      string what;
+
+      foreach (nears[k]) begin
+        first = beat_total;
+        for (int t = 0; t < 420; t++)
+          append_corner_block(10.0, nears[k], t % 2 == 1, 32'h000D_0000 + 4096 * k + t);
+        append_origin_triangle(32'h000D_0000 + 4096 * k + 420, 1'b1);
+        last = beat_total - 1;
+        what = $sformatf("%0d lists on each of six faces", lists[k]);
+        lockstep_pass(what, first, last, 120, 419, 6'h3F, triangle_interval, intake_interval, fill_interval, filled);
+        if (!filled || intake_interval > 1.0 || fill_interval > 1.0)
+          fail($sformatf("%s: %0.3f cycles per entry at intake, %0.3f from line fills", what, intake_interval,
+                         fill_interval));
+      end
+    endtask
+
+    // The block stream with faces in turn gives each face 18 entries every six triangles, so every face must keep one
+    // entry per cycle with 18 lists, as one face alone does. A listed miss: the rollover waves of the six faces
+    // overlap, their readers share the write bus, and a rollover can find no free line.
+    task test_lockstep_in_turn();
+      int first;
+      int last;
+      real triangle_interval;
+      real intake_interval;
+      real fill_interval;
+      bit filled;
+      string what;
+      bring_up();
+      make_block_stream(100, 6, 3, 32'h000E_0000, first, last);
+      what = "18 lists on each of six faces in turn";
+      lockstep_pass(what, first, last, 150, 599, 6'h3F, triangle_interval, intake_interval, fill_interval, filled);
+      if (!filled || intake_interval > 1.0 || fill_interval > 1.0)
+        fail($sformatf("%s: %0.3f cycles per entry at intake, %0.3f from line fills", what, intake_interval,
+                       fill_interval));
     endtask
 
     // Blocks of growing size on +Z alone, then on all six faces, from a pair of corner triangles and from the block
@@ -3314,6 +3375,7 @@ module ettringite_bin_tb;
       "bus_errors":      begin case_name = "none"; gap_percent = 0; aw_wait_max = 1; w_wait_max = 1; b_wait_max = 6; end
       "line_pressure":   begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 2; end
       "lockstep":        begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
+      "lockstep_in_turn": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       default:           fail($sformatf("unknown test %s", name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -3362,6 +3424,7 @@ module ettringite_bin_tb;
         "status":          bench.test_status();
         "line_pressure":   bench.test_line_pressure();
         "lockstep":        bench.test_lockstep();
+        "lockstep_in_turn": bench.test_lockstep_in_turn();
         "rollover":        bench.test_rollover();
         "bus_errors":      bench.test_bus_errors();
         default:           bench.test_case_passes();
