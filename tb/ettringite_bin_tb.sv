@@ -2995,13 +2995,14 @@ module ettringite_bin_tb;
       finish_pass(held_pass);
     endtask
 
-    // six faces in turn with 30 lists each: in the link wave the faces share one grant per cycle, so a link
-    // waits for its spare with no free line while rolled-over lines wait for the reader, which must stay idle
+    // six faces in turn with 30 lists each, whose link waves meet rolled-over lines that wait for the reader. Before
+    // row R3-5 of the design review a link here waited for its spare with no free line while the reader had to stay
+    // idle; since every face that asks is granted in the same cycle, no link waits for a spare
     task test_link_grant_waits();
       int first;
       int last;
       int grant_pass;
-      phase = "link waits for a grant with lines waiting to leave";
+      phase = "link waves of six faces with lines waiting to leave";
       make_block_stream(31, 10, 3, 32'h000C_0000, first, last);
       grant_pass = own_pass(first, last, 32'h0700_0000, 32'h0710_0000, 32'h0710_8000, 32'h3F00_0000);
       run_pass(grant_pass);
@@ -3124,6 +3125,7 @@ module ettringite_bin_tb;
                        fill_interval));
 
       lockstep_six_faces();
+      test_spare_order();
 
       if ($test$plusargs("sweep"))
         lockstep_sweep();
@@ -3166,6 +3168,26 @@ module ettringite_bin_tb;
           fail($sformatf("%s: %0.3f cycles per entry at intake, %0.3f from line fills", what, intake_interval,
                          fill_interval));
       end
+    endtask
+
+    // On each face, one triangle on the middle tile of a row of five and then 70 triangles on the row, faces in
+    // turn. The middle list is one entry ahead, so the other four reach their link slots in cycles n, n + 1, n + 3
+    // and n + 4 of one walk, and the face takes four spares in five cycles while grants refill its backlog. The
+    // links must take four different chunks.
+    task test_spare_order();
+      int first;
+      int last;
+      int order_pass;
+      phase = "links two cycles apart";
+      first = beat_total;
+      for (int face = 0; face < 6; face++)
+        append_face_triangle(face, 7, 7, 4, 4, 32'h0010_0000 + face, 1'b0);
+      for (int r = 0; r < 70; r++)
+        for (int face = 0; face < 6; face++)
+          append_face_triangle(face, 5, 9, 4, 4, 32'h0010_0100 + 8 * r + face, r == 69 && face == 5);
+      last = beat_total - 1;
+      order_pass = own_pass(first, last, 32'h0800_0000, 32'h0810_0000, 32'h0818_0000, 32'h3F00_0000);
+      run_pass(order_pass);
     endtask
 
     // The block stream with faces in turn gives each face 18 entries every six triangles, so every face must keep one
