@@ -9,12 +9,13 @@ own hazards. Each row below is a fault shown with a failing case, and the
 plan was corrected as the fix column states. The changes to resets and
 crossings that followed were reviewed in the same way, which gave rows R2-1
 to R2-6. The fix of R2-5 replaces the asynchronous gating of ready outputs
-that DR-8 had introduced. Rows R3-1 to R3-4 record changes to the RTL made
+that DR-8 had introduced. Rows R3-1 to R3-5 record changes to the RTL made
 after its freeze, each with the failing test that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors, line_pressure and lockstep. The project's own checks are the make
+bus_errors, line_pressure and lockstep, and lockstep_in_turn, which is not
+among the sign-off bench's runs. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
@@ -336,3 +337,31 @@ R3-1 to R3-4, whose ``make signoff`` passed.
        acknowledge is high; 105 core resets of the runs found the request in
        the fabric's synchronizer), make snapshot-hold-negative, core_reset
        (core reset 0 to 40 cycles after a stray response)
+   * - R3-5
+     - medium
+     - 420 triangles, one beat per cycle, alternating between one with the
+       vertices (10, 7, 7), (7, 10, 7) and (7, 7, 10) and its negative, at
+       NEAR 0.01 with the AXI slave always ready. Each triangle covers a
+       3 by 3 block in one corner of three faces, so the lists of all six
+       faces reach their link slots together. The allocator granted one
+       chunk per cycle over all faces, so once the 18 spares were taken each
+       further link waited for a grant: 4.867 cycles per triangle over
+       triangles 120 to 419 (1.081 cycles per entry per face) where one
+       entry per face per cycle gives 4.5. With 16 lists per face (vertices
+       at 10 and 6) and with 18 lists per face in turn the faces also fell
+       below one entry per cycle.
+     - The allocator grants every face that asks in the same cycle, from
+       consecutive chunks in face order, and keeps the room left before
+       POOL_LIMIT as a count, so each grant's exhausted flag comes from
+       registers. The spare rule and the pool margin of 18 chunks stay.
+       Afterwards no link waits for a chunk. 9 and 16 lists per face run
+       at one entry per face per cycle (4.500 and 8.000 cycles per
+       triangle). 18 lists per face in turn give 1.015 cycles per entry at
+       intake (3.044 per triangle, 3.482 before), from rollovers that find
+       no free line while the six readers share the evict arbiter, a listed
+       miss.
+     - lockstep (9 and 16 lists on each of six faces from corner pairs;
+       four links of one face in five cycles on every face, for the order
+       of the spares), lockstep_in_turn (fails, listed miss), make model
+       (message model in which other faces take chunks before and while the
+       even face's grant is in flight)

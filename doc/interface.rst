@@ -596,10 +596,11 @@ Where requests meet
    * - requests
      - outcome
    * - several faces want a chunk in one cycle
-     - One grant per cycle, round robin. Which face gets which chunk, and so
-       the order of chunks within the pool, is free. A chunk goes to one face
-       only, and a spare still held at the start of the next pass is not
-       written.
+     - Each of them gets a grant in that cycle. The block gives them
+       consecutive chunks, the lowest face first, but which face gets which
+       chunk, and so the order of chunks within the pool, is not part of the
+       interface. A chunk goes to one face only, and a spare still held at
+       the start of the next pass is not written.
    * - the pool runs out
      - Which lists are truncated depends on the grant order and is free. A
        truncated list holds a prefix of its entries, and the dropped count

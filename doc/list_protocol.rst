@@ -57,6 +57,8 @@ The following choices are not forced by the list format:
 * A face holds up to three spare chunks, so that it can take one chunk per cycle against the
   allocator's registered grant. Up to 18 granted chunks can then be left unused at the end of a pass,
   and a pool with 18 chunks more than the lists take truncates no list.
+* The allocator grants every face that asks in the same cycle, from consecutive chunks in face order,
+  so a face's supply of chunks does not depend on the other faces.
 
 Message model
 -------------
@@ -68,11 +70,14 @@ face appends four entries per pass to tiles of its choice and the odd face none.
 lists at the end of a pass. Each append carries its list and sequence number as ghost data.
 
 The even face holds up to two spare chunks, the fewest at which their order matters. The allocator
-decides one grant at a time, and the grant reaches the face in a later step, so that a link or a pass
-start can fall between the two. As in the design, the next grant may be decided in the step in which
-the last one lands, from a want that still counts the landing grant. The odd face never links, so its
-spares are left out, and the grants of the other faces are modelled as chunks taken from the pool
-while no grant is in flight.
+decides the even face's grant in any step while the face wants one (the design decides it in the cycle
+in which the face asks), and the grant reaches the face in a later step, so that a link or a pass start
+can fall between the two. As in the design, the next grant may be decided in the step in which the
+last one lands, from a want that still counts the landing grant. The odd face never links, so its
+spares are left out. The grants of the other faces, which the design gives in the same cycles from
+consecutive chunks, are modelled as chunks taken from the pool while no grant to the even face is in
+flight: a lower face's chunk is one taken before the even face's grant is decided, and a higher
+face's, taken while the grant is in flight, has the same effect once it has landed.
 
 Every message has a receiving state, and a message that arrives in any other state is an error: a tail
 response with no read outstanding, a second tail read before the first response, a grant with every
@@ -89,10 +94,10 @@ are held in the order of their grants, an assertion checks that a chunk is linke
 liveness property requires that both passes can complete from every reachable state.
 
 The model leaves out the line SRAM timing (rule 5 is covered by the RTL bench), the append register and
-skid, the tail unit pipeline (each request is one atomic step, see below), the allocator's round robin
-(any face that wants a chunk may get the next grant), the third spare slot, the odd face's spares, the
-requests of a face whose oldest spare is exhausted (every later grant would be exhausted too), and the
-AXI bus (a staged line is written to memory in one step, in any order with the other face). With both
+skid, the tail unit pipeline (each request is one atomic step, see below), the allocator's cycle timing
+(the even face's grant may be decided later than in the design), the third spare slot, the odd face's
+spares, the requests of a face whose oldest spare is exhausted (every later grant would be exhausted
+too), and the AXI bus (a staged line is written to memory in one step, in any order with the other face). With both
 faces' spares modelled in full the message model reached 25 million states before its liveness proof,
 far beyond the time limit.
 
@@ -119,8 +124,9 @@ rule that it keeps at most one read outstanding, so the faces are freer than the
 Results
 -------
 
-Run with ``make -f model/model.mk model`` (rumur 2025.02.02, two threads, ``cc -O2 -mcx16``), on a
-machine that was running a flow at the same time:
+Run with ``make model`` at commit ce7c11a with the model comments of row R3-5 of the design review
+(rumur 2025.02.02, two threads, ``cc -O2 -mcx16``), on a machine that was running a flow at the same
+time:
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +139,13 @@ machine that was running a flow at the same time:
    * - ``list_messages``
      - 4,099,981
      - 16,446,749
-     - 238
+     - 269
      - victim with entries, reopen at a written address, in-place rollover, link, truncation, drop,
        terminator without a line, every spare slot held, link while a grant is in flight
    * - ``tail_pipeline``
      - 1,192,986
      - 58,456,314
-     - 118
+     - 126
      - forwarded read, back-to-back merges of one word, longest wait
 
 A first version of the message model, with three appends on each face and a pool of zero to two chunks,

@@ -66,7 +66,8 @@ The units are listed in build order, which is also the order of the data flow.
    * - allocator
      - ``chunk_allocator``
      - 1
-     - 128-byte bump allocator over the pool, one grant per cycle
+     - 128-byte bump allocator over the pool, a grant to every face that
+       asks in the same cycle
    * - eviction
      - ``evict_arbiter``, ``axi_write_master``
      - 1
@@ -190,8 +191,9 @@ asks the allocator for another while its spares and a grant on its way to it
 number fewer than three. The allocator registers its grant, so a chunk arrives
 two cycles after the face asked for it, and three spares let lists of one
 face that reach their link slots in consecutive cycles take one chunk per
-cycle. At the start of a pass the spares, and a grant that arrives in that
-cycle, are dropped, because they belong to the old pool.
+cycle. Every face that asks is granted in the same cycle, so each face is
+served as when it is alone. At the start of a pass the spares, and a grant
+that arrives in that cycle, are dropped, because they belong to the old pool.
 
 Tails
 -----
@@ -213,9 +215,11 @@ Eviction and allocation
 
 The evict arbiter takes one staged line per cycle, round robin over the six
 faces, and the AXI write master issues it as one single-beat write. The
-allocator grants at most one chunk per cycle, round robin over the faces that
-want one, in the order given in `Lists in memory`_. Once the next chunk would
-pass POOL_LIMIT, each grant is marked exhausted and carries no chunk.
+allocator grants a chunk to every face that wants one in the same cycle, from
+consecutive chunks in the order given in `Lists in memory`_: face *f* gets the
+cycle's first chunk plus 128 bytes for each lower face that is granted in that
+cycle. A grant whose chunk would pass POOL_LIMIT is marked exhausted and
+carries no chunk, and so is every later grant of the pass.
 
 Passes
 ------
@@ -291,24 +295,30 @@ consecutive cycles. Each rollover moves its list to a free line, and the
 face's reader frees one line every four cycles, so up to 18 lists of one face
 in lockstep keep one entry per cycle. With more, a rollover finds no free
 line and waits until the reader can read the full segment out in place, and
-the wave of rollovers proceeds at the reader's rate. Lists in lockstep on all
-six faces also reach their link slots together. The allocator grants one
-chunk per cycle over all faces, so once the 18 spares are taken such a wave
-waits for grants, and six busy faces fall below one entry per cycle with
-fewer lists each. All six faces can be kept busy at once only with six lists
-or more on each, because a triangle that is not widened covers tiles on at
-most three faces.
+the wave of rollovers proceeds at the reader's rate. Lists in lockstep on
+several faces also reach their link slots together. The allocator grants
+every face that asks in the same cycle, so no link waits for a chunk, and
+with up to 16 lists on each of the six faces every face keeps one entry per
+cycle. With 18 lists on each of the six faces in turn the faces' rollover
+waves overlap, the six readers share the evict arbiter's one line per cycle,
+and a rollover can find no free line. All six faces can be kept busy at once
+only with six lists or more on each, because a triangle that is not widened
+covers tiles on at most three faces.
 
-The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` measured the rates below at
-``SKEW_DEPTH`` 4, in cycles per entry per face from the line fills on the AXI
-bus over the last three quarters of each stream. A corner pair is a triangle
-around the direction (1, 1, 1) that covers the block in the corner of +X, +Y
-and +Z, alternating with its mirror image, which covers -X, -Y and -Z. In
-turn means one triangle per face, faces in turn. Blocks are given as columns
-by rows. Beyond 32 lists every append misses and reads its tail, at about 9
-cycles per entry on +Z alone and 9.3 to 10.2 on all six faces. The default
-lockstep run checks three, 16 and 18 lists of one face at one entry per
-cycle.
+The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
+ce7c11a measured the rates below at ``SKEW_DEPTH`` 4, in cycles per entry per
+face from the line fills on the AXI bus over the last three quarters of each
+stream. A corner pair is a triangle around the direction (1, 1, 1) that
+covers the block in the corner of +X, +Y and +Z, alternating with its mirror
+image, which covers -X, -Y and -Z. In turn means one triangle per face, faces
+in turn. Blocks are given as columns by rows. Beyond 32 lists every append
+misses and reads its tail, at about 9 cycles per entry on +Z alone and 10.0
+to 10.2 on all six faces. At ``SKEW_DEPTH`` 16 the stream in turn with 18
+lists per face gives 1.000 cycles per entry at intake and 1.002 from the line
+fills. The default lockstep run checks three, 16 and 18 lists of one face,
+and 9 and 16 lists on each of the six faces from corner pairs, at one entry
+per cycle. The run ``+test=lockstep_in_turn`` checks 18 lists on each of the
+six faces in turn and fails, a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +335,10 @@ cycle.
      - 1.065, 1.206, 1.306, 1.377
    * - 9, 16, 25
      - all six faces, corner pairs of 3 by 3 to 5 by 5 tiles
-     - 1.088, 1.119, 1.401
+     - 1.000, 1.000, 1.388
    * - 18, 20, 32
      - all six faces in turn, blocks of 6 by 3, 5 by 4 and 8 by 4 tiles
-     - 1.179, 1.219, 1.556
+     - 1.014, 1.130, 1.556
 
 Face setup arithmetic
 =====================
@@ -926,7 +936,9 @@ The RTL was frozen at commit e7b7827. Runs r02 to r24 use that RTL. After the
 freeze an RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in the design review. Rows R3-1 to R3-4 record the
 changes to the write combiner's spare chunks and to the status crossing
-(commits 271d5fb and c8cd5d3), which runs from r25 on use.
+(commits 271d5fb and c8cd5d3), which runs from r25 on use. Row R3-5 records
+the change of the chunk allocator to a grant for every face that asks in the
+same cycle (commit ce7c11a), which run r27 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

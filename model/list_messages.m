@@ -728,7 +728,8 @@ ruleset f: face_t do
   end;
 
   -- allocator: a grant reaches its face in a later step; the odd face never
-  -- links and asks for none
+  -- links and asks for none. The design decides the grant in the cycle in
+  -- which the face asks; the model may decide it in any later step too
 
   rule "allocator grants"
     pass < PASSES & (f = 0 ? APPENDS : APPENDS_ODD) > 0 & grant.kind = S_NONE & WantsChunk(f)
@@ -749,8 +750,11 @@ ruleset f: face_t do
 
 end;
 
--- the other faces' grants shrink the pool; one taken while a grant is in
--- flight has the same effect once it has landed
+-- the other faces' grants shrink the pool. The allocator grants every face
+-- that asks in one cycle, from consecutive chunks in face order, so a lower
+-- face's chunk is one taken before the even face's grant is decided, and a
+-- higher face's, or a later cycle's, one taken while the grant is in flight,
+-- which has the same effect once it has landed
 rule "another face takes a chunk"
   pass < PASSES & grant.kind = S_NONE & next_chunk < pool_size
 ==>

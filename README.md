@@ -6,11 +6,11 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**Signed off.** The present RTL, with the changes of rows R3-1 to R3-4 of the design review, was laid out from synthesis by run r25 and signed off by `make signoff` of commit 312a697 on r25's build folder, in which every flow stage was up to date: `SIGNOFF PASS ettringite_bin: 28 passed` (lock, frozen, antenna, levels, faults and record not applicable) and `12 passed, 0 failed` over the project's checks, in 6,282 s (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of lists in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps (see the table). Release 1.1 (commit a00c1ee, run r24) was the previous signed-off layout, of the RTL before rows R3-1 to R3-4.
+**Not signed off.** The present RTL adds row R3-5 of the design review (commit ce7c11a): the chunk allocator grants every face that asks in the same cycle, so that lists of several faces in lockstep no longer wait for chunks at their link slots. Its layout, run r27, is being built from synthesis and has no sign-off yet. The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of lists in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
 
 ## Targets and results
 
-Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697. Function figures (bench, coverage, mutants) come from the same sign-off run on the present RTL and testbench.
+Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697, of the RTL before row R3-5. Function figures (bench, coverage, mutants) come from the function sign-off (`signoff run` of the groups lock, design, bench, coverage and mutants) of the RTL and testbench of commit 21f5731.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -19,14 +19,14 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | hold | no negative slack | met in both modes at every corner, worst +1.7 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face; 1.065 to 1.377 from 20 to 32 lists of one face, and 1.088 to 1.556 with 9 to 32 lists on each of the six faces (commit 77e3e37, listed in `signoff/pending`) | bench lockstep, `+sweep` |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face and up to 16 lists on each of the six faces; 1.065 to 1.377 from 20 to 32 lists of one face, 1.388 with 25 on each face, and 1.014 to 1.556 with 18 to 32 on each of the six faces in turn (commit ce7c11a, listed in `signoff/pending`; `+test=lockstep_in_turn` fails) | bench lockstep, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
 | starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
 | SLVT share | at most 25% of cells | 9.65% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
-| bench mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 (mutant 6 survives, see Status) | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.05% branches | sign-off `coverage` |
+| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (mutant 101 survives, see Status) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.69% lines, 99.05% branches | sign-off `coverage` |
 | clock insertion | at most 350 ps | 316.1 ps SS, 247.2 TT, 210.7 FF (routed, extracted) | `make clock-report` |
 | clock skew, SRAM pins included | at most 80 ps | 68.9 ps SS, 56.4 TT, 50.5 FF | `make clock-report` |
 | clock-pin slew | at most 60 ps at TT | 45.1 ps at TT, 0 of 20,690 pins over | sign-off `clocks` |
@@ -60,14 +60,14 @@ Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff`
 
 ## Status
 
-The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review.
+The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commit ce7c11a changed the chunk allocator, for row R3-5.
 
 Weaknesses known on main:
 
-* Lists appended in lockstep miss one entry per cycle beyond 18 on one face, because the face's reader frees one line every four cycles, and on all six faces at once from 9 lists each, because the allocator grants one chunk per cycle (`signoff/pending`, the specification's section Pipeline and latencies).
+* Lists appended in lockstep miss one entry per cycle beyond 18 on a face, because the face's reader frees one line every four cycles, and with 18 on each of the six faces in turn (1.014 cycles per entry), because the faces' rollover waves overlap and their readers share the evict arbiter's one line per cycle, so that a rollover can find no free line. The bench run `+test=lockstep_in_turn` checks the 18-list stream in turn and fails; it is not among the sign-off bench's runs (`signoff/pending`, the specification's section Pipeline and latencies). No link waits for a chunk since row R3-5.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
-* Mutant 6 of the sign-off's draw, which clears the allocator's exhausted flag at the pool rewind, survives. No grant reads the flag at that edge, and a copy of the RTL with that change gave port traces equal to the RTL's on all twelve bench runs, so no test at the ports can catch it. This was not proved formally.
-* The bench runs take 49 s in all in the sign-off of r25, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
+* Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
+* The bench runs take 55 s in all in the function sign-off of 21f5731, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
 * The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
 * Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views. Flat timing of a chip with the macro's netlist can read hold inside the macro a few ps worse than the block's own timing, more than the 1.7 ps; no flat timing was run.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's; r25: -34.9 ps on round 0's extraction, -4.0 ps after round 1), so the flavour-swap stage has to close what routing leaves.
