@@ -20,3 +20,14 @@ puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tre
 
 # clock gates: SLVT copies among their registers
 source [file join [file dirname [info script]] clock_gate_clone.tcl]
+
+# every clock pin on a clock port's net, which the tree builder must keep on its tree
+set ::clock_port_sinks {}
+foreach port {core_clk fabric_clk} {
+    set net [[ord::get_db_block] findNet $port]
+    if {$net eq "NULL"} { error "clock tree: no net $port" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend ::clock_port_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $port]
+    }
+}

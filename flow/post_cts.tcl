@@ -1,3 +1,4 @@
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_sinks.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
 detailed_placement
 global_connect

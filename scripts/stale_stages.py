@@ -21,7 +21,7 @@ STAGES = [
     ("2_3_floorplan_tapcell.odb", ["flow/l2_stage.tcl"]),
     ("3_3_place_gp.odb", ["flow/scan_stitch.tcl"]),
     ("3_4_place_resized.odb", ["flow/place_repair.tcl"]),
-    ("4_1_cts.odb", ["flow/clock_tree.tcl", "flow/clock_gate_clone.tcl", "flow/post_cts.tcl", "flow/clock_balance.tcl", "flow/scan_reorder.tcl"]),
+    ("4_1_cts.odb", ["flow/clock_tree.tcl", "flow/clock_gate_clone.tcl", "flow/post_cts.tcl", "flow/clock_sinks.tcl", "flow/clock_balance.tcl", "flow/scan_reorder.tcl"]),
     ("5_1_grt.odb", ["flow/global_route_repair.tcl"]),
     ("5_2_route.odb", ["flow/route_hold.tcl"]),
 ]
