@@ -7,6 +7,7 @@ module evict_arbiter (
   input  logic [5:0][31:5]  evict_addr,
   input  logic [5:0][255:0] evict_data,
   input  logic [5:0][31:0]  evict_strb,
+  input  logic [5:0]        evict_urgent,
   output logic [5:0]        evict_ready,
 
   output logic              line_valid,
@@ -19,6 +20,7 @@ module evict_arbiter (
   logic [5:0] grant_q;
   logic [5:0] priority_q;
   logic [5:0] offer;
+  logic [5:0] urgent;
   logic [5:0] waiting;
   logic [5:0] masked;
   logic [5:0] candidates;
@@ -32,8 +34,10 @@ module evict_arbiter (
   assign evict_ready = offer & {6{line_ready}};
   assign advance     = line_valid & line_ready;
 
-  // round robin over the lines that stay valid, lowest index first above the last one taken
-  assign waiting    = evict_valid & ~evict_ready;
+  // round robin over the lines that stay valid, lowest index first above the
+  // last one taken, among the urgent faces if any
+  assign urgent     = evict_valid & ~evict_ready & evict_urgent;
+  assign waiting    = (|urgent) ? urgent : (evict_valid & ~evict_ready);
   assign masked     = waiting & priority_q;
   assign candidates = (|masked) ? masked : waiting;
   assign pick       = candidates & ~(candidates - 6'd1);

@@ -27,6 +27,7 @@ module face_engine #(
   output logic [31:5]  evict_addr,
   output logic [255:0] evict_data,
   output logic [31:0]  evict_strb,
+  output logic         evict_urgent,
   input  logic         evict_ready,
 
   input  logic [31:7]  list_base,
@@ -100,6 +101,7 @@ module face_engine #(
     .evict_addr       (evict_addr),
     .evict_data       (evict_data),
     .evict_strb       (evict_strb),
+    .evict_urgent     (evict_urgent),
     .evict_ready      (evict_ready),
     .list_base        (list_base),
     .pass_start       (pass_start),

@@ -3191,8 +3191,7 @@ module ettringite_bin_tb;
     endtask
 
     // The block stream with faces in turn gives each face 18 entries every six triangles, so every face must keep one
-    // entry per cycle with 18 lists, as one face alone does. A listed miss: the rollover waves of the six faces
-    // overlap, their readers share the write bus, and a rollover can find no free line.
+    // entry per cycle with 18 lists, as one face alone does, while the rollover waves of the six faces overlap.
     task test_lockstep_in_turn();
       int first;
       int last;
