@@ -14,13 +14,13 @@ after its freeze, each with the failing test that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors, line_pressure and lockstep, and lockstep_in_turn, which is not
-among the sign-off bench's runs. The project's own checks are the make
+bus_errors, line_pressure, lockstep and lockstep_in_turn. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
 Figures on the layout come from run r25, the layout of the RTL with rows
-R3-1 to R3-4, whose ``make signoff`` passed.
+R3-1 to R3-4, whose ``make signoff`` passed. The layout of the RTL with row
+R3-5, run r28, has no sign-off yet.
 
 
 .. list-table::
@@ -349,19 +349,28 @@ R3-1 to R3-4, whose ``make signoff`` passed.
        triangles 120 to 419 (1.081 cycles per entry per face) where one
        entry per face per cycle gives 4.5. With 16 lists per face (vertices
        at 10 and 6) and with 18 lists per face in turn the faces also fell
-       below one entry per cycle.
+       below one entry per cycle. Once links no longer waited, the stream in
+       turn (each face's triangle covering 6 by 3 tiles) still gave 3.044
+       cycles per triangle against 3.0: a face frees a line only when its
+       reader has read a closed line out, and the reader waits while its
+       staging register is full. With the rollover waves of the six faces
+       overlapping, the round-robin arbiter took each face's staged line
+       about every sixth cycle, and the last rollovers of a wave found no
+       free line.
      - The allocator grants every face that asks in the same cycle, from
        consecutive chunks in face order, and keeps the room left before
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
-       Afterwards no link waits for a chunk. 9 and 16 lists per face run
-       at one entry per face per cycle (4.500 and 8.000 cycles per
-       triangle). 18 lists per face in turn give 1.015 cycles per entry at
-       intake (3.044 per triangle, 3.482 before), from rollovers that find
-       no free line while the six readers share the evict arbiter, a listed
-       miss.
+       Each write combiner flags itself urgent while its open lines that
+       the next append would fill outnumber its free lines (not while all
+       its lines are open, nor in its terminators at the end of a pass),
+       and the evict arbiter takes staged lines round robin over the urgent
+       faces first. Afterwards no link waits for a chunk, and 9 and 16
+       lists per face from corner pairs and 18 per face in turn run at one
+       entry per face per cycle (4.500, 8.000 and 3.000 cycles per
+       triangle).
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
-       of the spares), lockstep_in_turn (fails, listed miss), make model
-       (message model in which other faces take chunks before and while the
-       even face's grant is in flight)
+       of the spares), lockstep_in_turn (18 lists on each of six faces in
+       turn), make model (message model in which other faces take chunks
+       before and while the even face's grant is in flight)

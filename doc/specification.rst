@@ -214,7 +214,16 @@ Eviction and allocation
 -----------------------
 
 The evict arbiter takes one staged line per cycle, round robin over the six
-faces, and the AXI write master issues it as one single-beat write. The
+faces, and the AXI write master issues it as one single-beat write. A face is
+urgent while its open lines that the next append would fill outnumber its
+free lines, so that its rollover wave is about to need lines that only its
+reader can free. The arbiter then takes staged lines round robin over the
+urgent faces alone. A face is never urgent while all 32 of its lines are
+open, since each rollover then goes in place and waits for the reader in any
+case, nor once its sweep of terminators at the end of a pass has begun,
+because terminators close lines without rolling them over and every face
+must drain at its own pace for the flush. The flag is registered, so it
+follows the face's lines one cycle late. The
 allocator grants a chunk to every face that wants one in the same cycle, from
 consecutive chunks in the order given in `Lists in memory`_: face *f* gets the
 cycle's first chunk plus 128 bytes for each lower face that is granted in that
@@ -297,48 +306,51 @@ in lockstep keep one entry per cycle. With more, a rollover finds no free
 line and waits until the reader can read the full segment out in place, and
 the wave of rollovers proceeds at the reader's rate. Lists in lockstep on
 several faces also reach their link slots together. The allocator grants
-every face that asks in the same cycle, so no link waits for a chunk, and
-with up to 16 lists on each of the six faces every face keeps one entry per
-cycle. With 18 lists on each of the six faces in turn the faces' rollover
-waves overlap, the six readers share the evict arbiter's one line per cycle,
-and a rollover can find no free line. All six faces can be kept busy at once
-only with six lists or more on each, because a triangle that is not widened
-covers tiles on at most three faces.
+every face that asks in the same cycle, so no link waits for a chunk. When
+the rollover waves of several faces overlap, the arbiter serves the urgent
+faces first, so each face's reader keeps freeing lines as when the face is
+alone, and up to 18 lists on each of the six faces keep one entry per face
+per cycle. All six faces can be kept busy at once only with six lists or
+more on each, because a triangle that is not widened covers tiles on at most
+three faces.
 
 The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
-ce7c11a measured the rates below at ``SKEW_DEPTH`` 4, in cycles per entry per
-face from the line fills on the AXI bus over the last three quarters of each
-stream. A corner pair is a triangle around the direction (1, 1, 1) that
-covers the block in the corner of +X, +Y and +Z, alternating with its mirror
-image, which covers -X, -Y and -Z. In turn means one triangle per face, faces
-in turn. Blocks are given as columns by rows. Beyond 32 lists every append
-misses and reads its tail, at about 9 cycles per entry on +Z alone and 10.0
-to 10.2 on all six faces. At ``SKEW_DEPTH`` 16 the stream in turn with 18
-lists per face gives 1.000 cycles per entry at intake and 1.002 from the line
-fills. The default lockstep run checks three, 16 and 18 lists of one face,
-and 9 and 16 lists on each of the six faces from corner pairs, at one entry
-per cycle. The run ``+test=lockstep_in_turn`` checks 18 lists on each of the
-six faces in turn and fails, a listed miss.
+003285a measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
+entry per face from the line fills on the AXI bus over the last three
+quarters of each stream. A corner pair is a triangle around the direction
+(1, 1, 1) that covers the block in the corner of +X, +Y and +Z, alternating
+with its mirror image, which covers -X, -Y and -Z. In turn means one
+triangle per face, faces in turn. Blocks are given as columns by rows.
+Beyond 32 lists every append misses and reads its tail, at 9.0 to 9.2 cycles
+per entry on +Z alone and 9.9 to 10.1 on all six faces. The default lockstep
+run checks three, 16 and 18 lists of one face, and 9 and 16 lists on each of
+the six faces from corner pairs, at one entry per cycle. The run
+``+test=lockstep_in_turn`` checks 18 lists on each of the six faces in turn.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 15 45 20 20
 
    * - lists per face
      - stream
-     - cycles per entry
+     - ``SKEW_DEPTH`` 4
+     - ``SKEW_DEPTH`` 16
    * - 4 to 18
      - +Z alone, blocks of 2 by 2 to 3 by 6 tiles
+     - 1.000
      - 1.000
    * - 20, 24, 28, 32
      - +Z alone, blocks of 4 by 5 to 4 by 8 tiles
      - 1.065, 1.206, 1.306, 1.377
+     - 1.065, 1.206, 1.306, 1.377
    * - 9, 16, 25
      - all six faces, corner pairs of 3 by 3 to 5 by 5 tiles
      - 1.000, 1.000, 1.388
+     - 1.000, 1.000, 1.388
    * - 18, 20, 32
      - all six faces in turn, blocks of 6 by 3, 5 by 4 and 8 by 4 tiles
-     - 1.014, 1.130, 1.556
+     - 1.000, 1.096, 1.556
+     - 1.000, 1.096, 1.556
 
 Face setup arithmetic
 =====================
@@ -938,7 +950,8 @@ and is recorded with it in the design review. Rows R3-1 to R3-4 record the
 changes to the write combiner's spare chunks and to the status crossing
 (commits 271d5fb and c8cd5d3), which runs from r25 on use. Row R3-5 records
 the change of the chunk allocator to a grant for every face that asks in the
-same cycle (commit ce7c11a), which run r27 uses.
+same cycle (commit ce7c11a) and the evict arbiter's preference for urgent
+faces (commit 003285a), which run r28 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

@@ -90,7 +90,34 @@ leaves unconnected to the nearest leaf buffer of its clock that drives clock
 gates (``flow/clock_sinks.tcl``). The flow went on from the tree stage on
 the kept placement.
 
-The flow of ec52ab6 on the kept placement had reached detailed routing when
-this record was first written (tree stage: -33.0 ps and 360 endpoints under 0
-after its bounded repair, 2,179 hold buffers; global route: -2.5 ps and 7
-endpoints after its repair, 2,384 hold buffers, no overflow).
+The flow of ec52ab6 on the kept placement then ran to the flavour swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree (with its bounded repair)
+     - -33.0 ps, 360 endpoints under 0, 2,179 hold buffers
+   * - global route (with its repair)
+     - -2.5 ps, 7 endpoints under 0, 2,384 hold buffers, no overflow, 57 minutes
+   * - detailed route, 14 threads
+     - 0 violations after 51 minutes, peak 22 GB
+   * - ECO round 0 (on the extracted layout)
+     - setup -71.6 ps and hold -7.9 ps before it, 220 hold buffers and 421
+       cells new, moved or resized, whole layout routed again
+   * - ECO round 1
+     - setup -6.0 ps, hold +0.5 ps, one pin over the slew limit mended,
+       routed again
+   * - ECO round 2
+     - setup -8.8 ps, hold +0.7 ps, hold, slew and load met; the stage took
+       2 hours 11 minutes, two whole routings
+   * - flavour swap
+     - 33 cells to SLVT, two leaf clock buffers to LVT, setup +1.4 ps and
+       hold +0.8 ps met
+
+The final report of the flavour-swap variant was running when the machine's
+runs stopped, so r27 has no GDS of its final layout, no views and no
+sign-off. Its RTL was changed again before another start (row R3-5, the evict
+arbiter's urgent faces, commit 003285a), so r27 is not taken further; run
+r28 builds the layout of that RTL from synthesis.

@@ -302,7 +302,27 @@ fast corner.
      - 0 (sign-off routing and drc)
      - 95,935; 1,655 gate copies, 387 clock-tree cells, 4,735 hold buffers
      - die 148.4 x 222.6
+   * - r27 (allocator grants every face)
+     - ce7c11a, tree stage on from ec52ab6, variants base, base_eco, base_vt
+     - flavour swap; stopped in its final report, no GDS, views or sign-off
+     - -33.0 after the tree, -2.5 at global route, -71.6 after the ECO's extraction, -8.8 after its second routing, +1.4 after the swaps (flow's extraction, SS)
+     - 0 after the swaps
+     - -7.9 after the ECO's extraction, +0.7 after its second routing, +0.8 after the swaps
+     - 0
+     - 0 from the router after each routing
+     - see runs/r27_allocator.rst
+     - die 148.4 x 222.6
+   * - r28 (urgent faces at the evict arbiter)
+     - 003285a, variants base, base_eco, base_vt
+     - in progress (see runs/r28_eviction.rst)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off).
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off), r27_allocator.rst, r28_eviction.rst.
