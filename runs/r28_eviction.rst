@@ -85,6 +85,14 @@ The bench's own runs, ``signoff run --only lock,design,bench``, passed with
 ``+test=lockstep_in_turn`` added to the run ``line_pressure,lockstep``
 (the sign-off allows 12 runs, and a 13th failed the design group).
 
+The function sign-off of 003285a (``signoff run -j 6`` of lock, design,
+bench, coverage and mutants) passed: bench runs of 70 s in all, 99.70% of
+lines and 99.05% of branches covered, 30 of 30 and 19 of 20 mutants caught.
+The survivor is mutant 101 again (``reserve stuck at 0 in '~reserve', in the
+logic of u_pair2.u_face_odd.u_combiner.start_evicting``), which only moves
+the round-robin pointer over the face's lines waiting to leave, as the
+README explains.
+
 Flow
 ----
 
