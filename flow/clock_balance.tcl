@@ -21,13 +21,14 @@ proc net_driver {net} {
     return NULL
 }
 
-# a buffer that takes over every load of a net
-proc buffer_loads {block master net name x y} {
+# a buffer that takes over every load of a net, or only its registers
+proc buffer_loads {block master net name x y {registers_only 0}} {
     set buffer [odb::dbInst_create $block $master $name]
     set delayed [odb::dbNet_create $block ${name}_net]
     $delayed setSigType CLOCK
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {$registers_only && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
         $iterm disconnect
         $iterm connect $delayed
     }
@@ -197,10 +198,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} { error "clock balance: leaf net [$net getName] has no driver" }
         set box [[$driver getInst] getBBox]
-        # a delay buffer as strong as the driver, so that the loads keep their edge
+        # A delay buffer as strong as the driver, so that the loads keep their edge. Only the
+        # registers move behind it, so that gate copies and buffers on the leaf keep their
+        # arrival: in r28's first start two leaves were delayed with all their loads, the latest
+        # register moved up by 22 ps, and every later round moved it by as much again.
         set master $buffer_master
         if {[regexp {^BUFx24} [[[$driver getInst] getMaster] getName]]} { set master $strong_master }
-        buffer_loads $block $master $net clock_delay_[incr added] [$box xMin] [$box yMin]
+        set others [llength [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] {^(SDF|DFF)}]]
+        buffer_loads $block $master $net clock_delay_[incr added] [$box xMin] [$box yMin] 1
+        puts "clock balance: registers of [$net getName] delayed, [expr {$others - 1}] other cells left on it"
     }
     estimate_parasitics -placement
 }
