@@ -81,15 +81,6 @@ module write_combiner #(
     return (|masked) ? lowest(masked) : lowest(request);
   endfunction
 
-  function automatic logic [5:0] count(input logic [LINES-1:0] vector);
-    logic [5:0] total;
-    total = '0;
-    for (int l = 0; l < LINES; l++) begin
-      total = total + 6'(vector[l]);
-    end
-    return total;
-  endfunction
-
   function automatic logic [4:0] encode(input logic [LINES-1:0] one_hot);
     logic [4:0] index;
     index = '0;
@@ -673,18 +664,19 @@ module write_combiner #(
   assign evict_strb  = byte_strobe(evict_entries_q);
   assign evict_data  = staging_q;
 
-  // urgent while the open lines about to roll over outnumber the free lines,
-  // so that the arbiter serves a face in its rollover wave before faces that
-  // only drain closed lines. Not when every line is open, because each
-  // rollover then goes in place and waits for the reader anyway, and not in
-  // the terminators of a pass, which close lines without a rollover.
+  // urgent while an open line is full at its next append and the reader has
+  // a line waiting behind the staging register, so that the arbiter serves a
+  // face in its rollover wave before faces that only drain closed lines. Not
+  // when every line is open, because each rollover then goes in place and
+  // waits for the reader anyway, and not in the terminators of a pass, which
+  // close lines without a rollover.
   logic urgent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       urgent_q <= 1'b0;
     end else begin
-      urgent_q <= ~s1_terminate_q & ~(&open_q) & (count(open_q & roll_vector) > count(free_vector));
+      urgent_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & pending;
     end
   end
 
