@@ -3257,7 +3257,7 @@ module ettringite_bin_tb;
     // it is the first failing address. Two configurations, complementary in address bits 31 to 18, alternate
     // across the rounds. Each round asks for a value of one of bits 17 to 5 that its position has not yet
     // reported, and BUS_ERROR_ADDR must give back the whole address. Bit 6 comes from the third rollover wave
-    // of the stream, bit 5 from the second.
+    // of the stream, bit 5 from the second. The rounds must report both values of bits 31 to 5 at every position.
     task test_bus_errors();
       int first;
       int last;
@@ -3284,7 +3284,7 @@ module ettringite_bin_tb;
         wish_value.push_back(1'b0);
       end
       if (!$value$plusargs("rounds=%d", rounds))
-        rounds = 48;
+        rounds = 96;
       make_block_stream(40, 4, 4, 32'h0003_0000, first, last);
       pass_x = own_pass(first, last, 32'h5554_0000, 32'h5558_0000, 32'h5558_8000, 32'h3F00_0000);
       pass_y = own_pass(first, last, 32'hAAA8_0000, 32'hAAAC_0000, 32'hAAAC_8000, 32'h3F00_0000);
@@ -3349,6 +3349,9 @@ module ettringite_bin_tb;
         reported += seen[slot][b][v];
       note($sformatf("bus errors: %0d of %0d address bit values reported over the 16 window positions", reported,
                      16 * 27 * 2));
+      if (reported != 16 * 27 * 2)
+        fail($sformatf("bus errors: only %0d of %0d address bit values reported in %0d rounds", reported, 16 * 27 * 2,
+                       rounds));
 
       // the pass once more in full, with no error
       phase = "pass after the bus errors";
