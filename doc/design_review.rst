@@ -361,11 +361,11 @@ R3-5, run r28, has no sign-off yet.
        consecutive chunks in face order, and keeps the room left before
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
-       Each write combiner flags itself urgent while its open lines that
-       the next append would fill outnumber its free lines (not while all
-       its lines are open, nor in its terminators at the end of a pass),
-       and the evict arbiter takes staged lines round robin over the urgent
-       faces first. Afterwards no link waits for a chunk, and 9 and 16
+       Each write combiner flags itself urgent while one of its open lines
+       is full at its next append and its reader holds a line behind the
+       staging register (not while all its lines are open, nor in its
+       terminators at the end of a pass), and the evict arbiter takes staged
+       lines round robin over the urgent faces first. Afterwards no link waits for a chunk, and 9 and 16
        lists per face from corner pairs and 18 per face in turn run at one
        entry per face per cycle (4.500, 8.000 and 3.000 cycles per
        triangle).

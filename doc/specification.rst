@@ -215,15 +215,15 @@ Eviction and allocation
 
 The evict arbiter takes one staged line per cycle, round robin over the six
 faces, and the AXI write master issues it as one single-beat write. A face is
-urgent while its open lines that the next append would fill outnumber its
-free lines, so that its rollover wave is about to need lines that only its
-reader can free. The arbiter then takes staged lines round robin over the
-urgent faces alone. A face is never urgent while all 32 of its lines are
-open, since each rollover then goes in place and waits for the reader in any
-case, nor once its sweep of terminators at the end of a pass has begun,
-because terminators close lines without rolling them over and every face
-must drain at its own pace for the flush. The flag is registered, so it
-follows the face's lines one cycle late. The
+urgent while one of its open lines is full at its next append and its reader
+holds a line behind the staging register, that is while a rollover wave is
+under way and the reader is held up by the arbiter. The arbiter then takes
+staged lines round robin over the urgent faces alone. A face is never urgent
+while all 32 of its lines are open, since each rollover then goes in place
+and waits for the reader in any case, nor once its sweep of terminators at
+the end of a pass has begun, because terminators close lines without rolling
+them over and every face must drain at its own pace for the flush. The flag
+is registered, so it follows the face's state one cycle late. The
 allocator grants a chunk to every face that wants one in the same cycle, from
 consecutive chunks in the order given in `Lists in memory`_: face *f* gets the
 cycle's first chunk plus 128 bytes for each lower face that is granted in that
@@ -315,14 +315,17 @@ more on each, because a triangle that is not widened covers tiles on at most
 three faces.
 
 The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
-003285a measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
+44a847f measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
 entry per face from the line fills on the AXI bus over the last three
 quarters of each stream. A corner pair is a triangle around the direction
 (1, 1, 1) that covers the block in the corner of +X, +Y and +Z, alternating
 with its mirror image, which covers -X, -Y and -Z. In turn means one
 triangle per face, faces in turn. Blocks are given as columns by rows.
 Beyond 32 lists every append misses and reads its tail, at 9.0 to 9.2 cycles
-per entry on +Z alone and 9.9 to 10.1 on all six faces. The default lockstep
+per entry on +Z alone and 9.9 to 10.1 on all six faces. The sweep's
+200-triangle stream of 9 lists per face from corner pairs gives 1.000 at
+intake and 1.001 from the line fills, and the lockstep run's 420-triangle
+stream of the same triangles 1.000 on both. The default lockstep
 run checks three, 16 and 18 lists of one face, and 9 and 16 lists on each of
 the six faces from corner pairs, at one entry per cycle. The run
 ``+test=lockstep_in_turn`` checks 18 lists on each of the six faces in turn.
@@ -345,11 +348,11 @@ the six faces from corner pairs, at one entry per cycle. The run
      - 1.065, 1.206, 1.306, 1.377
    * - 9, 16, 25
      - all six faces, corner pairs of 3 by 3 to 5 by 5 tiles
-     - 1.000, 1.000, 1.388
-     - 1.000, 1.000, 1.388
+     - 1.001, 1.000, 1.322
+     - 1.001, 1.000, 1.316
    * - 18, 20, 32
      - all six faces in turn, blocks of 6 by 3, 5 by 4 and 8 by 4 tiles
-     - 1.000, 1.096, 1.556
+     - 1.000, 1.076, 1.556
      - 1.000, 1.096, 1.556
 
 Face setup arithmetic
@@ -951,7 +954,7 @@ changes to the write combiner's spare chunks and to the status crossing
 (commits 271d5fb and c8cd5d3), which runs from r25 on use. Row R3-5 records
 the change of the chunk allocator to a grant for every face that asks in the
 same cycle (commit ce7c11a) and the evict arbiter's preference for urgent
-faces (commit 003285a), which run r28 uses.
+faces (commits 003285a and 44a847f), which run r28 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from
