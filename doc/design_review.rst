@@ -365,10 +365,10 @@ R3-5, run r28, has no sign-off yet.
        is full at its next append and its reader holds a line behind the
        staging register (not while all its lines are open, nor in its
        terminators at the end of a pass), and the evict arbiter takes staged
-       lines round robin over the urgent faces first. Afterwards no link waits for a chunk, and 9 and 16
-       lists per face from corner pairs and 18 per face in turn run at one
-       entry per face per cycle (4.500, 8.000 and 3.000 cycles per
-       triangle).
+       lines round robin over the urgent faces first. Afterwards no link
+       waits for a chunk, and 9 and 16 lists per face from corner pairs and
+       18 per face in turn run at one entry per face per cycle (4.500,
+       8.000 and 3.000 cycles per triangle).
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in
