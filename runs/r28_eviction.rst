@@ -154,5 +154,23 @@ placement, then balanced in two rounds:
 The CI dry run of cd56f72 failed the floorplan check on the starting
 utilization (54.53%), so the second start was stopped in global routing and
 the RTL changed to the final form (44a847f). The third start, of 44a847f
-from synthesis in the same build folder, began at 18:43 and was in progress
-when this record was written.
+from synthesis in the same build folder, began at 18:43:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis and floorplan
+     - cells 13,156.8 um2, macros 3,792.1 um2, core 31,430.7 um2: starting
+       utilization 53.93% (r27: 53.77%)
+   * - tree, done at 19:31
+     - latest core_clk register 319.4 ps, no leaf below the window; -56.7 ps
+       and 717 endpoints under 0 after the bounded repair (r27: -33.0 ps,
+       360), 2,020 hold buffers
+   * - global route
+     - running with its repair when this record was written
+
+The flow's later stages, the views and ``make signoff`` of r28 have not run
+yet. The CI dry run of 3d538db from a clean clone with an empty HOME, beside
+the flow, ended ``14 passed, 0 failed`` (the floorplan check among them).

@@ -313,9 +313,9 @@ fast corner.
      - see runs/r27_allocator.rst
      - die 148.4 x 222.6
    * - r28 (urgent faces at the evict arbiter)
-     - 003285a, variants base, base_eco, base_vt
-     - in progress (see runs/r28_eviction.rst)
-     - not yet
+     - 44a847f (first start 003285a stopped in the tree stage, second stopped in global routing), variants base, base_eco, base_vt
+     - global route in progress (see runs/r28_eviction.rst)
+     - -56.7 after the tree
      - not yet
      - not yet
      - not yet
