@@ -168,8 +168,11 @@ from synthesis in the same build folder, began at 18:43:
      - latest core_clk register 319.4 ps, no leaf below the window; -56.7 ps
        and 717 endpoints under 0 after the bounded repair (r27: -33.0 ps,
        360), 2,020 hold buffers
-   * - global route
-     - running with its repair when this record was written
+   * - global route, done at 20:37
+     - no overflow; -12.2 ps and 49 endpoints under 0 after its repair
+       (r27: -2.5 ps, 7), 2,282 hold buffers
+   * - detailed route
+     - started at 20:42, running when this record was written
 
 The flow's later stages, the views and ``make signoff`` of r28 have not run
 yet. The CI dry run of 3d538db from a clean clone with an empty HOME, beside

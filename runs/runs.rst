@@ -314,8 +314,8 @@ fast corner.
      - die 148.4 x 222.6
    * - r28 (urgent faces at the evict arbiter)
      - 44a847f (first start 003285a stopped in the tree stage, second stopped in global routing), variants base, base_eco, base_vt
-     - global route in progress (see runs/r28_eviction.rst)
-     - -56.7 after the tree
+     - detailed route in progress (see runs/r28_eviction.rst)
+     - -56.7 after the tree, -12.2 at global route
      - not yet
      - not yet
      - not yet
