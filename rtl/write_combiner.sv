@@ -189,12 +189,14 @@ module write_combiner #(
   logic             hit_truncated;
   logic             link_slot;
 
-  // a line being read out stays unusable until its last word has been read
+  // a line being read out is free once its first word has been read: a new
+  // segment writes word 0 first and at most one entry a cycle after it, so
+  // every write lands after the read of its word
   logic [LINES-1:0] free_vector;
   logic [LINES-1:0] free_pick;
   logic             free_any;
 
-  assign free_vector = ~open_q & ~evicting_q & ~read_vector_q;
+  assign free_vector = ~open_q & ~evicting_q;
   assign free_pick   = lowest(free_vector);
   assign free_any    = |free_vector;
 
@@ -371,7 +373,10 @@ module write_combiner #(
   assign miss_value_truncated = miss_value == TAIL_TRUNCATED;
 
   assign read_issue = ((miss_q == MISS_READ) | (miss_start & (s1_terminate_q | free_any))) & ~tail_valid_q;
-  assign open_line  = ((miss_q == MISS_OPEN) | (response_now & ~s1_terminate_q)) & free_any;
+  // a list that resumes mid-segment may write word 3 two cycles after it
+  // opens, so it does not open a line whose word 1 is being read
+  assign open_line  = ((miss_q == MISS_OPEN) | (response_now & ~s1_terminate_q)) & free_any
+                      & ~((|(free_pick & read_vector_q)) & (read_word_q == 2'd1));
 
   // a terminate without a line: nothing to write for a truncated list, the
   // terminator alone for the others, and the tail back to fresh unless it is
@@ -664,19 +669,28 @@ module write_combiner #(
   assign evict_strb  = byte_strobe(evict_entries_q);
   assign evict_data  = staging_q;
 
-  // urgent while an open line is full at its next append and the reader has
-  // a line waiting behind the staging register, so that the arbiter serves a
-  // face in its rollover wave before faces that only drain closed lines. Not
-  // when every line is open, because each rollover then goes in place and
-  // waits for the reader anyway, and not in the terminators of a pass, which
-  // close lines without a rollover.
+  // urgent while an open line is full at its next append, once the face has
+  // run out of free lines at a rollover in this pass, so that the arbiter
+  // serves a face in its rollover wave before faces that only drain closed
+  // lines. Not when every line is open, because each rollover then goes in
+  // place and waits for the reader anyway, and not in the terminators of a
+  // pass, which close lines without a rollover and end the pass's record.
+  logic short_q;
   logic urgent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | s1_terminate_q) begin
+      short_q <= 1'b0;
+    end else if (~free_any & ~(&open_q) & (|(open_q & roll_vector))) begin
+      short_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       urgent_q <= 1'b0;
     end else begin
-      urgent_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & pending;
+      urgent_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & short_q;
     end
   end
 
@@ -795,7 +809,7 @@ module write_combiner #(
         if ((hit_here & ((s1_terminate_q & ~truncated_q[l]) | rollover_free))
             | (victim_here & has_data[l])) begin
           evicting_q[l] <= 1'b1;
-        end else if (read_last & reading_evicting_q & read_vector_q[l]) begin
+        end else if (reading_evicting_q & read_vector_q[l] & (read_word_q == 2'd0)) begin
           evicting_q[l] <= 1'b0;
         end
       end

@@ -3170,6 +3170,82 @@ module ettringite_bin_tb;
       end
     endtask
 
+    // Triangle A covers 18 tiles of +X, 16 of +Y and 18 of +Z, and B, its mirror image, as many of -X, -Y and -Z.
+    // Every face takes nine entries per triangle, so one entry per face per cycle is nine cycles per triangle.
+    function void append_uneven_pairs(int count, int primitive_base);
+      real vertex [3][3] = '{'{10.0, 3.46, 7.25}, '{5.93, 10.0, 5.45}, '{7.19, 2.96, 10.0}};
+      real sign;
+      for (int t = 0; t < count; t++) begin
+        sign = (t % 2 == 1) ? -1.0 : 1.0;
+        for (int j = 0; j < 3; j++)
+          void'(append_beat(make_beat(sign * vertex[j][0], sign * vertex[j][1], sign * vertex[j][2],
+                                      primitive_base + t, 1'b0)));
+      end
+    endfunction
+
+    // One pass of bursts of uneven corner pairs from a pool of 4,096 chunks, the source idle after each burst. Idle
+    // gaps start the walks of the two face groups a few cycles apart, so that the rollover waves of their 18-list
+    // faces overlap. Each burst but the first is timed at intake from triangle 3 * SKEW_DEPTH + 2, once the skew
+    // queues have filled, to its second-to-last triangle.
+    task uneven_burst_pass(input string what, input int bursts, input int size, input int idle,
+                           input int primitive_base, input int skew_depth, output real mean, output real worst);
+      int first;
+      int last;
+      int p;
+      int low;
+      int high;
+      longint cycles;
+      longint triangles;
+      real interval;
+      phase = what;
+      first = beat_total;
+      append_uneven_pairs(bursts * size, primitive_base);
+      append_origin_triangle(primitive_base + bursts * size, 1'b1);
+      last = beat_total - 1;
+      p = own_pass(first, last, 32'h0700_0000, 32'h0710_0000, 32'h0718_0000, float_bits(0.01));
+      program_pass(p);
+      @(negedge core_clk);
+      driver_hold_at = (idle > 0) ? first + 3 * size : -1;
+      stream_one(p);
+      for (int b = 1; b <= bursts && idle > 0; b++) begin
+        while (driver_index != driver_hold_at || vtx_valid)
+          @(negedge core_clk);
+        wait_core_cycles(idle);
+        driver_hold_at = (b < bursts) ? first + 3 * size * (b + 1) : -1;
+      end
+      finish_pass(p);
+
+      cycles = 0;
+      triangles = 0;
+      worst = 0.0;
+      for (int b = (bursts > 1) ? 1 : 0; b < bursts; b++) begin
+        low = b * size + ((bursts > 1) ? 3 * skew_depth + 2 : 120);
+        high = b * size + size - ((bursts > 1) ? 2 : 6);
+        interval = real'(third_cycle[high] - third_cycle[low]) / real'(high - low);
+        if (interval > worst)
+          worst = interval;
+        cycles += third_cycle[high] - third_cycle[low];
+        triangles += high - low;
+      end
+      mean = real'(cycles) / real'(triangles);
+      note($sformatf("%s: %0.4f cycles per triangle at intake, worst burst %0.4f", what, mean, worst));
+      if (worst > 9.0)
+        fail($sformatf("%s: %0.4f cycles per triangle at intake, worst burst %0.4f, more than one entry per face per cycle",
+                       what, mean, worst));
+    endtask
+
+    task test_lockstep_bursts();
+      int skew_depth;
+      real mean;
+      real worst;
+      if (!$value$plusargs("skew_depth=%d", skew_depth))
+        skew_depth = 4;
+      bring_up();
+      uneven_burst_pass("uneven corner pairs, one stream", 1, 420, 0, 32'h000F_0000, skew_depth, mean, worst);
+      uneven_burst_pass("uneven corner pairs, 12 bursts of 60", 12, 60, 400, 32'h000F_1000, skew_depth, mean, worst);
+      uneven_burst_pass("uneven corner pairs, 8 bursts of 200", 8, 200, 1500, 32'h000F_2000, skew_depth, mean, worst);
+    endtask
+
     // On each face, one triangle on the middle tile of a row of five and then 70 triangles on the row, faces in
     // turn. The middle list is one entry ahead, so the other four reach their link slots in cycles n, n + 1, n + 3
     // and n + 4 of one walk, and the face takes four spares in five cycles while grants refill its backlog. The
@@ -3400,6 +3476,7 @@ module ettringite_bin_tb;
       "line_pressure":   begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 2; end
       "lockstep":        begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       "lockstep_in_turn": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
+      "lockstep_bursts": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
       default:           fail($sformatf("unknown test %s", name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -3449,6 +3526,7 @@ module ettringite_bin_tb;
         "line_pressure":   bench.test_line_pressure();
         "lockstep":        bench.test_lockstep();
         "lockstep_in_turn": bench.test_lockstep_in_turn();
+        "lockstep_bursts": bench.test_lockstep_bursts();
         "rollover":        bench.test_rollover();
         "bus_errors":      bench.test_bus_errors();
         default:           bench.test_case_passes();
