@@ -12,8 +12,13 @@ PROJECT = Path(__file__).resolve().parent.parent
 BENCH = "tb/four_state_tb.sv"
 MACRO_MODELS = ["sim/fakeregfile_128x64.sv", "sim/fakeram_256x64.sv"]
 CELL_MODEL = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-NEGATIVE_FILE = "rtl/axi_write_master.sv"
-NEGATIVE_CUT = re.compile(r"(if \(port_rst\) begin\n)([ \t]*awvalid_q\s*<=\s*1'b0;\n)")
+# each negative case: the file, the change, what the copy lacks, and the port that must be named
+NEGATIVES = [
+    ("rtl/axi_write_master.sv", re.compile(r"(if \(port_rst\) begin\n)([ \t]*awvalid_q\s*<=\s*1'b0;\n)"), r"\1",
+     "no reset on awvalid_q", "axi_awvalid"),
+    ("rtl/ettringite_bin.sv", re.compile(r"(assign scan_out = )'0;"), r"\1'1;",
+     "scan_out tied to 1", "scan_out"),
+]
 
 
 def run(sources, work):
@@ -47,7 +52,8 @@ def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of the RTL")
     parser.add_argument("--work", default=str(PROJECT / "build" / "scan" / "four_state"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--negative", action="store_true", help="remove the reset of axi_awvalid in a copy and expect a failure")
+    parser.add_argument("--negative", action="store_true",
+                        help="run copies without the reset of axi_awvalid and with scan_out tied to 1, and expect each to fail")
     parser.add_argument("--override", action="append", default=[], help="a copy that stands in for the RTL file of its name")
     arguments = parser.parse_args()
 
@@ -70,21 +76,28 @@ def main():
         passed, _ = run(sources, work)
         return 0 if passed else 1
 
-    work = work.with_name(work.name + "_negative")
-    work.mkdir(parents=True, exist_ok=True)
-    original = (PROJECT / NEGATIVE_FILE).read_text()
-    changed, count = NEGATIVE_CUT.subn(r"\1", original)
-    if count != 1:
-        raise SystemExit(f"FAIL the reset of awvalid_q was not found in {NEGATIVE_FILE}")
-    copy = work / Path(NEGATIVE_FILE).name
-    copy.write_text(changed)
-    print(f"four-state negative: {copy} has no reset on awvalid_q")
-    sources = [copy if source.name == copy.name else source for source in sources]
-    passed, output = run(sources, work)
-    if not passed and re.search(r"^FAIL .*axi_awvalid", output, re.M):
-        print("four-state negative: PASS, the copy without the reset fails on axi_awvalid")
+    caught = 0
+    for index, (name, pattern, replacement, lack, port) in enumerate(NEGATIVES):
+        case_work = work.with_name(f"{work.name}_negative{index + 1}")
+        case_work.mkdir(parents=True, exist_ok=True)
+        original = (PROJECT / name).read_text()
+        changed, count = pattern.subn(replacement, original)
+        if count != 1:
+            raise SystemExit(f"FAIL the line to change was not found in {name}")
+        copy = case_work / Path(name).name
+        copy.write_text(changed)
+        print(f"four-state negative: {copy} has {lack}")
+        case_sources = [copy if source.name == copy.name else source for source in sources]
+        passed, output = run(case_sources, case_work)
+        if not passed and re.search(rf"^FAIL .*{port}", output, re.M):
+            print(f"four-state negative: the copy with {lack} fails on {port}")
+            caught += 1
+        else:
+            print(f"four-state negative: the copy with {lack} was not caught")
+    if caught == len(NEGATIVES):
+        print(f"four-state negative: PASS, {caught} of {len(NEGATIVES)} broken copies caught")
         return 0
-    print("four-state negative: FAIL, the copy without the reset was not caught")
+    print(f"four-state negative: FAIL, {caught} of {len(NEGATIVES)} broken copies caught")
     return 1
 
 

@@ -101,6 +101,10 @@ module four_state_tb;
                                axi_awcache, axi_awprot, axi_awlock, axi_awqos, axi_wlast,
                                l2_return_out, scan_out});
 
+  // the scan outputs are tied to 0 in the RTL and connected only when the chains are stitched
+  logic scan_wrong;
+  assign scan_wrong = scan_out !== 8'd0;
+
   logic watching = 1'b0;
   int samples = 0;
   int unknowns = 0;
@@ -109,7 +113,7 @@ module four_state_tb;
   task automatic report(input string clock_name);
     string names;
     samples++;
-    if (!unknown) return;
+    if (!unknown && !scan_wrong) return;
     unknowns++;
     if (unknowns > 20) return;
     names = "";
@@ -124,7 +128,9 @@ module four_state_tb;
                     axi_awlock, axi_awqos, axi_wlast})) names = {names, " axi_fixed_fields"};
     if ($isunknown(l2_return_out)) names = {names, " l2_return_out"};
     if ($isunknown(scan_out)) names = {names, " scan_out"};
-    $display("FAIL %0.1f ns, %s, %s edge: unknown on%s", $realtime, phase, clock_name, names);
+    if (names != "") $display("FAIL %0.1f ns, %s, %s edge: unknown on%s", $realtime, phase, clock_name, names);
+    if (scan_wrong && !$isunknown(scan_out))
+      $display("FAIL %0.1f ns, %s, %s edge: scan_out is %h, not 0", $realtime, phase, clock_name, scan_out);
   endtask
 
   always @(negedge core_clk) if (watching) report("core_clk");
@@ -166,9 +172,9 @@ module four_state_tb;
     repeat (WATCH_CYCLES) @(posedge core_clk);
 
     if (unknowns == 0) begin
-      $display("four-state: PASS, %0d samples up to %0.1f ns, none unknown", samples, $realtime);
+      $display("four-state: PASS, %0d samples up to %0.1f ns, none unknown, scan_out 0 at each", samples, $realtime);
     end else begin
-      $display("four-state: FAIL, %0d of %0d samples with an unknown output", unknowns, samples);
+      $display("four-state: FAIL, %0d of %0d samples with an unknown output or scan_out not 0", unknowns, samples);
     end
     $finish;
   end

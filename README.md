@@ -82,7 +82,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus and every bench run with the status snapshot checker bound in (`make snapshot-hold`). The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus (no output unknown once the resets have acted, and `scan_out` 0, as the RTL ties it, at every sample) and every bench run with the status snapshot checker bound in (`make snapshot-hold`). The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them.
 
 The whole sign-off is
 
