@@ -171,6 +171,7 @@ module ettringite_bin #(
   logic [5:0][255:0] evict_data;
   logic [5:0][31:0]  evict_strb;
   logic [5:0]        evict_urgent;
+  logic [5:0]        evict_blocked;
   logic [5:0]        evict_ready;
   logic [5:0]        face_done;
   logic [5:0]        drop_event;
@@ -193,6 +194,7 @@ module ettringite_bin #(
     .evict_data      (evict_data[1:0]),
     .evict_strb      (evict_strb[1:0]),
     .evict_urgent    (evict_urgent[1:0]),
+    .evict_blocked   (evict_blocked[1:0]),
     .evict_ready     (evict_ready[1:0]),
     .list_base       (list_base),
     .pass_start      (pass_start),
@@ -219,6 +221,7 @@ module ettringite_bin #(
     .evict_data      (evict_data[3:2]),
     .evict_strb      (evict_strb[3:2]),
     .evict_urgent    (evict_urgent[3:2]),
+    .evict_blocked   (evict_blocked[3:2]),
     .evict_ready     (evict_ready[3:2]),
     .list_base       (list_base),
     .pass_start      (pass_start),
@@ -245,6 +248,7 @@ module ettringite_bin #(
     .evict_data      (evict_data[5:4]),
     .evict_strb      (evict_strb[5:4]),
     .evict_urgent    (evict_urgent[5:4]),
+    .evict_blocked   (evict_blocked[5:4]),
     .evict_ready     (evict_ready[5:4]),
     .list_base       (list_base),
     .pass_start      (pass_start),
@@ -288,6 +292,7 @@ module ettringite_bin #(
     .evict_data  (evict_data),
     .evict_strb  (evict_strb),
     .evict_urgent (evict_urgent),
+    .evict_blocked (evict_blocked),
     .evict_ready (evict_ready),
     .line_valid  (line_valid),
     .line_addr   (line_addr),

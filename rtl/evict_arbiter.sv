@@ -8,6 +8,7 @@ module evict_arbiter (
   input  logic [5:0][255:0] evict_data,
   input  logic [5:0][31:0]  evict_strb,
   input  logic [5:0]        evict_urgent,
+  input  logic [5:0]        evict_blocked,
   output logic [5:0]        evict_ready,
 
   output logic              line_valid,
@@ -20,6 +21,7 @@ module evict_arbiter (
   logic [5:0] grant_q;
   logic [5:0] priority_q;
   logic [5:0] offer;
+  logic [5:0] blocked;
   logic [5:0] urgent;
   logic [5:0] waiting;
   logic [5:0] masked;
@@ -35,9 +37,10 @@ module evict_arbiter (
   assign advance     = line_valid & line_ready;
 
   // round robin over the lines that stay valid, lowest index first above the
-  // last one taken, among the urgent faces if any
+  // last one taken, among the blocked faces if any, else among the urgent ones
+  assign blocked    = evict_valid & ~evict_ready & evict_blocked;
   assign urgent     = evict_valid & ~evict_ready & evict_urgent;
-  assign waiting    = (|urgent) ? urgent : (evict_valid & ~evict_ready);
+  assign waiting    = (|blocked) ? blocked : (|urgent) ? urgent : (evict_valid & ~evict_ready);
   assign masked     = waiting & priority_q;
   assign candidates = (|masked) ? masked : waiting;
   assign pick       = candidates & ~(candidates - 6'd1);

@@ -28,6 +28,7 @@ module face_engine #(
   output logic [255:0] evict_data,
   output logic [31:0]  evict_strb,
   output logic         evict_urgent,
+  output logic         evict_blocked,
   input  logic         evict_ready,
 
   input  logic [31:7]  list_base,
@@ -102,6 +103,7 @@ module face_engine #(
     .evict_data       (evict_data),
     .evict_strb       (evict_strb),
     .evict_urgent     (evict_urgent),
+    .evict_blocked    (evict_blocked),
     .evict_ready      (evict_ready),
     .list_base        (list_base),
     .pass_start       (pass_start),

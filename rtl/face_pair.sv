@@ -20,6 +20,7 @@ module face_pair #(
   output logic [1:0][255:0] evict_data,
   output logic [1:0][31:0]  evict_strb,
   output logic [1:0]        evict_urgent,
+  output logic [1:0]        evict_blocked,
   input  logic [1:0]        evict_ready,
 
   input  logic [31:7]       list_base,
@@ -62,6 +63,7 @@ module face_pair #(
     .evict_data      (evict_data[0]),
     .evict_strb      (evict_strb[0]),
     .evict_urgent    (evict_urgent[0]),
+    .evict_blocked   (evict_blocked[0]),
     .evict_ready     (evict_ready[0]),
     .list_base       (list_base),
     .pass_start      (pass_start),
@@ -94,6 +96,7 @@ module face_pair #(
     .evict_data      (evict_data[1]),
     .evict_strb      (evict_strb[1]),
     .evict_urgent    (evict_urgent[1]),
+    .evict_blocked   (evict_blocked[1]),
     .evict_ready     (evict_ready[1]),
     .list_base       (list_base),
     .pass_start      (pass_start),

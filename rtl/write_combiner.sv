@@ -29,6 +29,7 @@ module write_combiner #(
   output logic [255:0] evict_data,
   output logic [31:0]  evict_strb,
   output logic         evict_urgent,
+  output logic         evict_blocked,
   input  logic         evict_ready,
 
   input  logic [31:7]  list_base,
@@ -672,9 +673,11 @@ module write_combiner #(
   // urgent while an open line is full at its next append, once the face has
   // run out of free lines at a rollover in this pass, so that the arbiter
   // serves a face in its rollover wave before faces that only drain closed
-  // lines. Not when every line is open, because each rollover then goes in
-  // place and waits for the reader anyway, and not in the terminators of a
-  // pass, which close lines without a rollover and end the pass's record.
+  // lines; blocked while such a line finds no free line now, so that the
+  // reader that a rollover waits for is served first. Neither when every
+  // line is open, because each rollover then goes in place and waits for the
+  // reader anyway, nor in the terminators of a pass, which close lines
+  // without a rollover and end the pass's record.
   logic short_q;
   logic urgent_q;
 
@@ -694,7 +697,18 @@ module write_combiner #(
     end
   end
 
+  logic blocked_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocked_q <= 1'b0;
+    end else begin
+      blocked_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & ~free_any;
+    end
+  end
+
   assign evict_urgent = urgent_q;
+  assign evict_blocked = blocked_q;
 
   sram_1r1w_128x64 u_lines (
     .clk        (clk),
