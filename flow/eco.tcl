@@ -1,7 +1,7 @@
 # Post-route ECO in rounds, each an openroad session of its own (flow/eco_round.tcl): round 0
 # repairs and routes the detailed-route stage's layout, and every later round times what the
 # round before it routed, and repairs and routes it again until hold, slew and load are met.
-set rounds 3
+set rounds 4
 set script [file join [file dirname [file normalize [info script]]] eco_round.tcl]
 set ::env(ECO_ROUNDS) $rounds
 for {set round 0} {$round <= $rounds} {incr round} {

@@ -196,7 +196,10 @@ global_route -start_incremental
 # Slew, load and hold. Any cell that changes here costs a detailed route of the whole layout,
 # so most of setup is left to the flavour-swap stage, which needs no routing, and hold is
 # repaired only where the extracted layout misses it: its margin is taken before detailed
-# routing (flow/route_hold.tcl). A repair, once made, keeps a 5 ps margin.
+# routing (flow/route_hold.tcl). A repair in round 0 keeps a 5 ps margin. Each later round
+# follows a routing of the whole layout, which in r28 left new misses of up to 1.1 ps after
+# each of its three routings (-0.2, -1.1 and -0.6 ps, 42 and 26 endpoints under 5 ps in rounds 1
+# and 2), so later rounds keep 10 ps, as the margin before detailed routing does.
 repair_limit_nets $limit_nets
 repair_design
 
@@ -208,7 +211,7 @@ if {$round == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 }
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$worst_hold < 0} {
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_timing -hold -hold_margin [expr {$round == 0 ? 5 : 10}] -verbose
 } else {
     puts [format "eco: worst hold slack %.1f ps, no hold repair" $worst_hold]
 }
