@@ -14,13 +14,13 @@ after its freeze, each with the failing test that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors, line_pressure, lockstep and lockstep_in_turn. The project's own checks are the make
+bus_errors, line_pressure, lockstep, lockstep_in_turn and lockstep_bursts. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
 Figures on the layout come from run r25, the layout of the RTL with rows
 R3-1 to R3-4, whose ``make signoff`` passed. The layout of the RTL with row
-R3-5, run r28, has no sign-off yet.
+R3-5 as it stands, run r29 of commit 9690938, has no sign-off yet.
 
 
 .. list-table::
@@ -356,21 +356,34 @@ R3-5, run r28, has no sign-off yet.
        staging register is full. With the rollover waves of the six faces
        overlapping, the round-robin arbiter took each face's staged line
        about every sixth cycle, and the last rollovers of a wave found no
-       free line.
+       free line. Corner pairs of (10, 3.46, 7.25), (5.93, 10, 5.45),
+       (7.19, 2.96, 10) and its negative, with 18 lists on +X, -X, +Z and -Z
+       and 16 on +Y and -Y, gave 9.0455 cycles per triangle against 9.0 in
+       12 bursts of 60 (worst burst 9.1136) after the urgent flag below
+       first stood: the last rollover of an 18-list wave found no free line
+       while the reader was still one or two words into its fourth line.
      - The allocator grants every face that asks in the same cycle, from
        consecutive chunks in face order, and keeps the room left before
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
-       Each write combiner flags itself urgent while one of its open lines
-       is full at its next append and its reader holds a line behind the
-       staging register (not while all its lines are open, nor in its
-       terminators at the end of a pass), and the evict arbiter takes staged
-       lines round robin over the urgent faces first. Afterwards no link
-       waits for a chunk, and 9 and 16 lists per face from corner pairs and
-       18 per face in turn run at one entry per face per cycle (4.500,
-       8.000 and 3.000 cycles per triangle).
+       A line being read out is free from the cycle after its first word
+       is read, and a miss does not open a line whose second word is being
+       read. Each write combiner flags itself blocked while one of its open
+       lines is full at its next append and no line is free, and urgent
+       while such a line is open once the face has found no free line at a
+       rollover in the pass (neither while all its lines are open, nor in
+       its terminators at the end of a pass); the evict arbiter takes staged
+       lines round robin over the blocked faces first, then over the urgent
+       ones. Afterwards no link waits for a chunk, and 9 and 16 lists per
+       face from corner pairs, 18 per face in turn and the uneven corner
+       pairs in one stream and in bursts run at one entry per face per
+       cycle (4.500, 8.000, 3.000 and 9.000 cycles per triangle at
+       SKEW_DEPTH 4 and 16). Commits ce7c11a, 003285a, 44a847f, 9725c09 and
+       9690938.
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in
-       turn), make model (message model in which other faces take chunks
-       before and while the even face's grant is in flight)
+       turn), lockstep_bursts (the uneven corner pairs in one stream, in 12
+       bursts of 60 and in 8 bursts of 200), make model (message model in
+       which other faces take chunks before and while the even face's grant
+       is in flight)

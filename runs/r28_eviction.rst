@@ -172,8 +172,28 @@ from synthesis in the same build folder, began at 18:43:
      - no overflow; -12.2 ps and 49 endpoints under 0 after its repair
        (r27: -2.5 ps, 7), 2,282 hold buffers
    * - detailed route
-     - started at 20:42, running when this record was written
+     - started at 20:42; that start ended with its session before the stage
+       ended
 
-The flow's later stages, the views and ``make signoff`` of r28 have not run
-yet. The CI dry run of 3d538db from a clean clone with an empty HOME, beside
+The build folder of the third start was lost with the machine. A fourth
+start of 44a847f from synthesis, in a clean clone with an empty build folder
+on a new machine, began at 14:23 on 30 December: the same starting
+utilization (cells 13,156.8 um2, 53.93%), 2,020 hold buffers after the tree
+and 2,282 after global routing, detailed routing done at 15:42 (26 minutes
+on 14 threads, 22 GB at its peak, 38,098 violations in the first pass and 0
+after the sixth). Its ECO stage stopped at 17:09:
+
+.. code-block:: text
+
+   eco: round 1 on the routed layout, setup -16.8 ps, hold -0.2 ps, 12 pins over the slew limit, 0 over the load limit
+   eco: round 2 on the routed layout, setup -16.9 ps, hold -1.1 ps, 2 pins over the slew limit, 0 over the load limit
+   eco: round 3 on the routed layout, setup -12.9 ps, hold -0.6 ps, 0 pins over the slew limit, 0 over the load limit
+   Error: eco_round.tcl, 187 eco: hold -0.6 ps, 0 slew and 0 load misses remain after 3 routed repairs
+
+Each round repaired hold to its 5 ps margin (42 endpoints in round 1, 26 in
+round 2), and each routing of the whole layout left a few new misses. Commit
+f685517 keeps 10 ps in the rounds after the first and allows a fourth. The
+RTL changed again for the uneven corner pairs (commits 9725c09 and 9690938),
+so r28 was not taken further; its flavour swap, views and ``make signoff``
+did not run. Run r29 lays out the new RTL (runs/r29_free_lines.rst). The CI dry run of 3d538db from a clean clone with an empty HOME, beside
 the flow, ended ``14 passed, 0 failed`` (the floorplan check among them).

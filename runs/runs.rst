@@ -313,9 +313,19 @@ fast corner.
      - see runs/r27_allocator.rst
      - die 148.4 x 222.6
    * - r28 (urgent faces at the evict arbiter)
-     - 44a847f (first start 003285a stopped in the tree stage, second stopped in global routing), variants base, base_eco, base_vt
-     - detailed route in progress (see runs/r28_eviction.rst)
-     - -56.7 after the tree, -12.2 at global route
+     - 44a847f (first start 003285a stopped in the tree stage, second stopped in global routing, third ended in detailed routing), variants base, base_eco
+     - ECO stage of the fourth start; stopped with hold -0.6 ps after three routed repairs, not taken further
+     - -56.7 after the tree, -12.2 at global route, -12.9 at the ECO's last check
+     - -0.6 at the ECO's last check
+     - not run
+     - not run
+     - 0 from the router after detailed routing
+     - see runs/r28_eviction.rst
+     - die 148.4 x 222.6
+   * - r29 (lines free from their first read word, blocked faces)
+     - 9690938 (ECO stage from f685517), variants base, base_eco, base_vt
+     - in progress (see runs/r29_free_lines.rst)
+     - not yet
      - not yet
      - not yet
      - not yet
@@ -325,4 +335,4 @@ fast corner.
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off), r27_allocator.rst, r28_eviction.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off), r27_allocator.rst, r28_eviction.rst, r29_free_lines.rst.
