@@ -267,7 +267,8 @@ proc sram_taps {block pin_x pin_y reach want} {
     return [lsort -integer -index 1 [lsort -integer -index 2 $taps]]
 }
 
-# tap, then an optional delay buffer, then the SRAM's own buffer at its clock pins
+# tap, then an optional delay buffer, then the SRAM's own buffer at its clock pins; delayed is
+# 0 for none, 1 for a BUFx4f and 2 for the weaker BUFx2, which takes longer
 proc sram_connect {block name pins net delayed} {
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
     set inst [$block findInst $name]
@@ -294,6 +295,7 @@ proc sram_connect {block name pins net delayed} {
     [$buffer findITerm A] disconnect
     [$delay findITerm A] disconnect
     if {$delayed} {
+        $delay swapMaster [[ord::get_db] findMaster [expr {$delayed == 2 ? "BUFx2_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]]
         [$delay findITerm A] connect $net
         [$buffer findITerm A] connect [[$delay findITerm Y] getNet]
     } else {
@@ -317,10 +319,12 @@ dict for {name pins} $srams {
 }
 estimate_parasitics -placement
 
-# An SRAM outside its window tries other taps, with and without a delay buffer of about
-# 20 ps, ranked by the delay measured from its first tap. Each is timed after it is connected,
-# and the best is kept. The taps of the tree come in steps of 10 to 40 ps.
-set delay_estimate 20.0
+# An SRAM outside its window tries other taps, without a delay buffer and with one of two
+# strengths, ranked by the delay measured from its first tap. Each is timed after it is
+# connected, and the best is kept. The taps of the tree come in steps of 10 to 40 ps. In r29's
+# first start the BUFx4f added 13 ps (233.4 to 246.4 ps), and the tail SRAM of pair 0 ended
+# 0.9 ps ahead of its window, so the BUFx2 is tried as well.
+set delay_estimates {0.0 13.0 25.0}
 dict for {name pins} $srams {
     set arrival [sram_arrival $block $name $pins]
     if {$arrival >= $sram_low && $arrival <= $sram_high} continue
@@ -328,8 +332,8 @@ dict for {name pins} $srams {
     set offset [expr {$arrival - $tap_arrival}]
     lassign [[[$block findInst $name] findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
     set tries {}
-    foreach delayed {0 1} {
-        foreach tap [sram_taps $block $pin_x $pin_y $sram_reach [expr {$sram_target - $offset - $delayed * $delay_estimate}]] {
+    foreach delayed {0 1 2} {
+        foreach tap [sram_taps $block $pin_x $pin_y $sram_reach [expr {$sram_target - $offset - [lindex $delay_estimates $delayed]}]] {
             lassign $tap tap_net rank distance
             lappend tries [list $tap_net $delayed $rank $distance]
         }
@@ -337,12 +341,12 @@ dict for {name pins} $srams {
     set tries [lsort -integer -index 2 [lsort -integer -index 3 $tries]]
     set best [list $net 0 [expr {abs($arrival - $sram_target)}]]
     set delayed 0
-    foreach try [lrange $tries 0 9] {
+    foreach try [lrange $tries 0 14] {
         lassign $try net delayed
         sram_connect $block $name $pins $net $delayed
         estimate_parasitics -placement
         set arrival [sram_arrival $block $name $pins]
-        puts [format "clock balance: %s tried from %s%s, %.1f ps" $name [$net getName] [expr {$delayed ? " with a delay buffer" : ""}] $arrival]
+        puts [format "clock balance: %s tried from %s%s, %.1f ps" $name [$net getName] [lindex {"" " with a BUFx4f delay" " with a BUFx2 delay"} $delayed] $arrival]
         set miss [expr {abs($arrival - $sram_target)}]
         if {$miss < [lindex $best 2]} { set best [list $net $delayed $miss] }
         if {$arrival >= $sram_low && $arrival <= $sram_high} break
