@@ -375,9 +375,11 @@ module write_combiner #(
 
   assign read_issue = ((miss_q == MISS_READ) | (miss_start & (s1_terminate_q | free_any))) & ~tail_valid_q;
   // a list that resumes mid-segment may write word 3 two cycles after it
-  // opens, so it does not open a line whose word 1 is being read
+  // opens, so no line opens while an evicted line's word 1 is read, when
+  // that line may be the free one; from registers alone, since the line
+  // clock gates' enables follow open_line
   assign open_line  = ((miss_q == MISS_OPEN) | (response_now & ~s1_terminate_q)) & free_any
-                      & ~((|(free_pick & read_vector_q)) & (read_word_q == 2'd1));
+                      & ~(reading_q & reading_evicting_q & (read_word_q == 2'd1));
 
   // a terminate without a line: nothing to write for a truncated list, the
   // terminator alone for the others, and the tail back to fresh unless it is
