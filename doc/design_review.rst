@@ -20,7 +20,7 @@ floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
 Figures on the layout come from run r25, the layout of the RTL with rows
 R3-1 to R3-4, whose ``make signoff`` passed. The layout of the RTL with row
-R3-5 as it stands, run r29 of commit 9690938, has no sign-off yet.
+R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
 
 
 .. list-table::
@@ -367,8 +367,8 @@ R3-5 as it stands, run r29 of commit 9690938, has no sign-off yet.
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
        A line being read out is free from the cycle after its first word
-       is read, and a miss does not open a line whose second word is being
-       read. Each write combiner flags itself blocked while one of its open
+       is read, and no line opens on a miss while the second word of a line
+       being evicted is read. Each write combiner flags itself blocked while one of its open
        lines is full at its next append and no line is free, and urgent
        while such a line is open once the face has found no free line at a
        rollover in the pass (neither while all its lines are open, nor in
@@ -378,8 +378,8 @@ R3-5 as it stands, run r29 of commit 9690938, has no sign-off yet.
        face from corner pairs, 18 per face in turn and the uneven corner
        pairs in one stream and in bursts run at one entry per face per
        cycle (4.500, 8.000, 3.000 and 9.000 cycles per triangle at
-       SKEW_DEPTH 4 and 16). Commits ce7c11a, 003285a, 44a847f, 9725c09 and
-       9690938.
+       SKEW_DEPTH 4 and 16). Commits ce7c11a, 003285a, 44a847f, 9725c09,
+       9690938 and 4429875.
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in

@@ -189,8 +189,8 @@ A line being read out is free again from the cycle after its first word is
 read. A rollover that takes it writes word 0 one cycle later and at most one
 entry per cycle after that, so each word is written after it has been read.
 A list that opens on a miss in the middle of a segment can write word 3 two
-cycles after it opens, so a miss does not open a line whose second word is
-being read in that cycle.
+cycles after it opens, so no line opens in a cycle in which the second word of
+a line being evicted is read.
 
 Each face keeps up to three spare chunks, which a link takes oldest first, and
 asks the allocator for another while its spares and a grant on its way to it
@@ -328,7 +328,7 @@ more on each, because a triangle that is not widened covers tiles on at most
 three faces.
 
 The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
-9690938 measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
+4429875 measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
 entry per face from the line fills on the AXI bus over the last three
 quarters of each stream. A corner pair is a triangle around the direction
 (1, 1, 1) that covers the block in the corner of +X, +Y and +Z, alternating
@@ -349,7 +349,7 @@ and each B one cycle after its write, in one stream of 420 triangles, 12
 bursts of 60 with 400 idle cycles after each and 8 bursts of 200 with 1,500:
 it fails above 9.0 cycles per triangle at intake, measured from triangle 120
 to 414 of the stream and in every burst but the first from its triangle
-3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit 9690938 each pass
+3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit 4429875 each pass
 gives 9.000 at ``SKEW_DEPTH`` 4 and 16.
 
 .. list-table::
@@ -983,7 +983,7 @@ the change of the chunk allocator to a grant for every face that asks in the
 same cycle (commit ce7c11a), the evict arbiter's preference for urgent
 faces (commits 003285a and 44a847f), which run r28 uses, and the line that
 is free from its first read word with the blocked and urgent flags of
-commits 9725c09 and 9690938, which run r29 uses.
+commits 9725c09, 9690938 and 4429875, which run r29 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

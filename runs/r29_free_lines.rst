@@ -1,12 +1,12 @@
 Run r29: lines free from their first read word, blocked and urgent faces
 =========================================================================
 
-Run r29 builds the layout of commit 9690938 from synthesis: row R3-5 of the
-design review as it now stands, with the allocator's grant to every face that
-asks (ce7c11a), the urgent faces at the evict arbiter (003285a, 44a847f),
-lines that are free from their first read word (9725c09) and blocked faces
-ahead of urgent ones (9690938). The ECO stage runs with commit f685517's
-margins.
+Run r29 builds the layout of row R3-5 of the design review as it now stands
+from synthesis, with the allocator's grant to every face that asks (ce7c11a),
+the urgent faces at the evict arbiter (003285a, 44a847f), lines that are free
+from their first read word (9725c09, 4429875) and blocked faces ahead of
+urgent ones (9690938). Its first start was of 9690938, its second of
+4429875. The ECO stage runs with commit f685517's margins.
 
 Cause and fix
 -------------
@@ -32,7 +32,8 @@ face only once its reader had already stopped.
   A rollover writes the new segment's word 0 first and at most one entry per
   cycle after it, so every write follows the read of its word. A list that
   resumes mid-segment on a miss can write word 3 two cycles after it opens,
-  so a miss does not open a line whose second word is being read (9725c09).
+  so no line opens on a miss while the second word of a line being evicted
+  is read (9725c09; from the reader's registers alone since 4429875).
 - A face is urgent while an open line is one entry from full, once it has
   found no free line at a rollover in the pass (9725c09), and blocked while
   such a line finds no free line now; the arbiter serves blocked faces first,
@@ -78,10 +79,10 @@ and gave 9.0145 and 9.0039 without the early free. Synthesis of 9725c09 gave
 13,181.8 um2 of cells, a starting utilization of 54.004%, just outside the
 floorplan check's 53% +/- 1; 9690938 gives 13,151.3 um2 (53.91%).
 
-Rates of 9690938
+Rates of 4429875
 ----------------
 
-The bench of 9690938 built by Verilator (period 0.9433 ns), runs
+The bench of 4429875 built by Verilator (period 0.9433 ns), runs
 ``+test=lockstep_bursts +skew_depth=N``, ``+test=lockstep +sweep
 +watchdog_ns=4000000`` and ``+test=lockstep_in_turn`` on copies with
 ``SKEW_DEPTH`` 4 and 16:
@@ -108,14 +109,37 @@ The bench of 9690938 built by Verilator (period 0.9433 ns), runs
 Against 9116cdc, 25 lists from corner pairs are slower (1.328 against 1.322
 at depth 4 and 1.316 at 16), and 20 lists in turn at depth 4 (1.077 against
 1.076); every other figure of the specification's table is the same or
-faster. All twelve bench runs pass.
+faster. All twelve bench runs pass. The bench of 9690938 printed the same
+lines.
 
 Flow
 ----
 
-Started at 20:11 on 30 December from a clean clone of 9690938's tree with an
-empty build folder (``make eco-vt``); the clone took f685517 before its ECO
-stage.
+The first start, of 9690938 from a clean clone with an empty build folder,
+began at 20:11 on 30 December (``make eco-vt``). Synthesis gave cells of
+13,151.3 um2 (starting utilization 53.91%). The tree stage stopped at 20:33:
+
+.. code-block:: text
+
+   clock balance: u_pair0.u_tails.u_ram.u_macro tried from clknet_3_3__leaf_core_clk, 233.4 ps
+   clock balance: u_pair0.u_tails.u_ram.u_macro tried from clknet_3_3__leaf_core_clk with a delay buffer, 246.4 ps
+   clock balance: u_pair0.u_tails.u_ram.u_macro at 246.4 ps from clknet_3_3__leaf_core_clk, outside
+   Error: cts.tcl, 90 clock balance: 1 SRAM clocks outside 247.3 to 277.3 ps
+
+Commit 8254ed7 lets an SRAM clock take a BUFx2 delay buffer as well; the
+tree stage, run again on the kept placement, put that SRAM at 249.2 ps and
+ended at 20:56 with -80.2 ps and 2,461 endpoints under 0 after its bounded
+repair (r28: -56.7 ps, 717) and 2,051 hold buffers. A static timing of the
+tree databases of r28 and r29 (placement parasitics, SS, one openroad
+session each) put the worst line clock gate enable at -96.6 ps in r29
+against -36.7 ps in r28, on a path from ``evicting_q`` through the free-line
+pick into ``open_line``, and the tail clock gates at -113.9 against -94.1
+ps. Commit 4429875 takes the free-line pick out of ``open_line``, and the
+first start was stopped in global routing at 21:20.
+
+The second start, of 4429875 from a clean clone with an empty build folder,
+began at 21:21 (``make eco-vt``, then ``make views``, ``make views-commit``
+and ``make signoff`` in the same clone).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +147,4 @@ stage.
    * - stage
      - result
    * - synthesis and floorplan
-     - cells 13,151.3 um2, macros 3,792.1 um2, core 31,430.7 um2: starting
-       utilization 53.91% (r28: 53.93%)
-   * - placement
      - running when this record was written

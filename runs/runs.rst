@@ -323,7 +323,7 @@ fast corner.
      - see runs/r28_eviction.rst
      - die 148.4 x 222.6
    * - r29 (lines free from their first read word, blocked faces)
-     - 9690938 (ECO stage from f685517), variants base, base_eco, base_vt
+     - 4429875 (ECO stage from f685517; first start 9690938 stopped in global routing), variants base, base_eco, base_vt
      - in progress (see runs/r29_free_lines.rst)
      - not yet
      - not yet

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**Not signed off.** The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves faces whose rollover waves need their readers first (commits 003285a, 44a847f and 9690938), and a line being read out is free again once its first word has been read (commit 9725c09), so that lists in lockstep on several faces keep one entry per face per cycle. Its layout, run r29 of commit 9690938, is being built from synthesis and has no sign-off yet (runs/r29_free_lines.rst). Run r27, of the allocator change alone, reached its flavour swap, and run r28, of 44a847f, stopped in its ECO stage; neither was taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
+**Not signed off.** The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves faces whose rollover waves need their readers first (commits 003285a, 44a847f and 9690938), and a line being read out is free again once its first word has been read (commits 9725c09 and 4429875), so that lists in lockstep on several faces keep one entry per face per cycle. Its layout, run r29 of commit 4429875, is being built from synthesis and has no sign-off yet (runs/r29_free_lines.rst). Run r27, of the allocator change alone, reached its flavour swap, and run r28, of 44a847f, stopped in its ECO stage; neither was taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | hold | no negative slack | met in both modes at every corner, worst +1.7 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.328 with 25 on each face from corner pairs, 1.077 and 1.556 with 20 and 32 on each face in turn (commit 9690938 at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn and lockstep_bursts, `+sweep` |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.328 with 25 on each face from corner pairs, 1.077 and 1.556 with 20 and 32 on each face in turn (commit 4429875 at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn and lockstep_bursts, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
 | starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
@@ -60,12 +60,12 @@ Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff`
 
 ## Status
 
-The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09 and 9690938 changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
+The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09, 9690938 and 4429875 changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
 
 Weaknesses known on main:
 
 * Lists appended in lockstep miss one entry per cycle beyond 18 on a face, because the face's reader frees one line every four cycles, so that in a longer wave of rollovers a rollover finds no free line and the wave proceeds at the reader's rate (`signoff/pending`, the specification's section Pipeline and latencies). With up to 18 lists on each of the six faces, the evict arbiter's preference for blocked and urgent faces keeps each face's reader at the rate it has alone.
-* Two rates of the lockstep sweep are slower on 9690938 than on 9116cdc, the commit before the free-line and blocked-flag changes: 25 lists on each face from corner pairs, 1.328 cycles per entry per face against 1.322 at `SKEW_DEPTH` 4 and 1.316 at 16, and 20 lists on each face in turn, 1.077 against 1.076 at `SKEW_DEPTH` 4 (1.096 at 16). Both lie beyond the 18 lists that the specification holds to one entry per cycle. Arbiter orders that kept 25 lists at 1.306 missed 9.0 cycles per triangle in the bursts of the uneven corner pairs (the commit message of 9690938 lists them).
+* Two rates of the lockstep sweep are slower on 4429875 than on 9116cdc, the commit before the free-line and blocked-flag changes: 25 lists on each face from corner pairs, 1.328 cycles per entry per face against 1.322 at `SKEW_DEPTH` 4 and 1.316 at 16, and 20 lists on each face in turn, 1.077 against 1.076 at `SKEW_DEPTH` 4 (1.096 at 16). Both lie beyond the 18 lists that the specification holds to one entry per cycle. Arbiter orders that kept 25 lists at 1.306 missed 9.0 cycles per triangle in the bursts of the uneven corner pairs (the commit message of 9690938 lists them).
 * A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent, once it has run short of free lines in a pass, whenever one of its open lines is one entry from full, which in a stream of scattered appends can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
