@@ -10,7 +10,7 @@ Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west
 
 ## Targets and results
 
-Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697, of the RTL before row R3-5. Function figures (bench, coverage, mutants) come from the function sign-off (`signoff run` of the groups lock, design, bench, coverage and mutants) of the RTL and testbench of commit 9690938.
+Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697, of the RTL before row R3-5. Function figures (bench, coverage, mutants) come from the function sign-off (`signoff run` of the groups lock, design, bench, coverage and mutants) of the RTL and testbench of commit 4429875.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -69,7 +69,7 @@ Weaknesses known on main:
 * A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent, once it has run short of free lines in a pass, whenever one of its open lines is one entry from full, which in a stream of scattered appends can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
-* The bench runs take 46 s in all in the function sign-off of 9690938, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
+* The bench runs take 48 s in all in the function sign-off of 4429875, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
 * The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
 * Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views. Flat timing of a chip with the macro's netlist can read hold inside the macro a few ps worse than the block's own timing, more than the 1.7 ps; no flat timing was run.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's; r25: -34.9 ps on round 0's extraction, -4.0 ps after round 1), so the flavour-swap stage has to close what routing leaves.
