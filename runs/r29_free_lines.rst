@@ -110,7 +110,13 @@ Against 9116cdc, 25 lists from corner pairs are slower (1.328 against 1.322
 at depth 4 and 1.316 at 16), and 20 lists in turn at depth 4 (1.077 against
 1.076); every other figure of the specification's table is the same or
 faster. All twelve bench runs pass. The bench of 9690938 printed the same
-lines.
+lines. A print in a copy of the RTL found the guard of
+the miss's open holding an open in the directed run (2,076 cycles) and in
+both random runs (4,841 and 2,475), 159 times in all with the free line
+being the one in the reader and the list resuming at slot 6 or 7; with the
+guard taken out, those three runs stop at the line SRAM model's check of a
+read and a write of one word at one edge (words 59, 127 and 107, each word
+3 of its line).
 
 Flow
 ----
