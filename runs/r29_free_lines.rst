@@ -153,4 +153,46 @@ and ``make signoff`` in the same clone).
    * - stage
      - result
    * - synthesis and floorplan
-     - running when this record was written
+     - cells 13,148.5 um2, macros 3,792.1 um2: starting utilization 53.90%
+   * - tree, done at 21:48
+     - latest core_clk register 321.8 ps, every SRAM clock inside its window
+       (257.6 to 280.2 ps); -32.0 ps and 128 endpoints under 0 after the
+       bounded repair (first start: -80.2 ps, 2,461), 3,017 hold buffers
+   * - global route, done at 22:24
+     - no overflow; -1.0 ps and 1 endpoint under 0 after its repair, 2,241
+       hold buffers
+   * - detailed route, done at 22:53
+     - 37,191 violations in the first pass, 0 at the end
+   * - ECO stage, done at 23:30
+     - round 0 on the extracted layout: setup -49.4 ps, hold -4.2 ps, 344
+       cells new, moved or resized, routed again; round 1: setup -3.5 ps,
+       hold +2.1 ps, no slew or load miss, so the stage ended
+   * - flavour swap, GDS at 23:43
+     - setup +0.3 ps, hold +2.1 ps (flow's extraction, SS and FF)
+   * - views and their check
+     - built at 23:51 and passed against the routed timing at every corner
+       (``make signoff`` built them again: views 436 s, views-check 537 s)
+   * - ``make signoff``
+     - see below
+
+Sign-off
+--------
+
+``make signoff`` of 4429875 in the same clone began at 23:51, with the views
+of r29 copied into the clone's ``views/`` (``make views-commit``). Of the
+``signoff`` command's groups that had ended at 00:40, every one passed but
+``slack``, 35 of 36 items, which fails on one output path at SS in mode func:
+
+.. code-block:: text
+
+   Startpoint: u_l2_stage.q[88]$_DFF_P_
+   Endpoint: l2_return_out[88] (output port clocked by core_clk)
+                                          -0.0001   slack (VIOLATED)
+
+The pass-through register of bit 88 of the L2 return bus misses its output
+budget by 0.1 ps at SS; the flavour swap, which judged the flow's own
+extraction, left +0.3 ps there or elsewhere. Hold is met at every corner
+(worst +2.1 ps at FF). The groups that had passed: rebuilt, size, placement,
+structure, grid, design, bench, equiv, crossings, coverage, lvs, electrical,
+parasitics, corners, power, macros, ir, drc, gatesim and mutants (survivor
+101 as before).

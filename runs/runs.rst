@@ -324,13 +324,13 @@ fast corner.
      - die 148.4 x 222.6
    * - r29 (lines free from their first read word, blocked faces)
      - 4429875 (ECO stage from f685517; first start 9690938 stopped in global routing), variants base, base_eco, base_vt
-     - in progress (see runs/r29_free_lines.rst)
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - GDS, views and views check; make signoff: slack fails (l2_return_out[88] -0.1 ps at SS), see runs/r29_free_lines.rst
+     - -32.0 after the tree, -1.0 at global route, -49.4 after the ECO's extraction, -3.5 after its routing, +0.3 after the swaps (flow's extraction, SS); -0.1 in sign-off
+     - 0 after the swaps; -0.1 in sign-off
+     - -4.2 after the ECO's extraction, +2.1 after its routing, +2.1 after the swaps
+     - 0
+     - 0 from the router after each routing
+     - see runs/r29_free_lines.rst
      - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
