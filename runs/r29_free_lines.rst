@@ -180,8 +180,9 @@ Sign-off
 
 ``make signoff`` of 4429875 in the same clone began at 23:51, with the views
 of r29 copied into the clone's ``views/`` (``make views-commit``). Of the
-``signoff`` command's groups that had ended at 00:40, every one passed but
-``slack``, 35 of 36 items, which fails on one output path at SS in mode func:
+``signoff`` command's groups, every one passed but ``slack``, 35 of 36
+items, which fails on one output path at SS in mode func (``SIGNOFF FAIL
+ettringite_bin (not signed off): 27 passed; failed: slack``, after 3,661 s):
 
 .. code-block:: text
 
@@ -194,5 +195,8 @@ budget by 0.1 ps at SS; the flavour swap, which judged the flow's own
 extraction, left +0.3 ps there or elsewhere. Hold is met at every corner
 (worst +2.1 ps at FF). The groups that had passed: rebuilt, size, placement,
 structure, grid, design, bench, equiv, crossings, coverage, lvs, electrical,
-parasitics, corners, power, macros, ir, drc, gatesim and mutants (survivor
-101 as before).
+parasitics, corners, power, macros, ir, drc, gatesim, mutants (survivor
+101 as before), exceptions, clocks, constrained, sdc, routing, rtl and goals.
+The project's own checks after it passed; the call ended ``11 passed, 1
+failed`` with the signoff step as the failed one. The CI dry run of b1c3d6e
+from a clean clone with an empty HOME ended ``14 passed, 0 failed``.

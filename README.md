@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**Not signed off.** The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves faces whose rollover waves need their readers first (commits 003285a, 44a847f and 9690938), and a line being read out is free again once its first word has been read (commits 9725c09 and 4429875), so that lists in lockstep on several faces keep one entry per face per cycle. Its layout, run r29 of commit 4429875, was built from synthesis to GDS with its views (runs/r29_free_lines.rst, picture runs/r29_routed.png), but its `make signoff` fails the `signoff` command's `slack` group on one output path: `l2_return_out[88]` misses its output budget by 0.1 ps at SS in mode func (hold met at every corner, worst +2.1 ps at FF). That miss is not mended yet, so the layout is unfinished; its views are not committed. Run r27, of the allocator change alone, reached its flavour swap, and run r28, of 44a847f, stopped in its ECO stage; neither was taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
+**Not signed off.** The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves faces whose rollover waves need their readers first (commits 003285a, 44a847f and 9690938), and a line being read out is free again once its first word has been read (commits 9725c09 and 4429875), so that lists in lockstep on several faces keep one entry per face per cycle. Its layout, run r29 of commit 4429875, was built from synthesis to GDS with its views (runs/r29_free_lines.rst, picture runs/r29_routed.png), but its `make signoff` ended `SIGNOFF FAIL ettringite_bin (not signed off): 27 passed; failed: slack`, with the project's checks passing, on one output path: `l2_return_out[88]` misses its output budget by 0.1 ps at SS in mode func (hold met at every corner, worst +2.1 ps at FF). That miss is not mended yet, so the layout is unfinished; its views are not committed. Run r27, of the allocator change alone, reached its flavour swap, and run r28, of 44a847f, stopped in its ECO stage; neither was taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
 
 ## Targets and results
 
