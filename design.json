@@ -72,7 +72,7 @@
       "+test=resets_together",
       "+test=status",
       "+test=bus_errors",
-      "+test=line_pressure,lockstep,lockstep_in_turn,lockstep_bursts"
+      "+test=line_pressure,lockstep,lockstep_in_turn,lockstep_bursts,lockstep_first_shortage"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3285,6 +3285,43 @@ module ettringite_bin_tb;
                        fill_interval));
     endtask
 
+    // Each face in turn takes a triangle on a block of 6 by 3 tiles near its centre, from a pool of 4,096 chunks.
+    // Every list has an open line long before triangle 120, so from there each face must take one entry per cycle
+    // through the first rollover wave of the pass that finds no free line. Two passes of the same stream, since
+    // each pass begins short of free lines again.
+    task test_lockstep_first_shortage();
+      real vertex [6][3][3] = '{'{'{10.0, 1.875, 4.375}, '{10.0, 1.875, -1.875}, '{10.0, -0.625, 4.375}},
+                                '{'{-10.0, 1.875, -4.375}, '{-10.0, 1.875, 1.875}, '{-10.0, -0.625, -4.375}},
+                                '{'{-4.375, 10.0, -1.875}, '{1.875, 10.0, -1.875}, '{-4.375, 10.0, 0.625}},
+                                '{'{-4.375, -10.0, 1.875}, '{1.875, -10.0, 1.875}, '{-4.375, -10.0, -0.625}},
+                                '{'{-4.375, 1.875, 10.0}, '{1.875, 1.875, 10.0}, '{-4.375, -0.625, 10.0}},
+                                '{'{4.375, 1.875, -10.0}, '{-1.875, 1.875, -10.0}, '{4.375, -0.625, -10.0}}};
+      int first;
+      int last;
+      int p;
+      real interval;
+      string what;
+      bring_up();
+      for (int k = 0; k < 2; k++) begin
+        what = $sformatf("18 lists on each of six faces in turn, pass %0d from the first rollovers", k + 1);
+        phase = what;
+        first = beat_total;
+        for (int t = 0; t < 420; t++)
+          for (int j = 0; j < 3; j++)
+            void'(append_beat(make_beat(vertex[t % 6][j][0], vertex[t % 6][j][1], vertex[t % 6][j][2],
+                                        32'h0011_0000 + 4096 * k + t, 1'b0)));
+        append_origin_triangle(32'h0011_0000 + 4096 * k + 420, 1'b1);
+        last = beat_total - 1;
+        p = own_pass(first, last, 32'h0600_0000, 32'h0610_0000, 32'h0618_0000, float_bits(0.01));
+        run_pass(p);
+        interval = real'(third_cycle[414] - third_cycle[120]) / 294.0;
+        note($sformatf("%s: %0.4f cycles per triangle from triangle 120 to 414", what, interval));
+        if (interval > 3.0)
+          fail($sformatf("%s: %0.4f cycles per triangle from triangle 120 to 414, more than one entry per face per cycle",
+                         what, interval));
+      end
+    endtask
+
     // Blocks of growing size on +Z alone, then on all six faces, from a pair of corner triangles and from the block
     // stream with faces in turn. Beyond 32 lists every append misses, and fewer triangles keep the run short.
     task lockstep_sweep();
@@ -3477,6 +3514,9 @@ module ettringite_bin_tb;
       "lockstep":        begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       "lockstep_in_turn": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       "lockstep_bursts": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
+      "lockstep_first_shortage": begin
+                           case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0;
+                         end
       default:           fail($sformatf("unknown test %s", name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -3527,6 +3567,7 @@ module ettringite_bin_tb;
         "lockstep":        bench.test_lockstep();
         "lockstep_in_turn": bench.test_lockstep_in_turn();
         "lockstep_bursts": bench.test_lockstep_bursts();
+        "lockstep_first_shortage": bench.test_lockstep_first_shortage();
         "rollover":        bench.test_rollover();
         "bus_errors":      bench.test_bus_errors();
         default:           bench.test_case_passes();
