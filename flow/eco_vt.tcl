@@ -28,9 +28,12 @@ proc vt_twin {master} {
     return $twin
 }
 
+# Paths under 2 ps are swapped too, because the sign-off extraction can read a path lower than
+# this stage's. In r29 the output l2_return_out[88] kept +0.3 ps here and got -0.1 ps at sign-off.
+set setup_margin 2.0
 set swapped {}
 for {set round 1} {$round <= 6} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $paths]} break
     set count 0
     foreach path $paths {
@@ -46,7 +49,7 @@ for {set round 1} {$round <= 6} {incr round} {
             incr count
         }
     }
-    puts "eco vt: round $round, [llength $paths] endpoints under 0, $count cells to SLVT"
+    puts "eco vt: round $round, [llength $paths] endpoints under $setup_margin ps, $count cells to SLVT"
     if {!$count} break
 }
 # a swapped cell on a path that now misses hold at the fast corner takes its flavour back
