@@ -190,9 +190,9 @@ module write_combiner #(
   logic             hit_truncated;
   logic             link_slot;
 
-  // a line being read out is free once its first word has been read: a new
-  // segment writes word 0 first and at most one entry a cycle after it, so
-  // every write lands after the read of its word
+  // a line being read out is free for a rollover once its first word has
+  // been read: a new segment writes word 0 first and at most one entry a
+  // cycle after it, so every write lands after the read of its word
   logic [LINES-1:0] free_vector;
   logic [LINES-1:0] free_pick;
   logic             free_any;
@@ -200,6 +200,16 @@ module write_combiner #(
   assign free_vector = ~open_q & ~evicting_q;
   assign free_pick   = lowest(free_vector);
   assign free_any    = |free_vector;
+
+  // a miss opens only a line that has left the reader, because a list that
+  // resumes mid-segment may write word 3 before the reader has read it
+  logic [LINES-1:0] vacant_vector;
+  logic [LINES-1:0] vacant_pick;
+  logic             vacant_any;
+
+  assign vacant_vector = free_vector & ~read_vector_q;
+  assign vacant_pick   = lowest(vacant_vector);
+  assign vacant_any    = |vacant_vector;
 
   logic data_ready;
   logic term_ready;
@@ -353,7 +363,7 @@ module write_combiner #(
   assign victim_any  = |open_q;
 
   // with no free line a data miss first closes a victim and writes its tail back
-  assign victim_take     = miss_start & ~s1_terminate_q & ~free_any & victim_any & ~tail_valid_q;
+  assign victim_take     = miss_start & ~s1_terminate_q & ~vacant_any & victim_any & ~tail_valid_q;
 
   always_comb begin
     victim_tail = '0;
@@ -373,13 +383,8 @@ module write_combiner #(
   assign miss_value_fresh     = miss_value == TAIL_FRESH;
   assign miss_value_truncated = miss_value == TAIL_TRUNCATED;
 
-  assign read_issue = ((miss_q == MISS_READ) | (miss_start & (s1_terminate_q | free_any))) & ~tail_valid_q;
-  // a list that resumes mid-segment may write word 3 two cycles after it
-  // opens, so no line opens while an evicted line's word 1 is read, when
-  // that line may be the free one; from registers alone, since the line
-  // clock gates' enables follow open_line
-  assign open_line  = ((miss_q == MISS_OPEN) | (response_now & ~s1_terminate_q)) & free_any
-                      & ~(reading_q & reading_evicting_q & (read_word_q == 2'd1));
+  assign read_issue = ((miss_q == MISS_READ) | (miss_start & (s1_terminate_q | vacant_any))) & ~tail_valid_q;
+  assign open_line  = ((miss_q == MISS_OPEN) | (response_now & ~s1_terminate_q)) & vacant_any;
 
   // a terminate without a line: nothing to write for a truncated list, the
   // terminator alone for the others, and the tail back to fresh unless it is
@@ -425,7 +430,7 @@ module write_combiner #(
         MISS_IDLE: begin
           if (read_issue) begin
             miss_q <= MISS_WAIT;
-          end else if (miss_start & (s1_terminate_q | free_any | victim_take)) begin
+          end else if (miss_start & (s1_terminate_q | vacant_any | victim_take)) begin
             miss_q <= MISS_READ;
           end
         end
@@ -672,40 +677,36 @@ module write_combiner #(
   assign evict_strb  = byte_strobe(evict_entries_q);
   assign evict_data  = staging_q;
 
-  // urgent while an open line is full at its next append, once the face has
-  // run out of free lines at a rollover in this pass, so that the arbiter
-  // serves a face in its rollover wave before faces that only drain closed
-  // lines; blocked while such a line finds no free line now, so that the
-  // reader that a rollover waits for is served first. Neither when every
-  // line is open, because each rollover then goes in place and waits for the
-  // reader anyway, nor in the terminators of a pass, which close lines
-  // without a rollover and end the pass's record.
-  logic short_q;
-  logic urgent_q;
+  // urgent while the face's full open lines outnumber its free lines, so that
+  // the arbiter serves a face whose rollover wave will run short of free
+  // lines ahead of faces that only drain closed lines; blocked while such a
+  // line finds no free line, no miss is under way and the reader waits for
+  // the staging register, so that the line which lets the reader go on is
+  // served first. Neither when every line is open, because each rollover
+  // then goes in place and waits for the reader anyway, nor in the
+  // terminators of a pass.
+  logic       urgent_q;
+  logic       blocked_q;
+  logic [5:0] full_count;
+  logic [5:0] free_count;
 
-  always_ff @(posedge clk) begin
-    if (rst | s1_terminate_q) begin
-      short_q <= 1'b0;
-    end else if (~free_any & ~(&open_q) & (|(open_q & roll_vector))) begin
-      short_q <= 1'b1;
+  always_comb begin
+    full_count = '0;
+    free_count = '0;
+    for (int l = 0; l < LINES; l++) begin
+      full_count = full_count + 6'(open_q[l] & roll_vector[l]);
+      free_count = free_count + 6'(free_vector[l]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      urgent_q <= 1'b0;
-    end else begin
-      urgent_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & short_q;
-    end
-  end
-
-  logic blocked_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      urgent_q  <= 1'b0;
       blocked_q <= 1'b0;
     end else begin
-      blocked_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & ~free_any;
+      urgent_q  <= ~s1_terminate_q & ~(&open_q) & (full_count > free_count);
+      blocked_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & ~free_any & pending
+                   & (miss_q == MISS_IDLE);
     end
   end
 
@@ -747,7 +748,7 @@ module write_combiner #(
     // hits, rolled over or not, because a free line holds nothing; this keeps
     // the rollover decision off its clock enable
     assign hit_here      = go_vector[l];
-    assign open_here     = open_line & free_pick[l];
+    assign open_here     = open_line & vacant_pick[l];
     assign in_place_here = hit_here & data_ready & roll_vector[l] & ~free_any;
     assign target_here   = free_pick[l] & data_ready & hit;
     assign roll_here     = rolled & (free_any ? free_pick[l] : hit_vector[l]);
