@@ -14,7 +14,8 @@ after its freeze, each with the failing test that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors, line_pressure, lockstep, lockstep_in_turn and lockstep_bursts. The project's own checks are the make
+bus_errors, line_pressure, lockstep, lockstep_in_turn, lockstep_bursts and
+lockstep_first_shortage. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
@@ -362,28 +363,35 @@ R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
        12 bursts of 60 (worst burst 9.1136) after the urgent flag below
        first stood: the last rollover of an 18-list wave found no free line
        while the reader was still one or two words into its fourth line.
+       In turn from the first rollovers (each face's triangle on a 6 by 3
+       block near its centre, 420 triangles, from triangle 120), the first
+       wave of each pass that ran short of free lines stalled faces for a
+       cycle, 3.0034 cycles per triangle at SKEW_DEPTH 4, because both flags
+       rose an edge after a rollover had first found no free line.
      - The allocator grants every face that asks in the same cycle, from
        consecutive chunks in face order, and keeps the room left before
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
-       A line being read out is free from the cycle after its first word
-       is read, and no line opens on a miss while the second word of a line
-       being evicted is read. Each write combiner flags itself blocked while one of its open
-       lines is full at its next append and no line is free, and urgent
-       while such a line is open once the face has found no free line at a
-       rollover in the pass (neither while all its lines are open, nor in
-       its terminators at the end of a pass); the evict arbiter takes staged
-       lines round robin over the blocked faces first, then over the urgent
-       ones. Afterwards no link waits for a chunk, and 9 and 16 lists per
-       face from corner pairs, 18 per face in turn and the uneven corner
-       pairs in one stream and in bursts run at one entry per face per
-       cycle (4.500, 8.000, 3.000 and 9.000 cycles per triangle at
+       A line being read out is free for a rollover from the cycle after
+       its first word is read, and a miss opens only a line that the reader
+       has left. Each write combiner flags itself urgent while more of its
+       open lines are full at their next append than it has free lines, and
+       blocked while such a line finds no free line, no miss is under way
+       and its reader holds a line for the full staging register (neither
+       while all its lines are open, nor in its terminators at the end of a
+       pass); the evict arbiter takes staged lines round robin over the
+       blocked faces first, then over the urgent ones. Afterwards no link
+       waits for a chunk, and 9 and 16 lists per face from corner pairs, 18
+       per face in turn, also from the first rollovers of a pass, and the
+       uneven corner pairs in one stream and in bursts run at one entry per
+       face per cycle (4.500, 8.000, 3.000 and 9.000 cycles per triangle at
        SKEW_DEPTH 4 and 16). Commits ce7c11a, 003285a, 44a847f, 9725c09,
-       9690938 and 4429875.
+       9690938, 4429875 and bc399db.
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in
-       turn), lockstep_bursts (the uneven corner pairs in one stream, in 12
+       turn), lockstep_first_shortage (the same from the first rollovers of
+       two passes), lockstep_bursts (the uneven corner pairs in one stream, in 12
        bursts of 60 and in 8 bursts of 200), make model (message model in
        which other faces take chunks before and while the even face's grant
        is in flight)

@@ -185,12 +185,12 @@ A closed line is read through the register file's read port into the staging
 register, four words in four cycles, and offered to the evict arbiter. A line
 is read only after its last write has been committed, because the register
 file gives no defined data for a read and a write of one word at one edge.
-A line being read out is free again from the cycle after its first word is
-read. A rollover that takes it writes word 0 one cycle later and at most one
-entry per cycle after that, so each word is written after it has been read.
-A list that opens on a miss in the middle of a segment can write word 3 two
-cycles after it opens, so no line opens in a cycle in which the second word of
-a line being evicted is read.
+A line being read out is free for a rollover from the cycle after its first
+word is read. A rollover that takes it writes word 0 one cycle later and at
+most one entry per cycle after that, so each word is written after it has
+been read. A list that opens on a miss in the middle of a segment can write
+word 3 two cycles after it opens, so a miss opens only a line that the reader
+has left.
 
 Each face keeps up to three spare chunks, which a link takes oldest first, and
 asks the allocator for another while its spares and a grant on its way to it
@@ -221,18 +221,18 @@ Eviction and allocation
 
 The evict arbiter takes one staged line per cycle, round robin over the six
 faces, and the AXI write master issues it as one single-beat write. A face is
-blocked while one of its open lines is full at its next append and none of
-its lines is free, so that the rollover waits for the face's reader. A face
-is urgent while one of its open lines is full at its next append, once it has
-found no free line at a rollover in the current pass, that is while a
-rollover wave of a face that needs its reader is under way. The arbiter takes
-staged lines round robin over the blocked faces if there are any, else over
-the urgent faces, else over all. A face is neither blocked nor urgent while
-all 32 of its lines are open, since each rollover then goes in place and
-waits for the reader in any case, nor once its sweep of terminators at the
-end of a pass has begun, because terminators close lines without rolling
-them over and every face must drain at its own pace for the flush; the
-terminators also end the pass's record of a shortage. Both flags are
+urgent while more of its open lines are full at their next append than it
+has free lines, so that the flag stands from before a rollover wave runs
+short of free lines. A face is blocked while one of its open lines is full at
+its next append, none of its lines is free, no miss is under way and its
+reader holds a line for the full staging register, because the rollover then
+waits for the face's staged line to leave. The arbiter takes staged lines
+round robin over the blocked faces if there are any, else over the urgent
+faces, else over all. A face is neither blocked nor urgent while all 32 of
+its lines are open, since each rollover then goes in place and waits for the
+reader in any case, nor once its sweep of terminators at the end of a pass
+has begun, because terminators close lines without rolling them over and
+every face must drain at its own pace for the flush. Both flags are
 registered, so they follow the face's state one cycle late. The
 allocator grants a chunk to every face that wants one in the same cycle, from
 consecutive chunks in the order given in `Lists in memory`_: face *f* gets the
@@ -320,37 +320,44 @@ the wave of rollovers proceeds at the reader's rate. Lists in lockstep on
 several faces also reach their link slots together. The allocator grants
 every face that asks in the same cycle, so no link waits for a chunk. When
 the rollover waves of several faces overlap, the arbiter serves the blocked
-and then the urgent faces first, so each face's reader keeps freeing lines as
-when the face is alone, and up to 18 lists on each of the six faces keep one
+and then the urgent faces first, from before the first wave of a pass runs
+short of free lines, so each face's reader keeps freeing lines as when the
+face is alone, and up to 18 lists on each of the six faces keep one
 entry per face per cycle, also when +X, -X, +Z and -Z have 18 lists while +Y
 and -Y have 16, in one stream or in bursts. All six faces can be kept busy at once only with six lists or
 more on each, because a triangle that is not widened covers tiles on at most
 three faces.
 
 The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
-4429875 measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
+bc399db measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
 entry per face from the line fills on the AXI bus over the last three
 quarters of each stream. A corner pair is a triangle around the direction
 (1, 1, 1) that covers the block in the corner of +X, +Y and +Z, alternating
 with its mirror image, which covers -X, -Y and -Z. In turn means one
 triangle per face, faces in turn. Blocks are given as columns by rows.
-Beyond 32 lists every append misses and reads its tail, at 9.0 to 9.1 cycles
-per entry on +Z alone and 10.0 to 10.2 on all six faces. The sweep's
+Beyond 32 lists every append misses and reads its tail, at 9.0 to 9.2 cycles
+per entry on +Z alone and 9.9 to 10.0 on all six faces. The sweep's
 200-triangle stream of 9 lists per face from corner pairs gives 1.000 at
 intake (0.994 at ``SKEW_DEPTH`` 16) and 1.000 from the line fills, and the
 lockstep run's 420-triangle stream of the same triangles 1.000 on both. The
 default lockstep run checks three, 16 and 18 lists of one face, and 9 and 16
 lists on each of the six faces from corner pairs, at one entry per cycle. The
 run ``+test=lockstep_in_turn`` checks 18 lists on each of the six faces in
-turn. The run ``+test=lockstep_bursts`` checks corner pairs of triangle A,
+turn, and the run ``+test=lockstep_first_shortage`` checks them from the
+first rollover wave of a pass: each face in turn takes a triangle on a block
+of 6 by 3 tiles, +X with the vertices (10, 1.875, 4.375), (10, 1.875, -1.875)
+and (10, -0.625, 4.375) and the other faces with the same block, 420
+triangles in each of two passes with a pool of 4,096 chunks and each B one
+cycle after its write, and it fails above 3.0 cycles per triangle from
+triangle 120 to 414. The run ``+test=lockstep_bursts`` checks corner pairs of triangle A,
 (10, 3.46, 7.25), (5.93, 10, 5.45), (7.19, 2.96, 10), which covers 18 tiles
 of +X, 16 of +Y and 18 of +Z, and its negation, with a pool of 4,096 chunks
 and each B one cycle after its write, in one stream of 420 triangles, 12
 bursts of 60 with 400 idle cycles after each and 8 bursts of 200 with 1,500:
 it fails above 9.0 cycles per triangle at intake, measured from triangle 120
 to 414 of the stream and in every burst but the first from its triangle
-3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit 4429875 each pass
-gives 9.000 at ``SKEW_DEPTH`` 4 and 16.
+3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit bc399db each pass
+of both runs gives 3.000 and 9.000 at ``SKEW_DEPTH`` 4 and 16.
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +377,12 @@ gives 9.000 at ``SKEW_DEPTH`` 4 and 16.
      - 1.064, 1.206, 1.306, 1.377
    * - 9, 16, 25
      - all six faces, corner pairs of 3 by 3 to 5 by 5 tiles
-     - 1.000, 1.000, 1.328
-     - 1.000, 1.000, 1.328
+     - 1.000, 1.000, 1.292
+     - 1.000, 1.000, 1.280
    * - 18, 20, 32
      - all six faces in turn, blocks of 6 by 3, 5 by 4 and 8 by 4 tiles
-     - 1.000, 1.077, 1.556
-     - 1.000, 1.077, 1.556
+     - 1.000, 1.072, 1.556
+     - 1.000, 1.067, 1.556
    * - 18 (+X, -X, +Z, -Z) and 16 (+Y, -Y)
      - all six faces, uneven corner pairs, one stream and two burst patterns
        (``lockstep_bursts``, at intake, in the worst burst)
@@ -981,9 +988,12 @@ changes to the write combiner's spare chunks and to the status crossing
 (commits 271d5fb and c8cd5d3), which runs from r25 on use. Row R3-5 records
 the change of the chunk allocator to a grant for every face that asks in the
 same cycle (commit ce7c11a), the evict arbiter's preference for urgent
-faces (commits 003285a and 44a847f), which run r28 uses, and the line that
-is free from its first read word with the blocked and urgent flags of
-commits 9725c09, 9690938 and 4429875, which run r29 uses.
+faces (commits 003285a and 44a847f), which run r28 uses, the line that is
+free from its first read word with the blocked and urgent flags of commits
+9725c09, 9690938 and 4429875, which run r29 uses, and the urgent flag from
+the count of full and free lines, the blocked flag of a held reader and the
+miss that opens only a line the reader has left (commit bc399db), which run
+r30 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

@@ -19,7 +19,7 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | hold | no negative slack | met in both modes at every corner, worst +1.7 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.328 with 25 on each face from corner pairs, 1.077 and 1.556 with 20 and 32 on each face in turn (commit 4429875 at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn and lockstep_bursts, `+sweep` |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, also from the first rollovers of a pass (3.000 cycles per triangle), and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.292 (1.280 at `SKEW_DEPTH` 16) with 25 on each face from corner pairs, 1.072 (1.067) and 1.556 with 20 and 32 on each face in turn (commit bc399db at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn, lockstep_first_shortage and lockstep_bursts, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
 | starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
@@ -60,13 +60,13 @@ Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff`
 
 ## Status
 
-The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09, 9690938 and 4429875 changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
+The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09, 9690938, 4429875 and bc399db changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
 
 Weaknesses known on main:
 
 * Lists appended in lockstep miss one entry per cycle beyond 18 on a face, because the face's reader frees one line every four cycles, so that in a longer wave of rollovers a rollover finds no free line and the wave proceeds at the reader's rate (`signoff/pending`, the specification's section Pipeline and latencies). With up to 18 lists on each of the six faces, the evict arbiter's preference for blocked and urgent faces keeps each face's reader at the rate it has alone.
-* Two rates of the lockstep sweep are slower on 4429875 than on 9116cdc, the commit before the free-line and blocked-flag changes: 25 lists on each face from corner pairs, 1.328 cycles per entry per face against 1.322 at `SKEW_DEPTH` 4 and 1.316 at 16, and 20 lists on each face in turn, 1.077 against 1.076 at `SKEW_DEPTH` 4 (1.096 at 16). Both lie beyond the 18 lists that the specification holds to one entry per cycle. Arbiter orders that kept 25 lists at 1.306 missed 9.0 cycles per triangle in the bursts of the uneven corner pairs (the commit message of 9690938 lists them).
-* A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent, once it has run short of free lines in a pass, whenever one of its open lines is one entry from full, which in a stream of scattered appends can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
+* Two rates of the lockstep sweep on bc399db are slower than on 9116cdc, the commit before the free-line and blocked-flag changes, by under 0.01 cycles per entry: every append a miss on all six faces, 9.971 cycles per entry per face against 9.966 with blocks of 6 by 6 tiles and 9.885 against 9.882 with 8 by 8, at `SKEW_DEPTH` 4 and 16 (from the line fills of the sweep). At the specification's precision (9.9 to 10.0 on all six faces) they are equal; the flag rules tried on the way that brought either figure under 9116cdc's made another one slower or failed a bench run (the commit message of bc399db lists them).
+* A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent whenever more of its open lines are one entry from full than it has free lines, which in a stream of scattered appends with every line in use can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
 * The bench runs take 48 s in all in the function sign-off of 4429875, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
@@ -89,7 +89,7 @@ The whole sign-off is
 
     make signoff
 
-It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold, to a margin of 5 ps in the first round and 10 ps in later ones, and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the fourth round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths that still miss setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, the bench with the status snapshot checker (`make snapshot-hold`) and at both clocks near 10 ns (`make bench-slow-clocks`), clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2 (about 7.5 since it times every load of the tables), the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
+It builds the variant `base` from synthesis to GDS, runs the post-route ECO stage (`make eco`, variant `base_eco`: rounds of slew and load repair on the extracted layout, hold repair only where it misses hold, to a margin of 5 ps in the first round and 10 ps in later ones, and a bounded setup repair in the first round, each round in a session of its own that routes the whole layout again from the global routes and writes its database before any extraction, until a round finds hold, slew and load met or the fourth round stops with an error) and the flavour-swap stage (`make eco-vt`, variant `base_vt`: cells on paths within 2 ps of missing setup take the SLVT flavour of the same layout, which needs no routing), then the hand-off views (`make views`: late and early Liberty at SS, TT and FF, each corner in a session of its own, LEF, pin table, netlist, SDC, SPEF and GDS into `build/views/base_vt/`) and their arcs against the routed timing (`make views-check`), then `signoff run --record` on every group in both modes at SS, TT and FF (into `build/signoff_final/`), whose `rebuilt` group holds the committed views to the built ones, and the project's own checks on the final layout: scan shift through every chain, the four-state reset simulation, the bench with the status snapshot checker (`make snapshot-hold`) and at both clocks near 10 ns (`make bench-slow-clocks`), clock insertion, skew and clock-pin slew at each corner (`make clock-report`), the SLVT share, the floorplan check (utilization, keep-outs, pin sides and north-south pin alignment, macro orientation, chains, routing layers) and the four-high column timed with the committed views (`make column-timing`). `make views-commit` copies the built views into `views/` for a commit. In r24 the whole call took 3 hours 10 minutes on this machine from an empty build folder: the flow 2 hours 8 minutes (synthesis to the clock tree 20 minutes, global routing with its repair 25, detailed routing 23 on 14 threads with a peak of 22 GB, the ECO stage with two detailed routings and its GDS 53, the flavour swap and its GDS 6), the views 5 minutes and their check 2 (about 7.5 since it times every load of the tables), the `signoff` command 51 minutes, whose `rtl` comparison ends last, and the other checks 5. `FLOW_VARIANT=name` runs it on another variant. Every call of the flow first dates the tracked files by the commit that last changed them (`scripts/restamp.py`) and then removes each stage result that is older than its hook scripts, configuration or constraints (`scripts/stale_stages.py`), which the flow itself does not follow, so a new checkout with a kept `build/` reuses each stage whose inputs have not changed in content. The cell list and thread counts that flow/flow.mk passes on make's command line are not followed: a change there needs `make flow-clean`. `make record` renews `runs/signoff.csv` from a whole run. Open misses stand in `signoff/pending`.
 
 Other targets: `make model` runs the two Murphi models of the list protocol (needs the Debian package rumur, outside CI), `make lint`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make eco-vt`, `make power-sources` (feed points for the drop analysis), `make picture ODB=... PNG=...`, and the negative runs of the project's checks (`make scan-check-negative`, `four-state-negative`, `views-check-negative`, `column-timing-negative`, `pin-table-negative`), each of which passes only when its check fails on a deliberately broken input. `FLOW_VARIANT=name` keeps a run's results apart.
 
