@@ -201,15 +201,14 @@ module write_combiner #(
   assign free_pick   = lowest(free_vector);
   assign free_any    = |free_vector;
 
-  // a miss opens only a line that has left the reader, because a list that
-  // resumes mid-segment may write word 3 before the reader has read it
-  logic [LINES-1:0] vacant_vector;
+  // a miss opens a line only while the reader holds no free line, because
+  // the free line picked may be the one being read, and a list that resumes
+  // mid-segment may write word 3 before the reader has read it
   logic [LINES-1:0] vacant_pick;
   logic             vacant_any;
 
-  assign vacant_vector = free_vector & ~read_vector_q;
-  assign vacant_pick   = lowest(vacant_vector);
-  assign vacant_any    = |vacant_vector;
+  assign vacant_pick   = free_pick;
+  assign vacant_any    = free_any & ~(reading_q & reading_evicting_q & (read_word_q != 2'd0));
 
   logic data_ready;
   logic term_ready;
@@ -677,25 +676,24 @@ module write_combiner #(
   assign evict_strb  = byte_strobe(evict_entries_q);
   assign evict_data  = staging_q;
 
-  // urgent while the face's full open lines outnumber its free lines, so that
-  // the arbiter serves a face whose rollover wave will run short of free
-  // lines ahead of faces that only drain closed lines; blocked while such a
-  // line finds no free line, no miss is under way and the reader waits for
-  // the staging register, so that the line which lets the reader go on is
-  // served first. Neither when every line is open, because each rollover
-  // then goes in place and waits for the reader anyway, nor in the
-  // terminators of a pass.
-  logic       urgent_q;
-  logic       blocked_q;
-  logic [5:0] full_count;
-  logic [5:0] free_count;
+  // urgent while an open line is full at its next append, once the face has
+  // been down to one free line with such a line in this pass, so that the
+  // arbiter serves a face in its rollover wave before faces that only drain
+  // closed lines; blocked while such a line finds no free line, no miss is
+  // under way and the reader waits for the staging register, so that the
+  // line which lets the reader go on is served first. Neither when every
+  // line is open, because each rollover then goes in place and waits for the
+  // reader anyway, nor in the terminators of a pass, which close lines
+  // without a rollover and end the pass's record.
+  logic short_q;
+  logic urgent_q;
+  logic blocked_q;
 
-  always_comb begin
-    full_count = '0;
-    free_count = '0;
-    for (int l = 0; l < LINES; l++) begin
-      full_count = full_count + 6'(open_q[l] & roll_vector[l]);
-      free_count = free_count + 6'(free_vector[l]);
+  always_ff @(posedge clk) begin
+    if (rst | s1_terminate_q) begin
+      short_q <= 1'b0;
+    end else if (~(|(free_vector & ~free_pick)) & ~(&open_q) & (|(open_q & roll_vector))) begin
+      short_q <= 1'b1;
     end
   end
 
@@ -704,7 +702,7 @@ module write_combiner #(
       urgent_q  <= 1'b0;
       blocked_q <= 1'b0;
     end else begin
-      urgent_q  <= ~s1_terminate_q & ~(&open_q) & (full_count > free_count);
+      urgent_q  <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & short_q;
       blocked_q <= ~s1_terminate_q & ~(&open_q) & (|(open_q & roll_vector)) & ~free_any & pending
                    & (miss_q == MISS_IDLE);
     end
