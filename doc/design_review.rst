@@ -373,20 +373,21 @@ R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
        A line being read out is free for a rollover from the cycle after
-       its first word is read, and a miss opens only a line that the reader
-       has left. Each write combiner flags itself urgent while more of its
-       open lines are full at their next append than it has free lines, and
-       blocked while such a line finds no free line, no miss is under way
-       and its reader holds a line for the full staging register (neither
-       while all its lines are open, nor in its terminators at the end of a
-       pass); the evict arbiter takes staged lines round robin over the
+       its first word is read, and a miss neither opens a line nor takes a
+       victim while the reader holds a line that is already free. Each
+       write combiner flags itself urgent while one of its open lines is
+       full at its next append, once it has been down to one free line with
+       such a line in the pass, and blocked while such a line finds no free
+       line, no miss is under way and its reader holds a line for the full
+       staging register (neither while all its lines are open, nor in its
+       terminators at the end of a pass); the evict arbiter takes staged lines round robin over the
        blocked faces first, then over the urgent ones. Afterwards no link
        waits for a chunk, and 9 and 16 lists per face from corner pairs, 18
        per face in turn, also from the first rollovers of a pass, and the
        uneven corner pairs in one stream and in bursts run at one entry per
        face per cycle (4.500, 8.000, 3.000 and 9.000 cycles per triangle at
        SKEW_DEPTH 4 and 16). Commits ce7c11a, 003285a, 44a847f, 9725c09,
-       9690938, 4429875 and bc399db.
+       9690938, 4429875, bc399db and 8729d77.
      - lockstep (9 and 16 lists on each of six faces from corner pairs;
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in

@@ -189,8 +189,8 @@ A line being read out is free for a rollover from the cycle after its first
 word is read. A rollover that takes it writes word 0 one cycle later and at
 most one entry per cycle after that, so each word is written after it has
 been read. A list that opens on a miss in the middle of a segment can write
-word 3 two cycles after it opens, so a miss opens only a line that the reader
-has left.
+word 3 two cycles after it opens, so a miss neither opens a line nor takes a
+victim while the reader holds a line that is already free.
 
 Each face keeps up to three spare chunks, which a link takes oldest first, and
 asks the allocator for another while its spares and a grant on its way to it
@@ -221,9 +221,11 @@ Eviction and allocation
 
 The evict arbiter takes one staged line per cycle, round robin over the six
 faces, and the AXI write master issues it as one single-beat write. A face is
-urgent while more of its open lines are full at their next append than it
-has free lines, so that the flag stands from before a rollover wave runs
-short of free lines. A face is blocked while one of its open lines is full at
+urgent while one of its open lines is full at its next append, once it has
+been down to one free line with such a line in the current pass, that is
+while a rollover wave of a face that needs its reader is under way; the flag
+stands one rollover before the first wave of the pass runs out of free lines.
+A face is blocked while one of its open lines is full at
 its next append, none of its lines is free, no miss is under way and its
 reader holds a line for the full staging register, because the rollover then
 waits for the face's staged line to leave. The arbiter takes staged lines
@@ -232,8 +234,9 @@ faces, else over all. A face is neither blocked nor urgent while all 32 of
 its lines are open, since each rollover then goes in place and waits for the
 reader in any case, nor once its sweep of terminators at the end of a pass
 has begun, because terminators close lines without rolling them over and
-every face must drain at its own pace for the flush. Both flags are
-registered, so they follow the face's state one cycle late. The
+every face must drain at its own pace for the flush; the terminators also
+end the pass's record of a shortage. Both flags are registered, so they
+follow the face's state one cycle late. The
 allocator grants a chunk to every face that wants one in the same cycle, from
 consecutive chunks in the order given in `Lists in memory`_: face *f* gets the
 cycle's first chunk plus 128 bytes for each lower face that is granted in that
@@ -320,8 +323,8 @@ the wave of rollovers proceeds at the reader's rate. Lists in lockstep on
 several faces also reach their link slots together. The allocator grants
 every face that asks in the same cycle, so no link waits for a chunk. When
 the rollover waves of several faces overlap, the arbiter serves the blocked
-and then the urgent faces first, from before the first wave of a pass runs
-short of free lines, so each face's reader keeps freeing lines as when the
+and then the urgent faces first, from one rollover before the first wave of
+a pass runs out of free lines, so each face's reader keeps freeing lines as when the
 face is alone, and up to 18 lists on each of the six faces keep one
 entry per face per cycle, also when +X, -X, +Z and -Z have 18 lists while +Y
 and -Y have 16, in one stream or in bursts. All six faces can be kept busy at once only with six lists or
@@ -329,7 +332,7 @@ more on each, because a triangle that is not widened covers tiles on at most
 three faces.
 
 The testbench's lockstep run with ``+sweep +watchdog_ns=4000000`` on commit
-bc399db measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
+8729d77 measured the rates below at ``SKEW_DEPTH`` 4 and 16, in cycles per
 entry per face from the line fills on the AXI bus over the last three
 quarters of each stream. A corner pair is a triangle around the direction
 (1, 1, 1) that covers the block in the corner of +X, +Y and +Z, alternating
@@ -356,7 +359,7 @@ and each B one cycle after its write, in one stream of 420 triangles, 12
 bursts of 60 with 400 idle cycles after each and 8 bursts of 200 with 1,500:
 it fails above 9.0 cycles per triangle at intake, measured from triangle 120
 to 414 of the stream and in every burst but the first from its triangle
-3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit bc399db each pass
+3 x ``SKEW_DEPTH`` + 2 to its second-to-last. On commit 8729d77 each pass
 of both runs gives 3.000 and 9.000 at ``SKEW_DEPTH`` 4 and 16.
 
 .. list-table::
@@ -991,9 +994,9 @@ same cycle (commit ce7c11a), the evict arbiter's preference for urgent
 faces (commits 003285a and 44a847f), which run r28 uses, the line that is
 free from its first read word with the blocked and urgent flags of commits
 9725c09, 9690938 and 4429875, which run r29 uses, and the urgent flag from
-the count of full and free lines, the blocked flag of a held reader and the
-miss that opens only a line the reader has left (commit bc399db), which run
-r30 uses.
+the last free line, the blocked flag of a held reader and the miss that
+waits while the reader holds a free line (commits bc399db and 8729d77),
+which run r30 uses.
 
 The line SRAM's model in sim/ changed after the freeze. Its check of a read and
 a write of one word at one edge failed every gate-level run that starts from

@@ -19,7 +19,7 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | hold | no negative slack | met in both modes at every corner, worst +1.7 ps at FF | sign-off `slack` |
 | triangles into setup | at most 3.0 cycles per triangle | 3.000 | bench workload |
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
-| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, also from the first rollovers of a pass (3.000 cycles per triangle), and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.292 (1.280 at `SKEW_DEPTH` 16) with 25 on each face from corner pairs, 1.072 (1.067) and 1.556 with 20 and 32 on each face in turn (commit bc399db at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn, lockstep_first_shortage and lockstep_bursts, `+sweep` |
+| appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, also from the first rollovers of a pass (3.000 cycles per triangle), and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.292 (1.280 at `SKEW_DEPTH` 16) with 25 on each face from corner pairs, 1.072 (1.067) and 1.556 with 20 and 32 on each face in turn (commit 8729d77 at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn, lockstep_first_shortage and lockstep_bursts, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
 | starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
@@ -60,13 +60,14 @@ Release 1.0 was commit 98985ac, built and checked by run r16, one `make signoff`
 
 ## Status
 
-The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09, 9690938, 4429875 and bc399db changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
+The RTL was frozen at commit e7b7827 (see the specification, section RTL freeze), and the outline at 148.392 x 222.588 um, whose die area is a goal of the locked limits. Commits 271d5fb and c8cd5d3 changed the write combiner and the status crossing after the freeze, for rows R3-1 to R3-4 of the design review. Commits ce7c11a, 003285a, 44a847f, 9725c09, 9690938, 4429875, bc399db and 8729d77 changed the chunk allocator, the evict arbiter with the write combiners' blocked and urgent flags, and the write combiners' free lines, for row R3-5.
 
 Weaknesses known on main:
 
 * Lists appended in lockstep miss one entry per cycle beyond 18 on a face, because the face's reader frees one line every four cycles, so that in a longer wave of rollovers a rollover finds no free line and the wave proceeds at the reader's rate (`signoff/pending`, the specification's section Pipeline and latencies). With up to 18 lists on each of the six faces, the evict arbiter's preference for blocked and urgent faces keeps each face's reader at the rate it has alone.
-* Two rates of the lockstep sweep on bc399db are slower than on 9116cdc, the commit before the free-line and blocked-flag changes, by under 0.01 cycles per entry: every append a miss on all six faces, 9.971 cycles per entry per face against 9.966 with blocks of 6 by 6 tiles and 9.885 against 9.882 with 8 by 8, at `SKEW_DEPTH` 4 and 16 (from the line fills of the sweep). At the specification's precision (9.9 to 10.0 on all six faces) they are equal; the flag rules tried on the way that brought either figure under 9116cdc's made another one slower or failed a bench run (the commit message of bc399db lists them).
-* A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent whenever more of its open lines are one entry from full than it has free lines, which in a stream of scattered appends with every line in use can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
+* One rate of the lockstep sweep on 8729d77 is slower than on 9116cdc, the commit before the free-line and blocked-flag changes: with every append a miss on all six faces and blocks of 8 by 8 tiles, 10.001 cycles per entry per face against 9.882 at `SKEW_DEPTH` 4 and 16 (from the line fills of the sweep; 6 by 6 and 16 by 16 blocks give 9.906 and 9.876 against 9.966 and 10.019). The specification's range for these streams, 9.9 to 10.0, holds. An urgent flag from the counts of full and free lines (bc399db) gave 9.885 and removed the two waits below, but its cells raised the starting utilization to 54.76%, over the floorplan check's 53% +/- 1; the flag rules tried on the way are listed in the commit messages of bc399db and 8729d77.
+* In the stream of the run `lockstep_first_shortage`, each pass still has two 4-cycle intervals at triangles 87 and 93, which 9116cdc does not have: the urgent flag rises only once a face is down to one free line, one rollover before it runs out, and in the first waves of a pass that is too late. Both lie before triangle 120, from which the run measures 3.000 cycles per triangle.
+* A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent, once it has been down to one free line in a pass, whenever one of its open lines is one entry from full, which in a stream of scattered appends can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
 * The bench runs take 48 s in all in the function sign-off of 4429875, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
