@@ -72,7 +72,7 @@
       "+test=resets_together",
       "+test=status",
       "+test=bus_errors",
-      "+test=line_pressure,lockstep,lockstep_in_turn,lockstep_bursts,lockstep_first_shortage"
+      "+test=line_pressure,lockstep,lockstep_in_turn,lockstep_bursts,lockstep_first_shortage,miss_during_eviction"
     ]
   },
   "spec": "doc/specification.rst",

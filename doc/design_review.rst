@@ -14,8 +14,8 @@ after its freeze, each with the failing test that gave its reason.
 
 The testbench runs named below are directed, random (two seeds), workload,
 rollover, exhaust, core_reset, fabric_reset, resets_together, status,
-bus_errors, line_pressure, lockstep, lockstep_in_turn, lockstep_bursts and
-lockstep_first_shortage. The project's own checks are the make
+bus_errors, line_pressure, lockstep, lockstep_in_turn, lockstep_bursts,
+lockstep_first_shortage and miss_during_eviction. The project's own checks are the make
 targets four-state, snapshot-hold, bench-slow-clocks, scan-check,
 floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
@@ -373,8 +373,9 @@ R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
        POOL_LIMIT as a count, so each grant's exhausted flag comes from
        registers. The spare rule and the pool margin of 18 chunks stay.
        A line being read out is free for a rollover from the cycle after
-       its first word is read, and a miss neither opens a line nor takes a
-       victim while the reader holds a line that is already free. Each
+       its first word is read, and while the reader holds a line that is
+       already free a miss opens no line and takes a victim as if no line
+       were free. Each
        write combiner flags itself urgent while one of its open lines is
        full at its next append, once it has been down to one free line with
        such a line in the pass, and blocked while such a line finds no free
@@ -392,7 +393,8 @@ R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
        four links of one face in five cycles on every face, for the order
        of the spares), lockstep_in_turn (18 lists on each of six faces in
        turn), lockstep_first_shortage (the same from the first rollovers of
-       two passes), lockstep_bursts (the uneven corner pairs in one stream, in 12
+       two passes), miss_during_eviction (misses on -Z between the
+       evictions of a rollover wave), lockstep_bursts (the uneven corner pairs in one stream, in 12
        bursts of 60 and in 8 bursts of 200), make model (message model in
        which other faces take chunks before and while the even face's grant
        is in flight)

@@ -189,8 +189,12 @@ A line being read out is free for a rollover from the cycle after its first
 word is read. A rollover that takes it writes word 0 one cycle later and at
 most one entry per cycle after that, so each word is written after it has
 been read. A list that opens on a miss in the middle of a segment can write
-word 3 two cycles after it opens, so a miss neither opens a line nor takes a
-victim while the reader holds a line that is already free.
+word 3 two cycles after it opens, so while the reader holds a line that is
+already free a miss opens no line, and it takes a victim as if no line were
+free. A miss may open a line between two evictions of a rollover wave: the
+run ``+test=miss_during_eviction`` gives -Z 120 rounds of four triangles on a
+block of 5 by 3 tiles and one on a tile of its own, and fails above 18.9
+cycles per triangle (18.65 on commit 8729d77).
 
 Each face keeps up to three spare chunks, which a link takes oldest first, and
 asks the allocator for another while its spares and a grant on its way to it

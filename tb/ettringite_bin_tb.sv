@@ -3322,6 +3322,39 @@ module ettringite_bin_tb;
       end
     endtask
 
+    // Misses on -Z while its reader evicts the rollover waves of 15 lists in lockstep: four triangles on a block of 5
+    // by 3 tiles, then one on a tile of its own, 120 times. A miss may open a line in every cycle in which the reader
+    // holds no line that is already free, also between two evictions, and the stream keeps 18.65 cycles per triangle
+    // on commit 8729d77. A miss that waits until the reader is idle gives 19.16.
+    task test_miss_during_eviction();
+      int first;
+      int last;
+      int p;
+      int triangles;
+      real interval;
+      string what;
+      bring_up();
+      what = "misses on -Z during evictions";
+      phase = what;
+      first = beat_total;
+      triangles = 0;
+      for (int r = 0; r < 120; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          append_face_triangle(5, 0, 4, 0, 2, 32'h0012_0000 + 8 * r + k, 1'b0);
+          triangles++;
+        end
+        append_face_triangle(5, 8 + r % 8, 8 + r % 8, r / 8, r / 8, 32'h0012_0000 + 8 * r + 7, r == 119);
+        triangles++;
+      end
+      last = beat_total - 1;
+      p = own_pass(first, last, 32'h0600_0000, 32'h0610_0000, 32'h0618_0000, float_bits(0.01));
+      run_pass(p);
+      interval = real'(third_cycle[triangles - 1] - third_cycle[8]) / real'(triangles - 9);
+      note($sformatf("%s: %0.4f cycles per triangle", what, interval));
+      if (interval > 18.9)
+        fail($sformatf("%s: %0.4f cycles per triangle, above 18.9", what, interval));
+    endtask
+
     // Blocks of growing size on +Z alone, then on all six faces, from a pair of corner triangles and from the block
     // stream with faces in turn. Beyond 32 lists every append misses, and fewer triangles keep the run short.
     task lockstep_sweep();
@@ -3514,6 +3547,7 @@ module ettringite_bin_tb;
       "lockstep":        begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       "lockstep_in_turn": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 3; end
       "lockstep_bursts": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
+      "miss_during_eviction": begin case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0; end
       "lockstep_first_shortage": begin
                            case_name = "none"; gap_percent = 0; aw_wait_max = 0; w_wait_max = 0; b_wait_max = 0;
                          end
@@ -3568,6 +3602,7 @@ module ettringite_bin_tb;
         "lockstep_in_turn": bench.test_lockstep_in_turn();
         "lockstep_bursts": bench.test_lockstep_bursts();
         "lockstep_first_shortage": bench.test_lockstep_first_shortage();
+        "miss_during_eviction": bench.test_miss_during_eviction();
         "rollover":        bench.test_rollover();
         "bus_errors":      bench.test_bus_errors();
         default:           bench.test_case_passes();
