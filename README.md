@@ -10,7 +10,7 @@ Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west
 
 ## Targets and results
 
-Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697, of the RTL before row R3-5. Function figures (bench, coverage, mutants) come from the function sign-off (`signoff run` of the groups lock, design, bench, coverage and mutants) of the RTL and testbench of commit 4429875.
+Figures of the layout, the hand-off views and the four-high column come from run r25 (variant `base_vt`) and its `make signoff` of 312a697, of the RTL before row R3-5. Function figures (bench, coverage, mutants) come from the function sign-off (`signoff run` of the groups lock, design, bench, coverage and mutants) of the RTL and testbench of commit 0e0686a.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -25,7 +25,7 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
 | SLVT share | at most 25% of cells | 9.65% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
-| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (mutant 101 survives, see Status) | sign-off `mutants` |
+| bench mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20 (mutant 101 survives, see Status) | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.70% lines, 99.07% branches | sign-off `coverage` |
 | clock insertion | at most 350 ps | 316.1 ps SS, 247.2 TT, 210.7 FF (routed, extracted) | `make clock-report` |
 | clock skew, SRAM pins included | at most 80 ps | 68.9 ps SS, 56.4 TT, 50.5 FF | `make clock-report` |
@@ -67,10 +67,11 @@ Weaknesses known on main:
 * Lists appended in lockstep miss one entry per cycle beyond 18 on a face, because the face's reader frees one line every four cycles, so that in a longer wave of rollovers a rollover finds no free line and the wave proceeds at the reader's rate (`signoff/pending`, the specification's section Pipeline and latencies). With up to 18 lists on each of the six faces, the evict arbiter's preference for blocked and urgent faces keeps each face's reader at the rate it has alone.
 * One rate of the lockstep sweep on 8729d77 is slower than on 9116cdc, the commit before the free-line and blocked-flag changes: with every append a miss on all six faces and blocks of 8 by 8 tiles, 10.001 cycles per entry per face against 9.882 at `SKEW_DEPTH` 4 and 16 (from the line fills of the sweep; 6 by 6 and 16 by 16 blocks give 9.906 and 9.876 against 9.966 and 10.019). The specification's range for these streams, 9.9 to 10.0, holds. An urgent flag from the counts of full and free lines (bc399db) gave 9.885 and removed the two waits below, but its cells raised the starting utilization to 54.76%, over the floorplan check's 53% +/- 1; the flag rules tried on the way are listed in the commit messages of bc399db and 8729d77.
 * In the stream of the run `lockstep_first_shortage`, each pass still has two 4-cycle intervals at triangles 87 and 93, which 9116cdc does not have: the urgent flag rises only once a face is down to one free line, one rollover before it runs out, and in the first waves of a pass that is too late. Both lie before triangle 120, from which the run measures 3.000 cycles per triangle.
+* While the reader holds a line that is already free (the second to fourth word of an eviction), a miss takes a victim as if no line were free, even when other lines are free, and closes an open list early. 9116cdc took a victim only when no line outside the reader was free. Among the streams that the bench measures, the run `miss_during_eviction` is where this happens most; it gives 18.646 cycles per triangle on 8729d77 and 18.648 on the RTL of 9116cdc with the same testbench. This was found by reading the RTL.
 * A face that is neither blocked nor urgent waits at the evict arbiter while other faces with either flag have staged lines. A face is urgent, once it has been down to one free line in a pass, whenever one of its open lines is one entry from full, which in a stream of scattered appends can be much of the pass; neither flag covers the terminators at the end of a pass, so the flush is not slowed, but no run measures the longest wait of a face without a flag in a data stream, and the testbench's bound on eviction order is checked only in the end-of-pass sweep. This was found by reading the RTL.
 * In r25 the latest `core_clk` register at SS, `u_intake.slot_q[1]`, is an ungated register behind the two delay buffers with which the tree builder balanced the register tree against the gate copies, and it lies 30.3 ps after the mean arrival of the port registers, 0.3 ps over the specification's 30 ps (`signoff/pending`). The port budgets and the sign-off's port skew limit are met.
 * Mutant 101 of the sign-off's draw, which lets the reader of face -Z start an eviction while an append that needs the reader is pending, survives. Since row R3-5 no link waits for a spare, so such an append always starts its rollover in place at once and takes the reader; all the mutant still changes is the round-robin pointer over that face's lines waiting to leave, and so the order of its line writes, which the interface leaves free. No test at the ports can catch it without holding the block to an order that the interface does not give. This was found by reading the RTL, not proved formally.
-* The bench runs take 48 s in all in the function sign-off of 4429875, over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
+* The bench runs took 75 s in all in the function sign-off of 0e0686a, with the layout flow running beside it (48 s for 4429875 on a quieter machine), over the 40 s that the sign-off notes as the point where gate simulation and mutants become slow.
 * The status snapshot check is a checker bound into `status_sync` (`make snapshot-hold`, in CI and `make signoff`), since the sign-off's bench may not reach inside the design. Its edges after a fabric reset assume synchronizers that resolve at the first edge; the interface gives the allowance for late resolution, which no run exercises.
 * Setup at SS (+0.6 ps, at the enable of a write combiner's tail clock gate) and hold at FF (+1.7 ps) are met by small margins, and the column ports keep 7.8 ps of hold at FF with the views. Flat timing of a chip with the macro's netlist can read hold inside the macro a few ps worse than the block's own timing, more than the 1.7 ps; no flat timing was run.
 * Each ECO round routes the whole layout again, which moves setup by up to 16 ps either way (r22: +0.2 ps on the extraction before round 0's routing, -15.7 ps after it, -8.3 ps after round 1's; r25: -34.9 ps on round 0's extraction, -4.0 ps after round 1), so the flavour-swap stage has to close what routing leaves.
