@@ -21,7 +21,7 @@ floorplan-check, placed-checks and vt-share, and make model runs the message
 model and the tail pipeline model, the Murphi models of the list protocol.
 Figures on the layout come from run r25, the layout of the RTL with rows
 R3-1 to R3-4, whose ``make signoff`` passed. The layout of the RTL with row
-R3-5 as it stands, run r29 of commit 4429875, has no sign-off yet.
+R3-5 as it stands, run r30 of commit 8729d77, has no sign-off yet.
 
 
 .. list-table::

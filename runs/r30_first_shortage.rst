@@ -120,3 +120,35 @@ full and free lines cost cells that the outline has no room for:
 The floorplan check holds the starting utilization to 53% +/- 1. 8729d77
 leaves the two intervals at triangles 87 and 93 of each pass, before the
 measured window, and the 8 by 8 miss stream at 10.001 against 9.882.
+
+Layout
+------
+
+The flow ran from an empty build folder on a clean clone of 8729d77
+(``make signoff``), beside two function sign-offs and a CI dry run in its
+first 80 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 88,577 cells, 13,170.3 um2 of cells, starting utilization 53.97%
+   * - clock tree, after its setup repair
+     - -40.9 ps at SS (r29: -32.0), worst at the enable of a read clock gate
+   * - global route
+     - no overflow (M3 at 60.5% of its resource), -0.6 ps after setup
+       repair (r29: -1.0), hold -12.9 ps repaired to +10.0 ps with 1,907
+       buffers
+   * - detailed route
+     - 0 violations after four optimization iterations (49 minutes on 14
+       threads)
+
+runs/r30_global_route.png is the global-route database drawn by
+``make picture``. The ECO stage's first round found -42.3 ps of setup
+(TNS -1,486.6 ps) and -1.7 ps of hold at SS and FF on the extracted layout
+(r29: -49.4 and -4.2 ps), repaired 6 nets over the slew or load limit,
+changed 257 cells and was routing the whole layout again when this record
+was written. The flavour swap, the GDS, the views and the sign-off had not
+run, so r30 has no sign-off result yet.

@@ -332,7 +332,17 @@ fast corner.
      - 0 from the router after each routing
      - see runs/r29_free_lines.rst
      - die 148.4 x 222.6
+   * - r30 (urgent from the last free line, misses wait for the reader)
+     - 8729d77 (flavour swap from 5e93c6d; first start bc399db stopped at the floorplan, 54.76% starting utilization), variants base, base_eco, base_vt
+     - ECO stage, first round's detailed routing under way when recorded; no GDS, views or sign-off yet
+     - -40.9 after the tree, -0.6 at global route, -42.3 on the ECO's first extraction (flow's extraction, SS)
+     - -1,486.6 on the ECO's first extraction
+     - -12.9 before the hold repair at global route, +10.0 after it, -1.7 on the ECO's first extraction
+     - 0
+     - 0 from the router after detailed routing (four optimization iterations, 49 minutes on 14 threads)
+     - 88,577 synthesized, 13,170.3 um2 of cells (53.97%)
+     - die 148.4 x 222.6
 
 Records: r01_trial_depth8.rst, r02_depth4_stitched.rst, r03_cts_trial.rst,
 r04_own_tree_route.rst, r05_windowed_scan_route.rst, r06_track_grid.rst,
-r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off), r27_allocator.rst, r28_eviction.rst, r29_free_lines.rst.
+r07_scan_reorder_route.rst, r08_mesh_route.rst, r09_eco_reroute.rst (r09 and r10), r11_grt_hold_route.rst, r12_route_hold.rst, r13_bufx12_tree.rst, r14_clean_rebuild.rst, r15_cloned_gates.rst, r16_release.rst, r17_cloned_tree.rst, r18_cloned_tree_signoff.rst, r20_gate_sizing.rst (r20 to r22), r24_clean_signoff.rst (r23 and r24), r25_repair.rst (r25 and its sign-off), r27_allocator.rst, r28_eviction.rst, r29_free_lines.rst, r30_first_shortage.rst.

@@ -6,7 +6,7 @@ Ettringite-BIN (`ettringite_bin`) is the cube render-target binning unit of a ge
 
 Routed layout of run r25 (`make picture`): three pair bands of SRAMs facing west, each pair's logic in its own colour, shared logic in grey in the west strip, the pass-through fence and pins in the east strip, and the M8 and M9 supply mesh over all.
 
-**Not signed off.** The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves faces whose rollover waves need their readers first (commits 003285a, 44a847f and 9690938), and a line being read out is free again once its first word has been read (commits 9725c09 and 4429875), so that lists in lockstep on several faces keep one entry per face per cycle. Its layout, run r29 of commit 4429875, was built from synthesis to GDS with its views (runs/r29_free_lines.rst, picture runs/r29_routed.png), but its `make signoff` ended `SIGNOFF FAIL ettringite_bin (not signed off): 27 passed; failed: slack`, with the project's checks passing, on one output path: `l2_return_out[88]` misses its output budget by 0.1 ps at SS in mode func (hold met at every corner, worst +2.1 ps at FF). That miss is not mended yet, so the layout is unfinished; its views are not committed. Run r27, of the allocator change alone, reached its flavour swap, and run r28, of 44a847f, stopped in its ECO stage; neither was taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. Release 1.1 (commit a00c1ee, run r24) was the last release.
+**Not signed off.** Two items of the specification are not met and stand in `signoff/pending`: the append rate of more than 18 lists of one face in lockstep, and the spread of the port registers' clock arrivals at SS, 0.3 ps over the specification's 30 ps in r25 (see the table). While they stand there the design is not signed off. The present RTL adds row R3-5 of the design review: the chunk allocator grants every face that asks in the same cycle (commit ce7c11a), the evict arbiter serves blocked and then urgent faces first (commits 003285a, 44a847f, 9690938, bc399db and 8729d77), a line being read out is free for a rollover once its first word has been read, and a miss waits while the reader holds such a line (commits 9725c09, 4429875 and 8729d77), so that lists in lockstep on several faces keep one entry per face per cycle, also from the first rollover wave of a pass. Its layout, run r30 of commit 8729d77, was started from synthesis in this state and had reached the detailed routing of its ECO stage's first round when this was written: global route without overflow at -0.6 ps, detailed route clean, then -42.3 ps of setup and -1.7 ps of hold on the first extraction, and 257 cells new, moved or resized before the whole layout was routed again (runs/r30_first_shortage.rst); it has no `make signoff` yet, so it is unfinished and its views are not committed. Run r29, of commit 4429875, was built to GDS with its views, and its `make signoff` ended `SIGNOFF FAIL ettringite_bin (not signed off): 27 passed; failed: slack`, on `l2_return_out[88]`, 0.1 ps short of its output budget at SS (runs/r29_free_lines.rst); the flavour swap now also takes paths within 2 ps of failing (commit 5e93c6d). Runs r27 and r28, of earlier forms of the row, were not taken further (runs/r27_allocator.rst, runs/r28_eviction.rst). The layout, views and layout figures below are those of run r25, of the RTL before row R3-5, whose `make signoff` of commit 312a697 ended `SIGNOFF PASS ettringite_bin: 28 passed` and `12 passed, 0 failed` over the project's checks (runs/r25_repair.rst). Release 1.1 (commit a00c1ee, run r24) was the last release.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures of the layout, the hand-off views and the four-high column come from run
 | appends per busy face | at most 1.0 cycle per entry | 1.000 | bench workload |
 | appends of lists in lockstep | at most 1.0 cycle per entry | miss: 1.000 up to 18 lists of one face, up to 16 lists on each of the six faces from corner pairs, 18 on each of the six faces in turn, also from the first rollovers of a pass (3.000 cycles per triangle), and 18 on +X, -X, +Z and -Z with 16 on +Y and -Y from uneven corner pairs in one stream and in bursts (9.000 cycles per triangle at intake); 1.064 to 1.377 from 20 to 32 lists of one face, 1.292 (1.280 at `SKEW_DEPTH` 16) with 25 on each face from corner pairs, 1.072 (1.067) and 1.556 with 20 and 32 on each face in turn (commit 8729d77 at `SKEW_DEPTH` 4 and 16; listed in `signoff/pending`) | bench lockstep, lockstep_in_turn, lockstep_first_shortage and lockstep_bursts, `+sweep` |
 | size | about 50,000 placed cells (estimate); corrected to about 88,000 synthesized and 96,000 placed | 88,114 synthesized, 57,783 of them in the six write combiners; 95,935 in the final layout with 2,261 clock gates (1,655 copies) in the units, 387 clock-tree, 4,735 hold, 4,845 repair, 1,109 port and 1,186 scan cells | sign-off `size`, `scripts/cell_count.py` |
-| starting utilization | 53% | 53.77% of the outline fixed at RTL freeze (52.97% with the frozen RTL; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
+| starting utilization | 53% | 53.77% of the outline fixed at RTL freeze in r25 (52.97% with the frozen RTL, 53.97% with the present RTL of 8729d77; die 148.392 x 222.588 um); 62.82% in the final layout | floorplan check, sign-off `placement` |
 | outline | height 1.5 times width | 1.500, fixed at RTL freeze; die area 33,030 um2 (goal met) | specification, sign-off `goals` |
 | SLVT share | at most 25% of cells | 9.65% after the flavour swap | `vt_share` |
 | skew-queue depth | 4 to 16 | 4 | specification |
@@ -85,7 +85,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus (no output unknown once the resets have acted, and `scan_out` 0, as the RTL ties it, at every sample) and every bench run with the status snapshot checker bound in (`make snapshot-hold`). The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them.
+It starts `signoff run --only lock,design,bench,coverage,mutants` in the background, and beside the flow the reference model's self-checks, a regeneration of the bench cases, a four-state reset simulation in Icarus (no output unknown once the resets have acted, and `scan_out` 0, as the RTL ties it, at every sample) and every bench run with the status snapshot checker bound in (`make snapshot-hold`). The flow stops after global placement (step `flow_global`), where the scan chains are stitched, and `signoff run --early` works on that database while the flow goes on through resizing (`flow_resize`) and detailed placement (`flow_place`). Detailed placement leaves the netlist as it is, so the scan shift through every chain (`scan_check`) is simulated on the resized netlist meanwhile, and `scan_placed` holds the placed netlist and chain map to the ones simulated, simulating again only when either differs. On the placed database the placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, placed WNS within 5% of the period), the floorplan and scan check and the SLVT share run side by side, with pinned thread counts. Each step keeps its own log in `build/ci`, a step that cannot run because the flow failed counts as failed, and the run ends with a line `N passed, N failed`. CI took 1,364 s on commit 1765608, when the early run still waited for detailed placement. Dry runs of `.ci/run` from clean clones with an empty HOME ended `13 passed, 0 failed` in 857 s (commit 1a2cb4c, beside a sign-off run and a flow run), in 703 s (commit a9e22f0, with the machine otherwise idle but for its first three minutes) and in 724 s (commit 1ffa761, with `core_clk` at mid-height, on an idle machine); the flow through global placement took 650, 533 and 551 s of them. A dry run of commit e1371e7 ended `14 passed, 0 failed` in 2,134 s, beside the detailed placement, tree and global routing of a layout run (its flow through global placement took 1,624 s).
 
 The whole sign-off is
 
